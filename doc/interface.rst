@@ -243,9 +243,9 @@ bit   name            set when
 1     ``report``      an outcome reported a thread that is not active in its warp
 ====  ==============  ===========================================================
 
-``ISSUES`` counts the cycles in which a slice issued read operands (one per
-issue, whatever its beats), and ``OPS`` the ops that completed. Both wrap
-at 2^32.
+``ISSUES`` counts the A/B beats that a slice's ``opnd_`` port transferred,
+one per issue, and ``OPS`` the ops that the slice completed or retired.
+Both wrap at 2^32.
 
 Issue
 -----
