@@ -1,0 +1,221 @@
+Ironwork-VRF plan
+=================
+
+Ironwork-VRF is the register file of one GPU compute unit in ASAP7. It
+holds 32 registers of 32 bits for 8 resident warps of 32 threads in each of
+four slices, one slice per sub-core, and delivers the two source operands of
+one 32-thread warp instruction per cycle per slice. Warps that diverge are
+compacted: each slice's regroup scheduler merges thread pairs of several
+warps at one PC into a single issue, at most one pair per bank column. The
+block closes at 847 ps (1.18 GHz) at SS, 0.63 V, 100 C.
+
+What is seen at the ports and registers is specified in the *Ironwork-VRF
+interface* document. This document gives the structure, the floorplan, the
+clocking and the budgets behind it.
+
+Partitions
+----------
+
+=============  ============  ==========================================
+level          module        instances
+=============  ============  ==========================================
+slice          ``vrf_slice`` ``u_slice0`` to ``u_slice3``, all R0,
+                             hardened once and placed four times
+top            ``vrf_top``   the block
+=============  ============  ==========================================
+
+The slice is instantiated with no parameter override. ``LANES`` sits in the
+package ``vrf_pkg`` at 32, which the architecture plans and the throughput
+requires. At 32 lanes a warp issues in one cycle, and the crossbars, the
+output register and the window are what sets the cell count (see *Size*).
+The 16-lane form, in which a warp takes two cycles, is not built.
+
+Slice units
+-----------
+
+==================  =========================  ==================================
+unit                module                     content
+==================  =========================  ==================================
+regroup scheduler   ``vrf_regroup``            window of four ops per warp, head
+                                               pending masks, PC match bits,
+                                               select-and-clear loop
+lane map            ``vrf_lane_map``           lane pair of each selected pair
+bank array          ``vrf_bank_array``,        16 columns of an even and an odd
+                    ``vrf_bank_column``        ``vrf_sram_128x64``
+read crossbars      ``vrf_read_xbar`` (two)    parity swap, 16-way column to lane
+                                               pair, 64 bits
+operand collector   ``vrf_collector``          1,024-bit hold of operand A
+operand output      ``vrf_operand_out``        output register, one skid beat,
+                                               ``go``
+write path          ``vrf_write_path``,        ``wr_`` register, lane pair to
+                    ``vrf_write_xbar``         column crossbar, masked write
+==================  =========================  ==================================
+
+Top units
+---------
+
+======================  =====================  ================================
+unit                    module                 content
+======================  =====================  ================================
+dispatch                ``vrf_dispatch``       dispatch register per slice,
+                                               credits, ready per warp, mask
+                                               attach
+reconvergence stack     ``vrf_reconv_stack``   active masks, top row and the row
+                                               below in registers, deeper rows
+                                               in two ``vrf_sram_128x64``
+load-return scatter     ``vrf_load_scatter``   ``ld_`` register, write
+                                               multiplexer per slice
+APB registers           ``vrf_apb_regs``       registers, snapshot handshake
+synchronizers           ``vrf_sync``,          two-flop synchronizers, reset
+                        ``vrf_reset_sync``     synchronizers
+======================  =====================  ================================
+
+Pipeline
+--------
+
+=====  ======  ==================================================================
+edge   where   action
+=====  ======  ==================================================================
+E0     top     op taken into the dispatch register
+E1     slice   op and its active mask written into the warp's window
+E2     slice   select-and-clear result registered
+E3     slice   bank addresses captured by the macros, lane map registered
+E4     slice   macro read, parity swap and crossbar into the output register
+=====  ======  ==================================================================
+
+Operands leave four cycles after acceptance, inside the five that the
+requirements allow. The E0 to E1 path runs from the west column to the
+window of the far slice, about 550 um, and closes in one cycle with no
+repeater register, because the fifth cycle is kept for ops with two read
+cycles.
+
+Timing budgets
+--------------
+
+The period is 847 ps. Every register-to-register path loses 25 ps of setup
+uncertainty and 5% on-chip variation on cells and nets; the macros, whose
+only timing view is typical, are derated by 10%, so their 218 ps clock to
+output counts as 240 ps.
+
+The select-and-clear loop stays one cycle. It keeps 10% of the period
+(85 ps) in hand for the starvation guard, which adds a round-robin term
+inside the loop later. Its logic budget is therefore about 700 ps from the
+pending-mask registers back to themselves.
+
+Slice port budgets follow from the block's. The values below are the
+slice's input and output delays against the mean clock arrival; the top's
+paths to and from the slice pins get the rest of the period.
+
+===============  ========  =====================================================
+slice port       delay     derived from
+===============  ========  =====================================================
+``op_`` in       470 ps    dispatch register, mask select and about 550 um to the
+                           far slice
+``op_done`` out  450 ps    credit counters in the west column
+``wr_`` in       420 ps    writeback or load register and the write multiplexer
+``opnd_`` out    400 ps    block budget of 340 ps plus about 60 ps of south port
+                           buffer and wire
+``opnd_ready``   400 ps    block budget of 340 ps plus the same
+``scan_``        40%       the specification's scan budget
+===============  ========  =====================================================
+
+Floorplan
+---------
+
+The block is a 2:1 rectangle, long edges north and south, first estimated at
+600 x 300 um and fixed at RTL freeze.
+
+* Four slices stand in a row along the south edge, west to east, with plain
+  channels of 10 to 12 um between them for straps and routing only.
+* A west column about 45 um wide holds dispatch, the reconvergence stack
+  with its two macros, APB and the synchronizers, next to the ``op_``,
+  ``br_`` and ``apb_`` pins.
+* A north band about 40 um tall carries the ``ld_`` register under the
+  load-return pins at the centre, the load broadcast and the four dispatch
+  buses, and above each slice its write multiplexer. The ``wb_`` pins of a
+  slice sit directly above it.
+* A south strip about 6 um tall holds the ``opnd_`` port buffers, each pin
+  in line with the slice pin that drives it.
+
+The width closes as 45 + 4 x 130 + 3 x 12 = 601 um, and the height as
+40 + 255 + 6 = 301 um, against the first slice estimate of 130 x 255 um.
+
+Inside a slice the data flows north to south. A north band of about 45 um
+holds the ``op_`` and ``wr_`` input registers, the write crossbar and the
+regroup scheduler, placed clear of the write crossbar's central crossing.
+The 32 macros (8.36 x 33.6 um) stand in eight stacks of four, as four
+facing pairs: an MY stack with its pins east, a 14 um channel, and an R0
+stack with its pins west. Each channel serves four columns, the even macros
+on one side and the odd on the other, with their address, write-enable and
+hold logic. Back-to-back stacks of neighbouring pairs abut, so the macro
+row is 4 x (2 x 8.36 + 14) = 123 um wide. A south band of about 65 um holds
+the parity swaps, both read crossbars, the collector and the output
+registers, with the ``opnd_`` pins ordered by lane pair from west to east.
+
+A full crossbar moves up to half its bits across the slice's centre line,
+which the M4 and M6 tracks of one band cannot carry alone, so M6 over the
+macro stacks is kept for horizontal distribution of column data beyond the
+slice's own supply straps. Channels narrower than 14 um get no taps from the
+stock command, so the floorplan script places them.
+
+Layers and power
+----------------
+
+Slices route M1 to M6 and have their supply pins on M6. The top routes M1
+to M7 and keeps every third M7 track over the whole die free for the chip's
+L2 buses, by a routing blockage that its floorplan script draws. M8 and M9
+carry power only, and the top's M7 power uses only the free tracks.
+
+Static IR drop is at most 3% per rail, counting 3 mW per SRAM macro. The
+drops of the two levels add, so the slice is allowed 0.6% from its M6 pins
+and the top 2.4% from the bumps to the slice pins. The bumps are the compute
+unit's: for each rail a 50 um square grid of 16 um pads on M9, VSS offset by
+25 um in x and y from VDD. At 130 macros the block carries 390 mW of macro
+power alone, about 3.3 W/mm2 over a slice, so the M8 and M9 mesh is sized
+from the drop over the slices rather than the die average.
+
+Clocking
+--------
+
+==========  ========  =========  ==========  ==========================================
+clock       port      func       shift       domain
+==========  ========  =========  ==========  ==========================================
+``clk``     ``clk``   847 ps     10 ns       everything but the APB registers
+``pclk``    ``pclk``  10 ns      10 ns       APB registers, top only
+==========  ========  =========  ==========  ==========================================
+
+Uncertainty is 25 ps for setup and 8 ps for hold in both modes. ``clk`` and
+``rst_n`` enter on the north edge at the centre, ``pclk`` and ``presetn`` on
+the west edge.
+
+The core clock tree of a slice starts at its ``clk`` pin on the north edge.
+The macro clock pins hang on a branch of their own, aimed about 50 ps ahead
+of the flops, which helps the macros' 50 ps input hold and the read into the
+crossbar. The top's tree starts at the ``clk`` pin, runs along the north
+band to the four slice pins, and is balanced against the slices' internal
+insertion delay.
+
+Resets are ``rst_n`` for the core and ``presetn`` for APB, both active low.
+Each is synchronized by ``vrf_reset_sync``, two stages of the kit's
+asynchronous-reset flop, so it asserts at once and releases on a clock edge;
+``test_mode`` bypasses it. Scan flops in ASAP7 have no asynchronous reset,
+so every other register takes a synchronous reset from that output. The
+core reset reaches the top's registers and every slice's ``rst_n`` through
+the same stages, so the whole core domain leaves reset on one edge. A clock
+gate is forced open while its domain is in reset.
+
+Test
+----
+
+Full scan: every register but the reset synchronizers' is a scan flop, in
+chains of at most 512 flops of one clock domain, stitched by location after
+the first global placement. Each slice has 32 chains and the top 16 of its
+own. The block has 144 scan inputs and outputs. Clock gates take their test
+enable from ``scan_en``.
+
+Size
+----
+
+The requirements estimate 70,000 cells a slice and 30,000 for the top, about
+310,000 as placed. The figures of the first synthesis are given in the runs
+record and in the README.
