@@ -1,0 +1,19 @@
+# how each step's tool is run; nothing outside tools/ names them
+
+SYNTH_THREADS := 4
+PNR_THREADS := 8
+
+# synthesis: $(SYNTH) design=JSON sdc=SDC out=DIR macros=NAMES
+SYNTH = gatesyn tools/synth.tcl threads=$(SYNTH_THREADS)
+
+# place and route: $(PNR) SCRIPT, with the stage's variables in the environment
+PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
+
+# pictures of a DEF: $(VIEW) SCRIPT
+VIEW = QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_splash -exit
+
+# simulation: $(SIM) -f FILES.f --top TB --seed N
+SIM = poppy sim
+
+# equivalence: $(EQUIV) JOB.yaml
+EQUIV = eqcheck --config
