@@ -1,0 +1,346 @@
+module vrf_regroup
+  import vrf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic go,
+  input  logic op_valid,
+  input  logic [OP_BITS-1:0] op_data,
+  input  logic [LANES-1:0] op_mask,
+  output logic [WARPS-1:0] op_done,
+  output logic iss_valid,
+  output logic [1:0] iss_cycle,
+  output logic iss_last,
+  output logic [COLUMNS-1:0] iss_col_valid,
+  output logic [COLUMNS*WARP_BITS-1:0] iss_col_warp,
+  output logic [COLUMNS*2-1:0] iss_col_mask,
+  output logic [WARPS-1:0] iss_done,
+  output logic [PC_BITS-1:0] iss_pc,
+  output logic [REG_BITS-1:0] iss_src_a,
+  output logic [REG_BITS-1:0] iss_src_b,
+  output logic [REG_BITS-1:0] iss_src_c,
+  output logic [REG_BITS-1:0] iss_dst,
+  output logic [1:0] iss_nsrc,
+  output logic [CTRL_BITS-1:0] iss_ctrl
+);
+
+  localparam int DEPTH = WINDOW_DEPTH;
+  localparam int ENTRIES = WARPS * DEPTH;
+  localparam int FIELD_BITS = OP_BITS - OP_PC_LSB;
+  localparam int FIELD_SRC_A = OP_SRC_A_LSB - OP_PC_LSB;
+  localparam int FIELD_SRC_B = OP_SRC_B_LSB - OP_PC_LSB;
+  localparam int FIELD_SRC_C = OP_SRC_C_LSB - OP_PC_LSB;
+  localparam int FIELD_DST = OP_DST_LSB - OP_PC_LSB;
+  localparam int FIELD_NSRC = OP_NSRC_LSB - OP_PC_LSB;
+  localparam int FIELD_CTRL = OP_CTRL_LSB - OP_PC_LSB;
+
+  // bit w is the or of the bits below w, in log2 steps
+  function automatic logic [WARPS-1:0] below_or(input logic [WARPS-1:0] bits);
+    logic [WARPS-1:0] span;
+    span = bits << 1;
+    for (int step = 1; step < WARPS; step = step * 2)
+      span = span | (span << step);
+    return span;
+  endfunction
+
+  // pairs of a thread mask, placed in the bank columns of that warp
+  function automatic logic [COLUMNS-1:0] column_view(input logic [LANES-1:0] mask, input int warp);
+    logic [COLUMNS-1:0] view;
+    for (int column = 0; column < COLUMNS; column++)
+      view[column] = |mask[2*((column - warp + COLUMNS) % COLUMNS) +: 2];
+    return view;
+  endfunction
+
+  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] slot);
+    return {slot[DEPTH-2:0], slot[DEPTH-1]};
+  endfunction
+
+  // index of the last read cycle of an op
+  function automatic logic [1:0] last_read(input logic [1:0] nsrc, input logic same_parity);
+    logic [1:0] last;
+    last = 2'd0;
+    if (nsrc == 2'd3)
+      last = same_parity ? 2'd2 : 2'd1;
+    else if (nsrc == 2'd2)
+      last = same_parity ? 2'd1 : 2'd0;
+    return last;
+  endfunction
+
+  logic [WARP_BITS-1:0] op_warp;
+  logic [PC_BITS-1:0] op_pc;
+  logic [WARPS-1:0] write_warp;
+  logic op_nonempty;
+
+  logic [DEPTH-1:0] head [WARPS];
+  logic [DEPTH-1:0] tail [WARPS];
+  logic [DEPTH-1:0] occupied [WARPS];
+  logic [DEPTH-1:0] next_slot [WARPS];
+  logic [WARPS-1:0] ready;
+  logic [COLUMNS-1:0] pending [WARPS];
+
+  logic [ENTRIES-1:0] write_entry;
+  logic [ENTRIES-1:0] entry_clock;
+  logic [ENTRIES-1:0] entry_equal;
+  logic [FIELD_BITS-1:0] entry_field [ENTRIES];
+  logic [LANES-1:0] entry_mask [ENTRIES];
+
+  logic [WARPS-1:0] same_head [WARPS];
+
+  logic [FIELD_BITS-1:0] head_field [WARPS];
+  logic [LANES-1:0] head_mask [WARPS];
+  logic [LANES-1:0] next_mask [WARPS];
+  logic [WARPS-1:0] head_valid;
+  logic [WARPS-1:0] next_stored;
+  logic [COLUMNS-1:0] incoming_pending [WARPS];
+  logic [COLUMNS-1:0] next_pending [WARPS];
+  logic [WARPS-1:0] next_ready;
+
+  logic [WARPS-1:0] lead;
+  logic [WARPS-1:0] in_group;
+  logic [WARPS-1:0] overlap [WARPS];
+  logic [WARPS-1:0] complete;
+  logic [WARPS-1:0] retire;
+  logic [WARPS-1:0] advance;
+  logic [WARPS-1:0] candidate [COLUMNS];
+  logic [WARPS-1:0] selected [COLUMNS];
+  logic [COLUMNS-1:0] taken [WARPS];
+  logic step;
+  logic any_ready;
+
+  logic [FIELD_BITS-1:0] lead_field;
+  logic [1:0] lead_last;
+  logic [1:0] issue_last;
+  logic [COLUMNS-1:0] column_valid;
+  logic [COLUMNS*WARP_BITS-1:0] column_warp;
+  logic [COLUMNS*2-1:0] column_mask;
+  logic issue_clock;
+
+  // incoming op
+  assign op_warp = op_data[OP_WARP_LSB +: WARP_BITS];
+  assign op_pc = op_data[OP_PC_LSB +: PC_BITS];
+  assign op_nonempty = |op_mask;
+
+  always_comb
+    for (int w = 0; w < WARPS; w++)
+      write_warp[w] = op_valid & (op_warp == WARP_BITS'(w));
+
+  // window entries
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    assign write_entry[e] = write_warp[e / DEPTH] & tail[e / DEPTH][e % DEPTH];
+    assign entry_equal[e] = op_pc == entry_field[e][0 +: PC_BITS];
+
+    vrf_clock_gate u_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (write_entry[e]),
+      .scan_en (scan_en),
+      .gclk    (entry_clock[e])
+    );
+
+    logic [FIELD_BITS-1:0] field;
+    logic [LANES-1:0] mask;
+
+    always_ff @(posedge entry_clock[e]) begin
+      field <= op_data[OP_BITS-1:OP_PC_LSB];
+      mask <= op_mask;
+    end
+
+    assign entry_field[e] = field;
+    assign entry_mask[e] = mask;
+  end
+
+  // pc match bits between entries of two warps
+  // each bit is written by whichever of its two entries is written last, so
+  // it always compares the later pc against the stored earlier one
+  for (genvar a = 0; a < WARPS; a++) begin : g_match_row
+    assign same_head[a][a] = 1'b1;
+
+    for (genvar b = a + 1; b < WARPS; b++) begin : g_match
+      logic [DEPTH*DEPTH-1:0] same;
+      logic head_pair;
+
+      always_ff @(posedge clk)
+        for (int i = 0; i < DEPTH; i++)
+          for (int j = 0; j < DEPTH; j++)
+            if (write_entry[a*DEPTH+i])
+              same[i*DEPTH+j] <= entry_equal[b*DEPTH+j];
+            else if (write_entry[b*DEPTH+j])
+              same[i*DEPTH+j] <= entry_equal[a*DEPTH+i];
+
+      always_comb begin
+        head_pair = 1'b0;
+        for (int i = 0; i < DEPTH; i++)
+          for (int j = 0; j < DEPTH; j++)
+            head_pair = head_pair | (head[a][i] & head[b][j] & same[i*DEPTH+j]);
+      end
+
+      assign same_head[a][b] = head_pair;
+      assign same_head[b][a] = head_pair;
+    end
+  end
+
+  // heads and the entries behind them
+  always_comb
+    for (int w = 0; w < WARPS; w++) begin
+      next_slot[w] = rotate(head[w]);
+      head_field[w] = '0;
+      head_mask[w] = '0;
+      next_mask[w] = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        head_field[w] = head_field[w] | ({FIELD_BITS{head[w][i]}} & entry_field[w*DEPTH+i]);
+        head_mask[w] = head_mask[w] | ({LANES{head[w][i]}} & entry_mask[w*DEPTH+i]);
+        next_mask[w] = next_mask[w] | ({LANES{next_slot[w][i]}} & entry_mask[w*DEPTH+i]);
+      end
+      head_valid[w] = |(occupied[w] & head[w]);
+      next_stored[w] = |(occupied[w] & next_slot[w]);
+      incoming_pending[w] = column_view(op_mask, w);
+      next_pending[w] = next_stored[w] ? column_view(next_mask[w], w) : incoming_pending[w];
+      next_ready[w] = next_stored[w] ? |next_mask[w] : write_warp[w] & op_nonempty;
+    end
+
+  // lead and group
+  assign lead = ready & ~below_or(ready);
+  assign any_ready = |ready;
+
+  always_comb
+    for (int w = 0; w < WARPS; w++)
+      in_group[w] = ready[w] & |(lead & same_head[w]);
+
+  // one pair per column, lowest warp of the group first
+  always_comb
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int w = 0; w < WARPS; w++)
+        candidate[c][w] = in_group[w] & pending[w][c];
+      selected[c] = candidate[c] & ~below_or(candidate[c]);
+      for (int w = 0; w < WARPS; w++)
+        taken[w][c] = selected[c][w];
+    end
+
+  // an op completes when no lower warp of the group shares one of its
+  // columns, which the overlap of the pending masks gives ahead of the group
+  always_comb
+    for (int w = 0; w < WARPS; w++) begin
+      for (int u = 0; u < WARPS; u++)
+        overlap[w][u] = (u < w) & |(pending[w] & pending[u]);
+      complete[w] = in_group[w] & ~|(in_group & overlap[w]);
+      retire[w] = head_valid[w] & ~ready[w];
+    end
+
+  assign step = go & (~iss_valid | iss_last);
+  assign advance = {WARPS{step}} & (complete | retire);
+
+  // window state
+  always_ff @(posedge clk)
+    if (!rst_n)
+      for (int w = 0; w < WARPS; w++) begin
+        head[w] <= DEPTH'(1);
+        tail[w] <= DEPTH'(1);
+        occupied[w] <= '0;
+        ready[w] <= 1'b0;
+      end
+    else
+      for (int w = 0; w < WARPS; w++) begin
+        if (advance[w]) begin
+          head[w] <= next_slot[w];
+          ready[w] <= next_ready[w];
+        end
+        else if (~head_valid[w] & write_warp[w])
+          ready[w] <= op_nonempty;
+
+        if (write_warp[w])
+          tail[w] <= rotate(tail[w]);
+
+        occupied[w] <= (occupied[w] & ~({DEPTH{advance[w]}} & head[w])) | ({DEPTH{write_warp[w]}} & tail[w]);
+      end
+
+  // pending pairs of each head, in column order
+  // no reset, because a head loads its pending pairs when it becomes head and
+  // they are read only while its ready bit is set
+  always_ff @(posedge clk)
+    for (int w = 0; w < WARPS; w++)
+      if (advance[w])
+        pending[w] <= next_pending[w];
+      else if (step & in_group[w])
+        pending[w] <= pending[w] & ~taken[w];
+      else if (~head_valid[w] & write_warp[w])
+        pending[w] <= incoming_pending[w];
+
+  // credits at the top keep every write off a full window
+  always @(posedge clk)
+    if (rst_n & op_valid)
+      assert (~|(occupied[op_warp] & tail[op_warp]));
+
+  // issue fields
+  always_comb begin
+    lead_field = '0;
+    for (int w = 0; w < WARPS; w++)
+      lead_field = lead_field | ({FIELD_BITS{lead[w]}} & head_field[w]);
+  end
+
+  always_comb
+    for (int c = 0; c < COLUMNS; c++) begin
+      column_valid[c] = |candidate[c];
+      column_warp[c*WARP_BITS +: WARP_BITS] = '0;
+      column_mask[c*2 +: 2] = '0;
+      for (int w = 0; w < WARPS; w++) begin
+        column_warp[c*WARP_BITS +: WARP_BITS] = column_warp[c*WARP_BITS +: WARP_BITS] | ({WARP_BITS{selected[c][w]}} & WARP_BITS'(w));
+        column_mask[c*2 +: 2] = column_mask[c*2 +: 2] | ({2{selected[c][w]}} & head_mask[w][2*((c - w + COLUMNS) % COLUMNS) +: 2]);
+      end
+    end
+
+  // issue register
+  assign lead_last = last_read(lead_field[FIELD_NSRC +: 2], lead_field[FIELD_SRC_A] == lead_field[FIELD_SRC_B]);
+  assign issue_last = last_read(iss_nsrc, iss_src_a[0] == iss_src_b[0]);
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      iss_valid <= 1'b0;
+      iss_cycle <= 2'd0;
+      iss_last <= 1'b0;
+      op_done <= '0;
+    end
+    else begin
+      op_done <= advance;
+      if (step) begin
+        iss_valid <= any_ready;
+        iss_cycle <= 2'd0;
+        iss_last <= any_ready & (lead_last == 2'd0);
+      end
+      else if (go) begin
+        iss_cycle <= iss_cycle + 2'd1;
+        iss_last <= (iss_cycle + 2'd1) == issue_last;
+      end
+    end
+
+  vrf_clock_gate u_issue_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (step),
+    .scan_en (scan_en),
+    .gclk    (issue_clock)
+  );
+
+  always_ff @(posedge issue_clock)
+    if (!rst_n) begin
+      iss_col_valid <= '0;
+      iss_done <= '0;
+    end
+    else begin
+      iss_col_valid <= column_valid;
+      iss_done <= complete;
+    end
+
+  always_ff @(posedge issue_clock) begin
+    iss_col_warp <= column_warp;
+    iss_col_mask <= column_mask;
+    iss_pc <= lead_field[0 +: PC_BITS];
+    iss_src_a <= lead_field[FIELD_SRC_A +: REG_BITS];
+    iss_src_b <= lead_field[FIELD_SRC_B +: REG_BITS];
+    iss_src_c <= lead_field[FIELD_SRC_C +: REG_BITS];
+    iss_dst <= lead_field[FIELD_DST +: REG_BITS];
+    iss_nsrc <= lead_field[FIELD_NSRC +: 2];
+    iss_ctrl <= lead_field[FIELD_CTRL +: CTRL_BITS];
+  end
+
+endmodule
