@@ -1,0 +1,40 @@
+module vrf_read_xbar
+  import vrf_pkg::*;
+(
+  input  logic enable,
+  input  logic parity,
+  input  logic [DATA_BITS-1:0] even_data,
+  input  logic [DATA_BITS-1:0] odd_data,
+  input  logic [PAIRS*COLUMN_BITS-1:0] map_col,
+  input  logic [PAIRS-1:0] pair_valid,
+  output logic [DATA_BITS-1:0] data
+);
+
+  logic [DATA_BITS-1:0] column_data;
+
+  // parity swap
+  assign column_data = parity ? odd_data : even_data;
+
+  // one-hot and-or, zero where no column is selected
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+    logic [COLUMNS-1:0] select;
+    logic [PAIR_DATA_BITS-1:0] merged;
+
+    always_comb begin
+      for (int column = 0; column < COLUMNS; column++) begin
+        select[column] = enable & pair_valid[pair]
+                         & (map_col[pair*COLUMN_BITS +: COLUMN_BITS] == COLUMN_BITS'(column));
+      end
+    end
+
+    always_comb begin
+      merged = '0;
+      for (int column = 0; column < COLUMNS; column++) begin
+        merged = merged | (column_data[column*PAIR_DATA_BITS +: PAIR_DATA_BITS] & {PAIR_DATA_BITS{select[column]}});
+      end
+    end
+
+    assign data[pair*PAIR_DATA_BITS +: PAIR_DATA_BITS] = merged;
+  end
+
+endmodule
