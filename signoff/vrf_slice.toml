@@ -1,0 +1,79 @@
+include = "signoff/vrf_slice.limits.toml"
+design = "designs/vrf_slice.json"
+
+[files]
+synth = "build/vrf_slice/1_synth.v"
+def = "build/vrf_slice/final.def"
+gds = "build/vrf_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vrf_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vrf_slice.shift.sdc"]
+
+# the kit ships a typical view only, which serves every corner
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# slice port budgets, derived from the block's
+[[timing.port]]
+name = ["op_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["wr_*"]
+modes = ["func"]
+input_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["opnd_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
