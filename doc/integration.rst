@@ -1,0 +1,201 @@
+Ironwork-VRF integration
+========================
+
+Ironwork-VRF is delivered as one hard block, ``vrf_top``, for the ASAP7
+compute unit. It contains four hardened slices (``vrf_slice``, instances
+``u_slice0`` to ``u_slice3``) and the top's own logic, and it is signed off
+at 847 ps at the SS corner. The ports, registers and cycle behaviour are
+given in the *Ironwork-VRF interface* document. This document gives what the
+chip needs to place, clock, power and time the block.
+
+Numbers marked *estimate* come from the floorplan plan or from synthesis,
+and will be replaced by figures of the routed block.
+
+Outline and pins
+----------------
+
+The block is a 2:1 rectangle with its long edges north and south, first
+estimated at 600 x 300 um (*estimate*). The four slices stand in a row along
+the south edge, west to east, with channels of 10 to 12 um between them. A
+west column of about 45 um holds dispatch, the reconvergence stack, the APB
+registers and the synchronizers, and a north band of about 40 um holds the
+load and writeback registers. With the slice outline of the current
+floorplan, 124 x 279.45 um (*estimate*), the sum comes to about
+577 x 326 um, so the outline will move once the slice is placed.
+
+==========  ==============================================================
+edge        ports
+==========  ==============================================================
+west        ``op_*``, ``br_*``, ``apb_*``, ``pclk``, ``presetn``
+north       ``clk`` and ``rst_n`` at the centre, ``ld_*`` at the centre,
+            ``wb_*`` of each slice directly above it
+south       ``opnd_*`` of each slice, each pin in line with the slice pin
+            that drives it
+==========  ==============================================================
+
+Every signal pin is on M7 or below. M8 and M9 carry power only.
+
+Clocks
+------
+
+========  =======  ==========  ==========  ==================================
+clock     port     func        shift       domain
+========  =======  ==========  ==========  ==================================
+``clk``   ``clk``  847 ps      10,000 ps   every register but the APB side
+``pclk``  ``pclk`` 10,000 ps   10,000 ps   APB registers
+========  =======  ==========  ==========  ==================================
+
+The two clocks are asynchronous. Every path between them passes a two-flop
+synchronizer or a register that the snapshot handshake holds, and is
+bounded to 847 ps without clock latency. Uncertainty is 25 ps for setup and
+8 ps for hold in both modes. The block's port budgets count from the mean
+arrival of the clock at its registers, so the chip's tree must deliver
+``clk`` to the block pin balanced against that insertion delay, which the
+routed block's timing views give.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low. Each asserts at once and is
+released on the second rising edge of its own clock after the pin rises,
+through a synchronizer of two asynchronous-reset flops. The pins therefore
+need no timing against the clocks, and the constraints bound the pin to the
+synchronizer to one period of the clock it serves (847 ps for ``rst_n``,
+10,000 ps for ``presetn``). Either domain can be reset alone.
+
+``test_mode`` high bypasses both synchronizers, so that the tester drives the
+resets directly. It must be low in functional operation and high
+throughout scan.
+
+Power
+-----
+
+The rails are ``VDD`` and ``VSS``. The block takes them from the compute
+unit's bumps: for each rail a 50 um square grid of 16 um pads on M9, with
+``VSS`` offset from ``VDD`` by 25 um in x and in y. The sign-off feeds each
+rail at the M9 strap under each pad of its grid, with the grid's origin
+taken at 25 um from the block's south-west corner (*estimate* until the
+top's grid is drawn).
+
+The static drop is at most 3% of the supply on each rail. The top takes
+2.4% from the bumps to the slice pins on M6, and each slice 0.6% from its
+pins. Each register file macro counts 3 mW, and the block holds 130 of them
+(128 in the slices and 2 in the reconvergence stack).
+
+Routing
+-------
+
+Slices route M1 to M6 and have their supply pins on M6. The top routes M1
+to M7. Every third M7 track over the whole die is kept free by a routing
+blockage, for the chip's buses across the block, and the top's own M7
+power uses only the other tracks.
+
+Port budgets
+------------
+
+Budgets are the time outside the block, against the mean clock arrival at
+the block's registers. An input budget is the latest arrival at the pin
+after the clock edge, and an output budget is the time that the receiver
+needs before the next edge. Every minimum is 0. The chip must drive each
+input through a buffer no stronger than ``BUFx4_ASAP7_75t_L`` and may load
+each output with up to 10 fF.
+
+=============  ======  ============  ============  ============================
+ports          edge    input (ps)    output (ps)   clock
+=============  ======  ============  ============  ============================
+``op_*``       west    380           380           ``clk``
+``br_*``       west    425           425           ``clk``
+``apb_*``      west    5,000         5,000         ``pclk``
+``opnd_*``     south   340           340           ``clk``
+``wb_*``       north   340           340           ``clk``
+``ld_*``       north   465           465           ``clk``
+``scan_*``     any     40%           40%           ``clk``, chain 143 ``pclk``
+=============  ======  ============  ============  ============================
+
+In the shift mode every port takes 40% of the period of its clock, in and
+out.
+
+Slice budgets
+-------------
+
+The slice is timed alone against budgets derived from the block's. Each
+budget adds up the top's part of the path, with repeated wire at SS taken
+as 0.65 ps per um (BUFx4 repeaters on M4 and M5, from the kit's Liberty and
+wire resistance and capacitance), and the slice keeps the rest of the
+period less 25 ps of uncertainty. All figures are *estimates* until the top
+is placed.
+
+===============  =====  ======  ===========================================
+slice port       dir    delay   derivation
+===============  =====  ======  ===========================================
+``op_*``         in     470 ps  dispatch register clock to output (60),
+                                mask select (50) and about 550 um from the
+                                west column to the far slice (360)
+``op_done``      out    450 ps  about 450 um back to the credit counters
+                                in the west column (290), counter and ready
+                                logic (130), setup (30)
+``wr_*``         in     420 ps  load register clock to output (60), up to
+                                250 um of load broadcast (165), the write
+                                multiplexer with its grant fanout (130), and
+                                about 100 um down to the slice pin (65)
+``opnd_*``       out    400 ps  the block's 340 ps plus 60 ps for the south
+                                port buffer and its wire
+``opnd_ready``   in     400 ps  the block's 340 ps plus the same 60 ps
+``rst_n``        in     300 ps  synchronizer clock to output (70), test
+                                bypass (30) and about 300 um from the north
+                                centre to the farthest slice pin (200)
+``scan_*``,      both   45%     the block's 40% and 5% for the top's port
+``test_mode``                   buffers and wire
+every port,      both   45%     as for scan
+shift mode
+===============  =====  ======  ===========================================
+
+The ``rst_n`` budget holds only if the core reset synchronizer is placed
+near the north centre, where ``rst_n`` enters, and not in the west column.
+
+The slice gates ``opnd_valid`` with ``rst_n`` directly, which makes a path
+from the north edge to the south edge. Its timed sum (300 ps in, 400 ps
+out) leaves about 120 ps for some 280 um of wire, which cannot close. The
+path is false in the functional mode, because the output register is
+cleared while ``rst_n`` is low, so a release never raises ``opnd_valid``,
+and an assertion comes unclocked from the top's synchronizer. The slice's
+functional constraints cut it, and the shift mode keeps it timed at
+10,000 ps.
+
+Test
+----
+
+The block has 144 scan chains: 32 in each slice (``scan_in`` bits
+``32*s +: 32`` for slice ``s``) and 16 of the top's own registers (bits 128
+to 143). Each chain holds at most 512 flops of one clock domain. Chain 143
+carries the APB registers and is timed against ``pclk``, every other chain
+against ``clk``. ``scan_en`` high shifts every chain and opens every clock
+gate. Shift runs at 10,000 ps on both clocks with ``test_mode`` high.
+
+Views
+-----
+
+Each level is delivered with the views below, once it is routed. None is
+built yet.
+
+=====================  ==========================================  ========
+view                   contents                                    level
+=====================  ==========================================  ========
+netlist                the routed gate netlist                     both
+LEF                    outline, pins, obstructions                 both
+GDS                    the layout, with the macros merged          both
+Liberty                one view per corner (SS, TT, FF), written   both
+                       from the constraints without the clock
+                       port's driver
+SDC                    ``constraints/vrf_top.func.sdc`` and        top
+                       ``constraints/vrf_top.shift.sdc``
+SDC                    ``constraints/vrf_slice.func.sdc`` and      slice
+                       ``constraints/vrf_slice.shift.sdc``
+=====================  ==========================================  ========
+
+The constraints source the sign-off helper for port budgets. Before the
+clock tree exists they time against the ideal clock, and after it they take
+the register nearest the mean arrival as the reference pin. They are read
+once before the tree and once after it (with ``clock_tree_built`` set), and
+never a third time in one session, because an input delay with a reference
+pin cannot be replaced.
