@@ -24,7 +24,7 @@ module vrf_dispatch
   input  logic [SLICES-1:0] probe_stable,
 
   // stack actions of the dispatch registers
-  output logic [SLICES*WARP_BITS-1:0] step_warp,
+  output logic [GLOBAL_WARPS-1:0] step_named,
   output logic [SLICES-1:0] step_pop,
   output logic [SLICES-1:0] step_first_top,
   output logic [SLICES-1:0] step_first_below,
@@ -54,6 +54,7 @@ module vrf_dispatch
     logic op_clk;
     logic [OP_BITS-1:0] held_op;
     logic [WARP_BITS-1:0] held_warp;
+    logic [WARPS-1:0] held_named;
     logic held_valid;
     logic waiting;
     logic probe_valid;
@@ -93,8 +94,10 @@ module vrf_dispatch
       .gclk    (op_clk)
     );
 
+    // the warp is also kept one-hot, for the selects behind the register
     always_ff @(posedge op_clk) begin
       held_op <= incoming;
+      held_named <= WARPS'(1) << incoming_warp;
     end
 
     assign held_warp = held_op[OP_WARP_LSB +: WARP_BITS];
@@ -130,7 +133,7 @@ module vrf_dispatch
     assign wait_next = keep_waiting | (waiting & ~probe_valid);
     assign block_next = will_wait | wait_next;
 
-    assign step_warp[s*WARP_BITS +: WARP_BITS] = held_warp;
+    assign step_named[s*WARPS +: WARPS] = held_named;
     assign step_pop[s] = pop;
     assign step_first_top[s] = first_top;
     assign step_first_below[s] = first_below;
@@ -149,12 +152,17 @@ module vrf_dispatch
       logic take;
       logic give_done;
       logic give_discard;
+      logic empty_next;
       logic ready;
 
       assign take = transfer & (incoming_warp == WARP_BITS'(w));
       assign give_done = slice_op_done[GLOBAL];
-      assign give_discard = discard & (held_warp == WARP_BITS'(w));
+      assign give_discard = discard & held_named[w];
       assign credit_next = credit - CREDIT_BITS'(take) + CREDIT_BITS'(give_done) + CREDIT_BITS'(give_discard);
+
+      // no free credit after this edge, without waiting for the sum
+      assign empty_next = ~give_done & ~give_discard
+                          & ((credit == '0) | ((credit == CREDIT_BITS'(1)) & take));
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -162,7 +170,7 @@ module vrf_dispatch
           ready <= 1'b1;
         end else begin
           credit <= credit_next;
-          ready <= (credit_next != '0) & ~busy_next[GLOBAL] & ~block_next
+          ready <= ~empty_next & ~busy_next[GLOBAL] & ~block_next
                    & ~(arrives & (incoming_warp == WARP_BITS'(w)));
         end
       end
@@ -172,6 +180,7 @@ module vrf_dispatch
       always_ff @(posedge clk) begin
         if (rst_n) begin
           assert (credit_next <= CREDIT_BITS'(WINDOW_DEPTH));
+          assert (empty_next == (credit_next == '0));
         end
       end
     end

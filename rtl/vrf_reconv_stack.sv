@@ -30,7 +30,7 @@ module vrf_reconv_stack
   output logic [SLICES-1:0] probe_stable,
 
   // actions of the dispatch registers
-  input  logic [SLICES*WARP_BITS-1:0] step_warp,
+  input  logic [GLOBAL_WARPS-1:0] step_named,
   input  logic [SLICES-1:0] step_pop,
   input  logic [SLICES-1:0] step_first_top,
   input  logic [SLICES-1:0] step_first_below,
@@ -98,6 +98,8 @@ module vrf_reconv_stack
   outcome_t main;
   outcome_t skid;
   logic [GLOBAL_WARPS-1:0] named;
+  logic [GLOBAL_WARPS-1:0] arriving_named;
+  logic [GLOBAL_WARPS-1:0] skid_named;
   logic main_valid;
   logic skid_valid;
   logic ready_q;
@@ -121,22 +123,19 @@ module vrf_reconv_stack
   assign br_ready = ready_q & port_rst_n;
   assign accept = br_valid & br_ready;
 
-  function automatic logic stepped_on(input logic [GLOBAL_WARP_BITS-1:0] warp,
-                                      input logic [SLICES-1:0] pop,
-                                      input logic [SLICES-1:0] first_top,
-                                      input logic [SLICES*WARP_BITS-1:0] local_warp);
-    logic [SLICE_BITS-1:0] slice;
-    slice = warp[WARP_BITS +: SLICE_BITS];
-    return (pop[slice] | first_top[slice])
-           & (local_warp[int'(slice)*WARP_BITS +: WARP_BITS] == warp[WARP_BITS-1:0]);
-  endfunction
+  // warps that a dispatch register changes in this cycle
+  logic [GLOBAL_WARPS-1:0] touched;
+
+  for (genvar g = 0; g < GLOBAL_WARPS; g++) begin : g_touched
+    assign touched[g] = (step_pop[g / WARPS] | step_first_top[g / WARPS]) & step_named[g];
+  end
 
   // an outcome waits a cycle where a dispatch register changes the same warp,
   // so that the op sent with it acts first, as it took the mask from before;
   // it waits once more where its snapshot missed such a change
   logic stale;
 
-  assign hold = main_valid & stepped_on(main.warp, step_pop, step_first_top, step_warp);
+  assign hold = main_valid & |(named & touched);
   assign decide = main_valid & ~hold & ~stale;
   assign advance = ~main_valid | decide;
 
@@ -157,13 +156,16 @@ module vrf_reconv_stack
   );
 
   // the named warp is kept one-hot, as it selects all the state below
+  assign arriving_named = GLOBAL_WARPS'(1) << br_warp;
+
   always_ff @(posedge main_clk) begin
     main <= skid_valid ? skid : arriving;
-    named <= GLOBAL_WARPS'(1) << (skid_valid ? skid.warp : arriving.warp);
+    named <= skid_valid ? skid_named : arriving_named;
   end
 
   always_ff @(posedge skid_clk) begin
     skid <= arriving;
+    skid_named <= arriving_named;
   end
 
   always_ff @(posedge clk) begin
@@ -217,7 +219,7 @@ module vrf_reconv_stack
   logic [DEPTH_BITS-1:0] cur_depth;
 
   assign source_warp = ~advance ? main.warp : skid_valid ? skid.warp : arriving.warp;
-  assign source_named = GLOBAL_WARPS'(1) << source_warp;
+  assign source_named = ~advance ? named : skid_valid ? skid_named : arriving_named;
   assign source_valid = ~advance | skid_valid | accept;
   assign forward = decide & (source_warp == main.warp);
 
@@ -248,15 +250,14 @@ module vrf_reconv_stack
     if (!rst_n) begin
       stale <= 1'b0;
     end else begin
-      stale <= source_valid & stepped_on(source_warp, step_pop, step_first_top, step_warp);
+      stale <= source_valid & |(source_named & touched);
     end
   end
 
   // ops of a warp whose outcome waits for a fresh snapshot are held back a cycle
   logic [GLOBAL_WARPS-1:0] outcome_wait;
 
-  assign outcome_wait = source_named
-                        & {GLOBAL_WARPS{source_valid & stepped_on(source_warp, step_pop, step_first_top, step_warp)}};
+  assign outcome_wait = source_named & touched & {GLOBAL_WARPS{source_valid}};
 
   assign reported = main.report & cur_active;
   assign seen_next = cur_seen | reported;
@@ -282,6 +283,16 @@ module vrf_reconv_stack
   assign push_row.path = arrived;
   assign push_row.mask = cur_active;
 
+  // state of the named warp after the decision, on one bus for all warps,
+  // so that the warps' enables need not wait for the decision
+  logic [LANES-1:0] outcome_active;
+  row_t outcome_top;
+  logic [DEPTH_BITS-1:0] outcome_depth;
+
+  assign outcome_active = set_active ? new_active : cur_active;
+  assign outcome_top = push ? push_row : cur_top;
+  assign outcome_depth = push ? cur_depth + DEPTH_BITS'(1) : cur_depth;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       overflow_event <= 1'b0;
@@ -299,12 +310,16 @@ module vrf_reconv_stack
   logic [SLICES-1:0][LANES-1:0] step_new_active;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_step
-    logic [GLOBAL_WARP_BITS-1:0] warp;
-
-    assign warp = {SLICE_BITS'(s), step_warp[s*WARP_BITS +: WARP_BITS]};
-    assign step_active[s] = active[warp];
-    assign step_top[s] = top[warp].mask;
-    assign step_below[s] = below[warp].mask;
+    always_comb begin
+      step_active[s] = '0;
+      step_top[s] = '0;
+      step_below[s] = '0;
+      for (int w = 0; w < WARPS; w++) begin
+        step_active[s] = step_active[s] | (active[s*WARPS + w] & {LANES{step_named[s*WARPS + w]}});
+        step_top[s] = step_top[s] | (top[s*WARPS + w].mask & {LANES{step_named[s*WARPS + w]}});
+        step_below[s] = step_below[s] | (below[s*WARPS + w].mask & {LANES{step_named[s*WARPS + w]}});
+      end
+    end
 
     // first arrival: the row less the finished path; pop: the row; pop and a
     // first arrival at the next row: that row less the one just popped
@@ -325,15 +340,13 @@ module vrf_reconv_stack
   // warps
   for (genvar g = 0; g < GLOBAL_WARPS; g++) begin : g_warp
     localparam int SLICE = g / WARPS;
-    localparam int LOCAL = g % WARPS;
 
     logic stepped;
     logic pop_here;
     logic first_top_here;
     logic first_below_here;
     logic push_here;
-    logic active_here;
-    logic collect_here;
+    logic outcome_here;
     logic returning;
     logic refill_here;
     logic refill_wanted;
@@ -355,13 +368,12 @@ module vrf_reconv_stack
     logic [DEPTH_BITS-1:0] depth_q;
     logic pending_q;
 
-    assign stepped = step_warp[SLICE*WARP_BITS +: WARP_BITS] == WARP_BITS'(LOCAL);
+    assign stepped = step_named[g];
     assign pop_here = step_pop[SLICE] & stepped;
     assign first_top_here = step_first_top[SLICE] & stepped;
     assign first_below_here = step_first_below[SLICE] & stepped;
     assign push_here = push & named[g];
-    assign active_here = set_active & named[g];
-    assign collect_here = decide & named[g];
+    assign outcome_here = decide & named[g];
 
     assign returning = return_valid & (return_warp == GLOBAL_WARP_BITS'(g));
     assign refill_here = pending_q & returning & ~push_here;
@@ -379,19 +391,19 @@ module vrf_reconv_stack
     vrf_clock_gate u_row_gate (
       .clk     (clk),
       .rst_n   (rst_n),
-      .enable  (push_here | pop_here),
+      .enable  (outcome_here | pop_here),
       .scan_en (scan_en),
       .gclk    (row_clk)
     );
 
     always_ff @(posedge row_clk) begin
-      top_rpc_q <= push_here ? push_row.rpc : below_q.rpc;
-      top_mask_q <= push_here ? push_row.mask : below_q.mask;
+      top_rpc_q <= outcome_here ? outcome_top.rpc : below_q.rpc;
+      top_mask_q <= outcome_here ? outcome_top.mask : below_q.mask;
     end
 
     always_ff @(posedge clk) begin
-      if (push_here) begin
-        top_path_q <= push_row.path;
+      if (outcome_here) begin
+        top_path_q <= outcome_top.path;
       end else if (pop_here) begin
         top_path_q <= below_q.path | first_below_here;
       end else if (first_top_here) begin
@@ -416,7 +428,7 @@ module vrf_reconv_stack
     vrf_clock_gate u_active_gate (
       .clk     (clk),
       .rst_n   (rst_n),
-      .enable  (active_here | pop_here | first_top_here),
+      .enable  (outcome_here | pop_here | first_top_here),
       .scan_en (scan_en),
       .gclk    (active_clk)
     );
@@ -425,7 +437,7 @@ module vrf_reconv_stack
       if (!rst_n) begin
         active_q <= '1;
       end else begin
-        active_q <= active_here ? new_active : step_new_active[SLICE];
+        active_q <= outcome_here ? outcome_active : step_new_active[SLICE];
       end
     end
 
@@ -433,7 +445,7 @@ module vrf_reconv_stack
     vrf_clock_gate u_collect_gate (
       .clk     (clk),
       .rst_n   (rst_n),
-      .enable  (collect_here),
+      .enable  (outcome_here),
       .scan_en (scan_en),
       .gclk    (collect_clk)
     );
@@ -453,8 +465,8 @@ module vrf_reconv_stack
         depth_q <= '0;
         pending_q <= 1'b0;
       end else begin
-        if (push_here) begin
-          depth_q <= depth_q + DEPTH_BITS'(1);
+        if (outcome_here) begin
+          depth_q <= outcome_depth;
         end else if (pop_here) begin
           depth_q <= depth_q - DEPTH_BITS'(1);
         end
@@ -484,7 +496,7 @@ module vrf_reconv_stack
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(push_here && (pop_here || first_top_here)));
+        assert (!(outcome_here && (pop_here || first_top_here)));
         assert (!(pop_here && pending_q));
       end
     end

@@ -102,7 +102,7 @@ module vrf_top
   logic [SLICES-1:0] probe_hit_below;
   logic [SLICES-1:0] probe_path_below;
   logic [SLICES-1:0] probe_stable;
-  logic [SLICES*WARP_BITS-1:0] step_warp;
+  logic [GLOBAL_WARPS-1:0] step_named;
   logic [SLICES-1:0] step_pop;
   logic [SLICES-1:0] step_first_top;
   logic [SLICES-1:0] step_first_below;
@@ -132,7 +132,7 @@ module vrf_top
     .probe_hit_below  (probe_hit_below),
     .probe_path_below (probe_path_below),
     .probe_stable     (probe_stable),
-    .step_warp        (step_warp),
+    .step_named       (step_named),
     .step_pop         (step_pop),
     .step_first_top   (step_first_top),
     .step_first_below (step_first_below),
@@ -165,7 +165,7 @@ module vrf_top
     .probe_hit_below  (probe_hit_below),
     .probe_path_below (probe_path_below),
     .probe_stable     (probe_stable),
-    .step_warp        (step_warp),
+    .step_named       (step_named),
     .step_pop         (step_pop),
     .step_first_top   (step_first_top),
     .step_first_below (step_first_below),
