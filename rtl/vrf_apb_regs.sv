@@ -54,7 +54,7 @@ module vrf_apb_regs
   logic copy;
   logic wipe;
   logic [SLICES-1:0] issue_seen;
-  logic [SLICES-1:0][DONE_BITS-1:0] done_seen;
+  logic [GLOBAL_WARPS-1:0] done_seen;
   logic [SLICES-1:0][DONE_BITS-1:0] done_count;
   logic [STATUS_BITS-1:0] status;
   logic [SLICES-1:0][APB_DATA_BITS-1:0] issues;
@@ -67,7 +67,7 @@ module vrf_apb_regs
     for (int s = 0; s < SLICES; s++) begin
       done_count[s] = '0;
       for (int w = 0; w < WARPS; w++) begin
-        done_count[s] = done_count[s] + DONE_BITS'(op_done[s*WARPS + w]);
+        done_count[s] = done_count[s] + DONE_BITS'(done_seen[s*WARPS + w]);
       end
     end
   end
@@ -84,11 +84,11 @@ module vrf_apb_regs
     end else begin
       snap_ack <= snap_request_sync;
       issue_seen <= opnd_valid & opnd_ready & ~opnd_beat;
-      done_seen <= done_count;
+      done_seen <= op_done;
       status <= (wipe ? '0 : status) | {report_event, overflow_event};
       for (int s = 0; s < SLICES; s++) begin
         issues[s] <= (wipe ? '0 : issues[s]) + APB_DATA_BITS'(issue_seen[s]);
-        ops[s] <= (wipe ? '0 : ops[s]) + APB_DATA_BITS'(done_seen[s]);
+        ops[s] <= (wipe ? '0 : ops[s]) + APB_DATA_BITS'(done_count[s]);
       end
     end
   end

@@ -148,6 +148,7 @@ module vrf_dispatch
     for (genvar w = 0; w < WARPS; w++) begin : g_warp
       localparam int GLOBAL = s * WARPS + w;
       logic [CREDIT_BITS-1:0] credit;
+      logic [CREDIT_BITS-1:0] credit_kept;
       logic [CREDIT_BITS-1:0] credit_next;
       logic take;
       logic give_done;
@@ -158,7 +159,9 @@ module vrf_dispatch
       assign take = transfer & (incoming_warp == WARP_BITS'(w));
       assign give_done = slice_op_done[GLOBAL];
       assign give_discard = discard & held_named[w];
-      assign credit_next = credit - CREDIT_BITS'(take) + CREDIT_BITS'(give_done) + CREDIT_BITS'(give_discard);
+      // the transfer of this edge comes late, so it only selects between two sums
+      assign credit_kept = credit + CREDIT_BITS'(give_done) + CREDIT_BITS'(give_discard);
+      assign credit_next = take ? credit_kept - CREDIT_BITS'(1) : credit_kept;
 
       // no free credit after this edge, without waiting for the sum
       assign empty_next = ~give_done & ~give_discard
