@@ -1,5 +1,6 @@
 # gatesyn tools/synth.tcl key=value ..
-# keys: design (json), sdc, out (folder), threads, macros (names, comma separated)
+# keys: design (json), sdc, out (folder), threads, macros (kit macro names, comma separated),
+# blocks (hardened blocks as name:liberty:lef, comma separated)
 foreach word $argv {
   if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
     error "synth.tcl: '$word' is not key=value"
@@ -12,6 +13,10 @@ foreach key {design sdc out threads} {
 set macros {}
 if {[info exists arg(macros)] && $arg(macros) ne ""} {
   set macros [split $arg(macros) ,]
+}
+set blocks {}
+if {[info exists arg(blocks)] && $arg(blocks) ne ""} {
+  foreach item [split $arg(blocks) ,] { lappend blocks [split $item :] }
 }
 
 # design description
@@ -43,10 +48,16 @@ foreach group {AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_
 foreach macro $macros {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
+foreach item $blocks {
+  read_liberty [lindex $item 1]
+}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 foreach macro $macros {
   read_lef $platform/lef/$macro.lef
+}
+foreach item $blocks {
+  read_lef [lindex $item 2]
 }
 flow_source $platform/setRC.tcl
 
@@ -63,6 +74,10 @@ set_keep_hierarchy -all -across
 set read_options {}
 foreach dir $includes { lappend read_options -include $dir }
 foreach define $defines { lappend read_options -define $define }
+# a hardened block comes from its timing view, so its RTL is left out
+foreach item $blocks {
+  set files [lsearch -all -inline -not $files */[lindex $item 0].sv]
+}
 read_rtl -top $top {*}$read_options {*}$files
 read_sdc -read_dir /opt/signoff $arg(sdc)
 

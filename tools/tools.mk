@@ -17,3 +17,6 @@ SIM = poppy sim
 
 # equivalence: $(EQUIV) JOB.yaml
 EQUIV = eqcheck --config
+
+# sign-off checks: $(SIGNOFF) run CONFIG ..
+SIGNOFF = signoff
