@@ -1,0 +1,70 @@
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: flow synth-slice floorplan-slice place-slice grt-slice abstract-slice early-slice ci FORCE
+
+SLICE := build/vrf_slice
+SLICE_DESIGN ?= designs/vrf_slice.json
+SLICE_SDC ?= constraints/vrf_slice.func.sdc
+SLICE_MACROS := fakeregfile_128x64
+SLICE_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN))
+SLICE_FLOW := flow/common/stage.tcl flow/common/platform.tcl flow/common/regions.tcl flow/common/reports.tcl \
+  flow/vrf_slice/settings.tcl
+SLICE_ENV = LEVEL=vrf_slice BUILD_DIR=$(SLICE) SDC=$(SLICE_SDC) NETLIST=$(SLICE)/1_synth.v
+
+flow: grt-slice
+
+synth-slice: $(SLICE)/1_synth.v
+floorplan-slice: $(SLICE)/2_3_scan.odb
+place-slice: $(SLICE)/3_2_place.odb $(SLICE)/3_2_place.png
+grt-slice: place-slice $(SLICE)/4_grt.odb $(SLICE)/4_grt.png
+
+abstract-slice: $(SLICE)/vrf_slice.lef
+
+# constraints and taps of the floorplan against the slice's limits
+early-slice: $(SLICE)/2_3_scan.odb
+	$(SIGNOFF) run signoff/vrf_slice.toml --early $(SLICE)/2_3_scan.def
+
+ci: early-slice
+
+# a stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes
+define stamp
+	@mkdir -p $(@D)/logs
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# slice synthesis
+$(SLICE)/1_synth.inputs: FORCE
+	$(call stamp,$(SLICE_DESIGN) $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk)
+
+$(SLICE)/1_synth.v: $(SLICE)/1_synth.inputs
+	$(SYNTH) design=$(SLICE_DESIGN) sdc=$(SLICE_SDC) out=$(SLICE) macros=$(SLICE_MACROS) \
+	  > $(SLICE)/logs/1_synth.log 2>&1
+
+# slice layout: each stage reads the database of the one before
+define slice_stage
+$(SLICE)/$(1).inputs: $(SLICE)/$(3) FORCE
+	$$(call stamp,$(SLICE)/$(3) flow/vrf_slice/$(2).tcl $(SLICE_FLOW) $(SLICE_SDC))
+
+$(SLICE)/$(1).odb: $(SLICE)/$(1).inputs
+	$(SLICE_ENV) $$(PNR) flow/vrf_slice/$(2).tcl > $(SLICE)/logs/$(1).log 2>&1
+endef
+$(eval $(call slice_stage,2_1_floorplan,floorplan,1_synth.v))
+$(eval $(call slice_stage,2_2_pdn,pdn,2_1_floorplan.odb))
+$(eval $(call slice_stage,2_3_scan,scan_swap,2_2_pdn.odb))
+$(eval $(call slice_stage,3_1_stitch,scan_stitch,2_3_scan.odb))
+$(eval $(call slice_stage,3_2_place,place,3_1_stitch.odb))
+$(eval $(call slice_stage,4_grt,grt,3_2_place.odb))
+
+# abstract and slow timing view of the placed slice, for the top
+$(SLICE)/vrf_slice.inputs: $(SLICE)/3_2_place.odb FORCE
+	$(call stamp,$(SLICE)/3_2_place.odb flow/vrf_slice/abstract.tcl $(SLICE_FLOW) $(SLICE_SDC))
+
+$(SLICE)/vrf_slice.lef: $(SLICE)/vrf_slice.inputs
+	$(SLICE_ENV) $(PNR) flow/vrf_slice/abstract.tcl > $(SLICE)/logs/abstract.log 2>&1
+
+$(SLICE)/%.png: $(SLICE)/%.odb flow/common/picture.tcl
+	LEVEL=vrf_slice DEF=$(SLICE)/$*.def IMAGE=$@ $(VIEW) flow/common/picture.tcl > $(SLICE)/logs/$*.picture.log 2>&1
+
+FORCE:

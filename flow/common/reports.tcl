@@ -1,0 +1,131 @@
+proc report_stage {name} {
+  set file $::build/$name.report.txt
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # cells and area
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  set flops 0
+  set gates 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP}} { continue }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    set master_name [$master getName]
+    if {[regexp {^(SDF|DFF)} $master_name]} { incr flops }
+    if {[regexp {^ICG} $master_name]} { incr gates }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+
+  # density around the regroup scheduler: the box of the middle 90% of its cells in x and y
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {![string match $::density_unit [$inst getName]]} { continue }
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set density_line "no cells match $::density_unit"
+  if {[llength $xs] > 0} {
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set low [expr {int(0.05 * [llength $xs])}]
+    set high [expr {int(0.95 * [llength $xs]) - 1}]
+    set x0 [lindex $xs $low]
+    set x1 [lindex $xs $high]
+    set y0 [lindex $ys $low]
+    set y1 [lindex $ys $high]
+    set inside 0.0
+    set own 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} { continue }
+      set box [$inst getBBox]
+      set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$cx < $x0 || $cx > $x1 || $cy < $y0 || $cy > $y1} { continue }
+      set area [expr {[$master getWidth] * double([$master getHeight])}]
+      set inside [expr {$inside + $area}]
+      if {[string match $::density_unit [$inst getName]]} { set own [expr {$own + $area}] }
+    }
+    set box_area [expr {($x1 - $x0) * double($y1 - $y0)}]
+    set density_line [format "density around %s: %.1f%% in %.1f x %.1f um at (%.1f %.1f), of which its own cells %.1f%%" \
+      $::density_unit [expr {100 * $inside / $box_area}] [expr {($x1 - $x0) / double($dbu)}] \
+      [expr {($y1 - $y0) / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+      [expr {100 * $own / $box_area}]]
+  }
+
+  set channel [open $file w]
+  puts $channel "stage $name"
+  puts $channel [format "cells %d (flops %d, clock gates %d), cell area %.1f um2, macros %.1f um2" \
+    $cells $flops $gates $cell_area $macro_area]
+  puts $channel [format "utilization %.1f%% of a %.1f um2 core" \
+    [expr {100 * ($cell_area + $macro_area) / $core_area}] $core_area]
+  puts $channel $density_line
+  puts $channel [format "setup wns %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+  puts $channel [format "hold worst %.1f ps (ideal clocks)" [sta::worst_slack -min]]
+  close $channel
+  report_checks -path_delay max -group_path_count 10 -format end >> $file
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout >> $file
+  puts [exec cat $file | head -6]
+}
+
+# horizontal routes over the centre line of the die in each band, from the global route guides
+proc report_centre_line {guides file} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  set bands {}
+  foreach {band y0 y1} $::centre_bands {
+    lappend bands $band [expr {round($y0 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+
+  array set used {}
+  set channel [open $guides]
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] != 5} { continue }
+    lassign $line x0 y0 x1 y1 layer
+    if {$x0 >= $centre || $x1 <= $centre} { continue }
+    foreach {band b0 b1} $bands {
+      if {$y0 < $b1 && $y1 > $b0} {
+        set span [expr {(min($y1, $b1) - max($y0, $b0)) / double($y1 - $y0)}]
+        if {![info exists used($band,$layer)]} { set used($band,$layer) 0.0 }
+        set used($band,$layer) [expr {$used($band,$layer) + $span}]
+      }
+    }
+  }
+  close $channel
+
+  set out [open $file w]
+  puts $out [format "%-8s %-6s %8s %8s %8s" band layer routes tracks usage]
+  foreach {band b0 b1} $bands {
+    foreach grid [$block getTrackGrids] {
+      set layer [$grid getTechLayer]
+      if {[$layer getDirection] ne "HORIZONTAL"} { continue }
+      set name [$layer getName]
+      if {[$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > $::top_routing_level} { continue }
+      set tracks 0
+      foreach y [$grid getGridY] {
+        if {$y >= $b0 && $y < $b1} { incr tracks }
+      }
+      set routes 0.0
+      if {[info exists used($band,$name)]} { set routes $used($band,$name) }
+      puts $out [format "%-8s %-6s %8.0f %8d %7.1f%%" $band $name $routes $tracks [expr {100.0 * $routes / max(1, $tracks)}]]
+    }
+  }
+  close $out
+  puts [exec cat $file]
+}

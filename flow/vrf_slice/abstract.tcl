@@ -1,0 +1,10 @@
+source flow/common/stage.tcl
+
+# the constraints leave out the clock port's driving cell under timing_view, which the model would add to
+# every arc
+set timing_view 1
+open_stage 3_2_place
+estimate_parasitics -placement
+
+write_abstract_lef -bloat_occupied_layers $build/vrf_slice.lef
+write_timing_model -cell_name vrf_slice -library_name vrf_slice_SS $build/vrf_slice_SS.lib
