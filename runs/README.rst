@@ -1,0 +1,86 @@
+Runs
+====
+
+Each run of the flow that decided something has a record here. Slice runs
+are named ``s`` and a number. Every figure is at SS with the functional
+constraints: scan flops and clock gates in place, 5% on-chip variation,
+25 ps of setup uncertainty, and ideal clocks, so hold is only indicative.
+Slack is given at placement and, after a slash, at global route, which
+repairs timing on the routed wires from run s7 on. Overflow is the router's
+share of the die asking for more than detailed routing can fill (the
+adjusted capacity), and the number of gcell edges short of free tracks.
+Cells and cell area are counted after placement, taps excluded, macros
+(8,989 um2) apart.
+
+Runs s1 to s3 used the slice RTL of the working tree before commit 71b274e.
+From s4 on, the netlist is the first synthesis of that commit.
+
+=====  ============  =================  ==================  ========  ===============  ======  ==========
+run    stage         WNS (ps)           TNS (ns)            hold      overflow         cells   area (um2)
+=====  ============  =================  ==================  ========  ===============  ======  ==========
+s1     global route  -242.2 / -397.5    -71.4 / -123.0      -11.3     43%, 0 edges     78,986  11,919
+s2     placement     -171.0             n/a                 -11.2     not routed       79,061  11,908
+s3     global route  -133.7 / -272.4    -58.9 / -201.5      -11.4     39%, 3 edges     80,186  12,007
+s4     global route  -597.6 / n/a       -611.4 / n/a        -11.2     85%, 93,591      87,436  12,646
+s5     global route  -126.5 / -499.4    -52.3 / -1,452.3    -11.2     83%, 87,349      87,227  12,635
+s6     global route  -27.9 / -192.0     -1.9 / -150.5       -11.4     42%, 0 edges     80,915  12,161
+s7     global route  +3.3 / -72.6       0 / -15.9           -11.4     45%, 0 edges     81,205  12,212
+s8     global route  +8.5 / -77.9       0 / -17.0           -11.4     47%, 3 edges     80,626  12,193
+s9     global route  -55.2 / -88.3      -8.3 / -42.9        -11.3     38%, 0 edges     81,420  12,212
+=====  ============  =================  ==================  ========  ===============  ======  ==========
+
+Records: `s1 <s1.rst>`_, `s2 <s2.rst>`_, `s3 <s3.rst>`_, `s4 <s4.rst>`_,
+`s5 <s5.rst>`_, `s6 <s6.rst>`_, `s7 <s7.rst>`_, `s8 <s8.rst>`_,
+`s9 <s9.rst>`_.
+
+First synthesis
+---------------
+
+The slice's first synthesis, of commit 71b274e, as the flow runs it (module
+borders kept for naming, logic optimised across them):
+
+=================  ======  =========  ==========
+instance           cells   registers  area (um2)
+=================  ======  =========  ==========
+(top level)        12,872  0          1,485.8
+``u_bank_array``   1,343   8          8,880.5
+``u_collector``    1,026   1,024      298.9
+``u_lane_map``     6,209   240        725.8
+``u_operand_out``  21,642  4,681      3,223.2
+``u_regroup``      12,508  4,889      2,312.1
+``u_write_path``   13,035  2,315      2,012.6
+total              68,635  13,157     18,938.9
+=================  ======  =========  ==========
+
+The areas hold the 32 macros at their Liberty area (275.19 um2 each, in
+``u_bank_array``). Logic without registers, such as the read crossbars,
+dissolves into its neighbours under optimisation across borders. With the
+borders kept as walls the same RTL gives 70,403 cells: read crossbars
+10,372 and 10,459, write crossbar 10,075, operand output 11,701, collector
+3,087, lane map 7,031, scheduler 12,517, write path 4,654, bank array 326.
+
+Slice outline
+-------------
+
+The width is set by the macro row: four facing pairs of 2 x 8.36 um stacks
+and a 14 um channel, 122.88 um, on a core of 2,276 sites (122.904 um) with
+0.54 um to the die edge on each side, 123.984 um in all. The core area is
+that of cells and macros at 56% utilization, with each flop counted as the
+scan flop that the layout puts in its place:
+
+============================================  ===========
+term                                          um2
+============================================  ===========
+cells of the first synthesis                  10,132.9
+scan flops over plain flops, 13,157 x 0.0729  959.1
+macros, 32 x 8.36 x 33.6                      8,988.7
+sum                                           20,080.7
+core at 56%                                   35,858.4
+============================================  ===========
+
+That is 291.76 um of core height, rounded up to 1,081 rows (291.87 um), and
+a die of 123.984 x 292.95 um. Without the scan flops the core came to 1,029
+rows (278.91 um die), where placement reached 62.3% (run s8). Of the core
+height, the macro row takes 134.4 um and the south band 75.6 um up to it,
+sized for the lane-pair logic (about 315 um2 a pair). The north band takes
+the remaining 81.8 um, the scheduler's 44 um strip among it.
