@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: flow synth-slice floorplan-slice place-slice grt-slice abstract-slice early-slice ci FORCE
+.PHONY: flow synth-slice floorplan-slice place-slice grt-slice abstract-slice early-slice synth-top floorplan-top place-top ci FORCE
 
 SLICE := build/vrf_slice
 SLICE_DESIGN ?= designs/vrf_slice.json
@@ -12,7 +12,16 @@ SLICE_FLOW := flow/common/stage.tcl flow/common/platform.tcl flow/common/regions
   flow/vrf_slice/settings.tcl
 SLICE_ENV = LEVEL=vrf_slice BUILD_DIR=$(SLICE) SDC=$(SLICE_SDC) NETLIST=$(SLICE)/1_synth.v
 
-flow: grt-slice
+TOP := build/vrf_top
+TOP_DESIGN ?= design.json
+TOP_SDC ?= constraints/vrf_top.func.sdc
+TOP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
+TOP_BLOCKS := vrf_slice:$(SLICE)/vrf_slice_SS.lib:$(SLICE)/vrf_slice.lef
+TOP_FLOW := flow/common/stage.tcl flow/common/platform.tcl flow/common/regions.tcl flow/common/reports.tcl \
+  flow/vrf_top/settings.tcl
+TOP_ENV = LEVEL=vrf_top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) NETLIST=$(TOP)/1_synth.v
+
+flow: grt-slice floorplan-top
 
 synth-slice: $(SLICE)/1_synth.v
 floorplan-slice: $(SLICE)/2_3_scan.odb
@@ -20,6 +29,9 @@ place-slice: $(SLICE)/3_2_place.odb $(SLICE)/3_2_place.png
 grt-slice: place-slice $(SLICE)/4_grt.odb $(SLICE)/4_grt.png
 
 abstract-slice: $(SLICE)/vrf_slice.lef
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_3_scan.odb $(TOP)/2_2_pdn.png
+place-top: $(TOP)/3_2_place.odb $(TOP)/3_2_place.png
 
 # constraints and taps of the floorplan against the slice's limits
 early-slice: $(SLICE)/2_3_scan.odb
@@ -63,6 +75,31 @@ $(SLICE)/vrf_slice.inputs: $(SLICE)/3_2_place.odb FORCE
 
 $(SLICE)/vrf_slice.lef: $(SLICE)/vrf_slice.inputs
 	$(SLICE_ENV) $(PNR) flow/vrf_slice/abstract.tcl > $(SLICE)/logs/abstract.log 2>&1
+
+# top synthesis, with the slice by its abstract and timing view
+$(TOP)/1_synth.inputs: $(SLICE)/vrf_slice.lef FORCE
+	$(call stamp,$(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(SLICE)/vrf_slice.lef $(SLICE)/vrf_slice_SS.lib \
+	  tools/synth.tcl tools/tools.mk)
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.inputs
+	$(SYNTH) design=$(TOP_DESIGN) sdc=$(TOP_SDC) out=$(TOP) macros=fakeregfile_128x64 blocks=$(TOP_BLOCKS) \
+	  > $(TOP)/logs/1_synth.log 2>&1
+
+# top layout
+define top_stage
+$(TOP)/$(1).inputs: $(TOP)/$(3) FORCE
+	$$(call stamp,$(TOP)/$(3) flow/vrf_top/$(2).tcl $(TOP_FLOW) $(TOP_SDC) $(SLICE)/vrf_slice.lef)
+
+$(TOP)/$(1).odb: $(TOP)/$(1).inputs
+	$(TOP_ENV) $$(PNR) flow/vrf_top/$(2).tcl > $(TOP)/logs/$(1).log 2>&1
+endef
+$(eval $(call top_stage,2_1_floorplan,floorplan,1_synth.v))
+$(eval $(call top_stage,2_2_pdn,pdn,2_1_floorplan.odb))
+$(eval $(call top_stage,2_3_scan,scan_swap,2_2_pdn.odb))
+$(eval $(call top_stage,3_2_place,place,2_3_scan.odb))
+
+$(TOP)/%.png: $(TOP)/%.odb flow/common/picture.tcl
+	LEVEL=vrf_top DEF=$(TOP)/$*.def IMAGE=$@ $(VIEW) flow/common/picture.tcl > $(TOP)/logs/$*.picture.log 2>&1
 
 $(SLICE)/%.png: $(SLICE)/%.odb flow/common/picture.tcl
 	LEVEL=vrf_slice DEF=$(SLICE)/$*.def IMAGE=$@ $(VIEW) flow/common/picture.tcl > $(SLICE)/logs/$*.picture.log 2>&1

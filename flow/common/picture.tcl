@@ -6,6 +6,9 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
+foreach {name lef liberty} $blocks {
+  read_lef $lef
+}
 read_def $::env(DEF)
 
 # the display controls need the GUI, so rows and supply wires leave this session's copy instead

@@ -1,4 +1,5 @@
 set macros {fakeregfile_128x64}
+set blocks {}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
