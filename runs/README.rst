@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run of the flow that decided something has a record here. Slice runs
-are named ``s`` and a number. Every figure is at SS with the functional
+are named ``s`` and a number, top runs ``t`` and a number. Every figure is at SS with the functional
 constraints: scan flops and clock gates in place, 5% on-chip variation,
 25 ps of setup uncertainty, and ideal clocks, so hold is only indicative.
 Slack is given at placement and, after a slash, at global route, which
@@ -10,7 +10,7 @@ repairs timing on the routed wires from run s7 on. Overflow is the router's
 share of the die asking for more than detailed routing can fill (the
 adjusted capacity), and the number of gcell edges short of free tracks.
 Cells and cell area are counted after placement, taps excluded, macros
-(8,989 um2) apart.
+(8,989 um2 in a slice) and slices apart.
 
 Runs s1 to s3 used the slice RTL of the working tree before commit 71b274e.
 From s4 on, the netlist is the first synthesis of that commit.
@@ -27,11 +27,12 @@ s6     global route  -27.9 / -192.0     -1.9 / -150.5       -11.4     42%, 0 edg
 s7     global route  +3.3 / -72.6       0 / -15.9           -11.4     45%, 0 edges     81,205  12,212
 s8     global route  +8.5 / -77.9       0 / -17.0           -11.4     47%, 3 edges     80,626  12,193
 s9     global route  -55.2 / -88.3      -8.3 / -42.9        -11.3     38%, 0 edges     81,420  12,212
+t1     placement     -227.5             -44.6               -8.3      not routed       57,704  9,956
 =====  ============  =================  ==================  ========  ===============  ======  ==========
 
 Records: `s1 <s1.rst>`_, `s2 <s2.rst>`_, `s3 <s3.rst>`_, `s4 <s4.rst>`_,
 `s5 <s5.rst>`_, `s6 <s6.rst>`_, `s7 <s7.rst>`_, `s8 <s8.rst>`_,
-`s9 <s9.rst>`_.
+`s9 <s9.rst>`_, `t1 <t1.rst>`_.
 
 First synthesis
 ---------------

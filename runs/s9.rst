@@ -29,9 +29,11 @@ the placement alone (+8.5 ps in run s8, -55.2 ps here)::
     setup wns -55.2 ps, tns -8253.2 ps                     (placement)
     setup wns -88.3 ps, tns -42892.4 ps                    (global route)
 
-Not yet checked: hold with a clock tree, the shift mode, and detailed
-routing. The tap rule was checked by the early sign-off on the floorplan of
-run s4, not on this outline.
+The early sign-off (``signoff run --early``, with a configuration in
+``build/`` that points at a design description of the slice's RTL, since
+the project's has not landed) passed lock, placement (the tap rule, judged
+by the rows), exceptions, constrained and sdc on this floorplan. Not yet
+checked: hold with a clock tree, the shift mode, and detailed routing.
 
 ==========================  ============  ============
 figure                      placement     global route
