@@ -1,0 +1,666 @@
+  // ops of several warps, each of full width and two sources of unlike parity
+  function automatic void full_width_stream();
+    sched.mix = new;
+    sched.mix.nsrc_weights = '{0, 0, 100, 0};
+    sched.mix.alike_percent = 0;
+    sched.policy = 0;
+  endfunction
+
+  function automatic void random_mix();
+    sched.mix = new;
+    sched.mix.branch_percent = 15;
+    sched.mix.arrive_percent = 25;
+    sched.mix.pieces_percent = 50;
+    sched.mix.shared_rpc_percent = 25;
+    sched.mix.at_once_percent = 15;
+    sched.mix.nsrc_weights = '{5, 10, 45, 40};
+    sched.mix.alike_percent = 40;
+  endfunction
+
+  function automatic void generate_all(bit on);
+    foreach (sched.generate_on[g]) sched.generate_on[g] = on;
+  endfunction
+
+  task automatic test_workload();
+    real rate;
+    int latency;
+    preload();
+    full_width_stream();
+    generate_all(1);
+    lanes.percent = 50;
+    loads.percent = 30;
+    cycles(300);
+    start_window();
+    cycles(2500);
+    measuring = 0;
+    drain();
+    rate = lowest_rate(1);
+    latency = window_latency();
+    $display("FIGURE warp_ops_per_cycle %0.4f", rate);
+    $display("FIGURE latency_max %0d", latency);
+    if (rate < 1.0) bench_fail($sformatf("workload: %0.4f full-warp issues per cycle on the slowest slice", rate));
+    if (latency > 5) bench_fail($sformatf("workload: an op took %0d cycles to its first beat", latency));
+  endtask
+
+  // warps 2 and 5 of slice 1 meet at one pc with pairs 0 to 7 each
+  task automatic test_split();
+    int s;
+    int low;
+    int high;
+    int staller;
+    s = 1;
+    low = s*WARPS + 2;
+    high = s*WARPS + 5;
+    staller = s*WARPS + 0;
+    preload();
+    issue_log_on = 1;
+    for (int round = 0; round < 2; round++) begin
+      bit [31:0] base;
+      bit [31:0] outer;
+      bit [31:0] inner;
+      bit [31:0] high_taken;
+      int limit;
+      base = 32'h0001_0000 * (round + 1);
+      outer = base + 32'h800;
+      inner = base + 32'h700;
+      high_taken = round == 0 ? 32'h0000_fc00 : 32'h0000_fc01;
+
+      sched.branch_op(low, base + 32'h100, 32'h0000_ffff, outer, base + 32'h104, base + 32'h600, 0);
+      sched.expect_state(low, 32'h0000_ffff, 1);
+      sched.branch_op(high, base + 32'h100, 32'h0000_ffff, outer, base + 32'h104, base + 32'h600, 0);
+      sched.expect_state(high, 32'h0000_ffff, 1);
+      settle();
+      while (!model.slice_idle(s)) @(tick);
+
+      // hold the select loop so that both heads are in the window first
+      stall_force[s] = 1;
+      sched.op(staller, base + 32'h5000, 1, 2, 4, 5, 3);
+      limit = 0;
+      while (model.hyp[s][0].go || model.warp_ops(staller) != 0) begin
+        @(tick);
+        if (++limit > 100) bench_fail("split: slice 1 did not stall");
+      end
+      sched.branch_op(high, base + 32'h140, high_taken, inner, base + 32'h144, base + 32'h300, 1);
+      sched.branch_op(low, base + 32'h140, 32'h0000_00ff, inner, base + 32'h144, base + 32'h300, 1);
+      limit = 0;
+      while (model.warp_ops(low) != 1 || model.warp_ops(high) != 1) begin
+        @(tick);
+        if (++limit > 100) bench_fail("split: the two branch ops were not taken");
+      end
+      cycles(3);
+      logged_mask[s].delete();
+      logged_map[s].delete();
+      beat_log_on[s] = 1;
+      stall_force[s] = 0;
+      sched.expect_state(high, high_taken, 2);
+      sched.expect_state(low, 32'h0000_00ff, 2);
+      settle();
+      beat_log_on[s] = 0;
+
+      // lead 2 takes columns 2 to 9, warp 5 gets columns 10 to 12, then the rest a cycle later
+      begin
+        bit [MAP_ALL_BITS-1:0] first_map;
+        bit [MAP_ALL_BITS-1:0] second_map;
+        first_map = '0;
+        second_map = '0;
+        for (int lane = 0; lane < 8; lane++) first_map[lane*MAP_BITS +: MAP_BITS] = {1'b1, lane[3:0], 3'd2, 1'b1};
+        for (int lane = 8; lane < 11; lane++) first_map[lane*MAP_BITS +: MAP_BITS] = {1'b0, 4'(lane - 3), 3'd5, 1'b1};
+        for (int lane = 0; lane < 5; lane++) second_map[lane*MAP_BITS +: MAP_BITS] = {1'b1, lane[3:0], 3'd5, 1'b1};
+        if (logged_mask[s].size() < 3) bench_fail($sformatf("split: %0d beats after the stall", logged_mask[s].size()));
+        if (logged_mask[s][1] != 32'h003f_ffff || logged_map[s][1] != first_map)
+          bench_fail($sformatf("split: first group issue mask %h map %h", logged_mask[s][1], logged_map[s][1]));
+        if (logged_mask[s][2] != 32'h0000_03ff || logged_map[s][2] != second_map)
+          bench_fail($sformatf("split: second issue mask %h map %h", logged_mask[s][2], logged_map[s][2]));
+      end
+
+      // both reconverge, inner row then outer row
+      for (int i = 0; i < 2; i++) begin
+        int g;
+        bit [31:0] taken;
+        g = i == 0 ? low : high;
+        taken = i == 0 ? 32'h0000_00ff : high_taken;
+        sched.op(g, base + 32'h144, 3, 4, 0, 6, 2);
+        sched.op(g, inner, 3, 4, 0, 6, 2);
+        sched.expect_state(g, 32'h0000_ffff & ~taken, 2);
+        sched.op(g, base + 32'h300, 5, 6, 0, 7, 2);
+        sched.op(g, inner, 5, 6, 0, 7, 2);
+        sched.expect_state(g, 32'h0000_ffff, 1);
+        sched.op(g, outer, 7, 8, 0, 8, 2);
+        sched.expect_state(g, 32'hffff_0000, 1);
+        sched.op(g, base + 32'h600, 9, 10, 0, 9, 2);
+        sched.op(g, outer, 9, 10, 0, 9, 2);
+        sched.expect_state(g, ALL_THREADS, 0);
+      end
+      settle();
+    end
+    begin
+      bit [31:0] status;
+      drain();
+      snapshot(1, status);
+      if (status != 0) bench_fail($sformatf("split: STATUS %h after outcomes that covered the mask", status));
+    end
+  endtask
+
+  task automatic eligible_warps(int count);
+    real rate;
+    int latency;
+    full_width_stream();
+    for (int s = 0; s < SLICES; s++)
+      for (int w = 0; w < count; w++) sched.generate_on[s*WARPS + w] = 1;
+    cycles(60);
+    start_window();
+    cycles(400);
+    measuring = 0;
+    drain();
+    rate = lowest_rate(0);
+    latency = window_latency();
+    $display("FIGURE window_ops_per_cycle_%0d %0.4f", count, rate);
+    $display("FIGURE window_latency_max_%0d %0d", count, latency);
+    if (rate < 1.0) bench_fail($sformatf("window: %0.4f issues per cycle with %0d warps", rate, count));
+    if (latency > 5) bench_fail($sformatf("window: latency %0d with %0d warps", latency, count));
+  endtask
+
+  task automatic test_window();
+    int lead;
+    int follower;
+    int limit;
+    preload();
+    issue_log_on = 1;
+
+    // a non-lead warp sends back to back while a lower warp leads
+    lead = 3*WARPS + 1;
+    follower = 3*WARPS + 6;
+    sched.policy = 1;
+    sched.branch_op(lead, 32'h100, 32'h0000_ffff, 32'h900, 32'h104, 32'h500, 0);
+    sched.expect_state(lead, 32'h0000_ffff, 1);
+    settle();
+    for (int i = 0; i < 8; i++) sched.op(lead, 32'h200 + 4*i, 2, 4, 6, i, 3);
+    for (int i = 0; i < 8; i++) sched.op(follower, 32'h200 + 4*i, 1, 2, 0, i, 2);
+    settle();
+    while (!model.idle()) @(tick);
+    for (int i = 0; i < 8; i++) begin
+      longint key;
+      key = issue_key(3, 6, 32'h200 + 4*i);
+      if (!issued_threads.exists(key) || issued_threads[key] != ALL_THREADS)
+        bench_fail($sformatf("window: op %0d of warp 6 did not issue every thread", i));
+    end
+    sched.op(lead, 32'h900, 1, 2, 0, 1, 2);
+    sched.op(lead, 32'h500, 1, 2, 0, 1, 2);
+    sched.op(lead, 32'h900, 1, 2, 0, 1, 2);
+    sched.expect_state(lead, ALL_THREADS, 0);
+    settle();
+    drain();
+
+    // one, two and eight eligible warps
+    eligible_warps(1);
+    eligible_warps(2);
+    eligible_warps(8);
+
+    // warp 7 holds all its credits while warps 0 to 6 go on
+    full_width_stream();
+    stall_force[0] = 1;
+    sched.op(0, 32'h8000, 1, 2, 0, 1, 2);
+    limit = 0;
+    while (model.hyp[0][0].go || model.warp_ops(0) != 0) begin
+      @(tick);
+      if (++limit > 100) bench_fail("window: slice 0 did not stall");
+    end
+    sched.op(1, 32'h8100, 1, 2, 0, 1, 2);
+    sched.op(2, 32'h8200, 1, 2, 0, 1, 2);
+    for (int i = 0; i < 4; i++) sched.op(7, 32'h8700 + 4*i, 3, 4, 0, 2, 2);
+    limit = 0;
+    while (model.warp_ops(7) != 4 || model.warp_ops(1) != 1 || model.warp_ops(2) != 1) begin
+      @(tick);
+      if (++limit > 100) bench_fail("window: warp 7 ops were not taken");
+    end
+    for (int w = 0; w < 7; w++) sched.generate_on[w] = 1;
+    stall_force[0] = 0;
+    cycles(20);
+    start_window();
+    for (int i = 0; i < 400; i++) begin
+      @(tick);
+      if (pins.op_ready[7] !== 1'b0 || pins.op_ready[6:0] !== 7'h7f)
+        bench_fail($sformatf("window: op_ready of slice 0 is %b with warp 7 out of credits", pins.op_ready[7:0]));
+    end
+    measuring = 0;
+    if (real'(ab_issues[0]) / real'(measured_cycles) < 1.0)
+      bench_fail($sformatf("window: warps 0 to 6 made %0d issues in %0d cycles", ab_issues[0], measured_cycles));
+    $display("FIGURE window_blocked_warp_ops_per_cycle %0.4f", real'(ab_issues[0]) / real'(measured_cycles));
+    generate_all(0);
+    drain();
+    for (int i = 0; i < 4; i++)
+      if (!issued_threads.exists(issue_key(0, 7, 32'h8700 + 4*i))) bench_fail("window: an op of warp 7 never issued");
+  endtask
+
+  task automatic test_parity();
+    int patterns[4][3];
+    preload();
+    stalls(25, 6);
+    sched.policy = 1;
+    patterns = '{'{2, 5, 4}, '{2, 5, 7}, '{2, 4, 6}, '{3, 5, 6}};
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        int g;
+        g = s*WARPS + round;
+        for (int p = 0; p < 4; p++)
+          sched.op(g, 32'h100 + 4*p, patterns[p][0] + 8*round, patterns[p][1] + 8*round, patterns[p][2], p, 3);
+        for (int i = 0; i < 4; i++) sched.op(g + 1, 32'h200 + 4*i, 2*i, 2*i + 1, 0, i, 2);
+        for (int i = 0; i < 4; i++) sched.op(g + 2, 32'h300 + 4*i, 2*i, 2*i + 2, 0, i, 2);
+        for (int i = 0; i < 2; i++) sched.op(g + 3, 32'h400 + 4*i, i, 0, 0, i, 1);
+        sched.op(g + 4, 32'h500, 0, 0, 0, 9, 0);
+      end
+      settle();
+    end
+    while (!model.idle()) @(tick);
+    sched.mix = new;
+    sched.mix.nsrc_weights = '{5, 10, 40, 45};
+    sched.mix.alike_percent = 50;
+    sched.policy = 2;
+    sched.unready_percent = 10;
+    generate_all(1);
+    lanes.percent = 60;
+    loads.percent = 30;
+    cycles(1500);
+  endtask
+
+  task automatic check_after(int s, int w, bit [31:0] pc, bit [31:0] threads, bit [31:0] after_pc);
+    longint key;
+    longint prior;
+    key = issue_key(s, w, pc);
+    prior = issue_key(s, w, after_pc);
+    if (!issued_threads.exists(key) || issued_threads[key] != threads)
+      bench_fail($sformatf("reconverge: warp %0d of slice %0d issued %h at %h", w, s,
+                           issued_threads.exists(key) ? issued_threads[key] : 0, pc));
+    if (!last_issue.exists(prior) || first_issue[key] <= last_issue[prior])
+      bench_fail($sformatf("reconverge: warp %0d of slice %0d issued %h ahead of %h had run", w, s, pc, after_pc));
+  endtask
+
+  task automatic test_reconverge();
+    bit [31:0] status;
+    bit [31:0] mask;
+    bit [31:0] rows[STACK_ROWS];
+    int g;
+    int pops[SLICES];
+    preload();
+    issue_log_on = 1;
+    lanes.percent = 50;
+
+    // a divergence and both arrivals
+    g = 1;
+    sched.branch_op(g, 32'h100, 32'h0f0f_0f0f, 32'h200, 32'h110, 32'h180, 0);
+    sched.expect_state(g, 32'h0f0f_0f0f, 1);
+    sched.op(g, 32'h110, 1, 2, 0, 1, 2);
+    sched.op(g, 32'h114, 1, 2, 0, 1, 2);
+    sched.op(g, 32'h200, 1, 2, 0, 1, 2);
+    sched.expect_state(g, 32'hf0f0_f0f0, 1);
+    sched.op(g, 32'h180, 1, 2, 0, 1, 2);
+    sched.op(g, 32'h184, 1, 2, 0, 1, 2);
+    sched.op(g, 32'h200, 1, 2, 0, 1, 2);
+    sched.expect_state(g, ALL_THREADS, 0);
+
+    // nested branches that share a reconvergence pc
+    g = 1*WARPS + 2;
+    sched.branch_op(g, 32'h120, 32'h0000_ffff, 32'h300, 32'h130, 32'h1a0, 0);
+    sched.expect_state(g, 32'h0000_ffff, 1);
+    sched.branch_op(g, 32'h130, 32'h0000_00ff, 32'h300, 32'h134, 32'h160, 1);
+    sched.expect_state(g, 32'h0000_00ff, 2);
+    sched.op(g, 32'h134, 3, 4, 0, 2, 2);
+    sched.op(g, 32'h300, 3, 4, 0, 2, 2);
+    sched.expect_state(g, 32'h0000_ff00, 2);
+    sched.op(g, 32'h160, 3, 4, 0, 2, 2);
+    sched.op(g, 32'h300, 3, 4, 0, 2, 2);
+    sched.expect_state(g, 32'hffff_0000, 1);
+    sched.op(g, 32'h1a0, 3, 4, 0, 2, 2);
+    sched.op(g, 32'h1a4, 3, 4, 0, 2, 2);
+    sched.op(g, 32'h300, 3, 4, 0, 2, 2);
+    sched.expect_state(g, ALL_THREADS, 0);
+
+    // the same in the second path of the outer row: one op pops two rows
+    g = 1*WARPS + 3;
+    sched.branch_op(g, 32'h120, 32'h0000_ffff, 32'h300, 32'h130, 32'h1a0, 0);
+    sched.op(g, 32'h130, 5, 6, 0, 3, 2);
+    sched.op(g, 32'h300, 5, 6, 0, 3, 2);
+    sched.expect_state(g, 32'hffff_0000, 1);
+    sched.branch_op(g, 32'h1a0, 32'h00ff_0000, 32'h300, 32'h1b0, 32'h1c0, 0);
+    sched.expect_state(g, 32'h00ff_0000, 2);
+    sched.op(g, 32'h1b0, 5, 6, 0, 3, 2);
+    sched.op(g, 32'h300, 5, 6, 0, 3, 2);
+    sched.expect_state(g, 32'hff00_0000, 2);
+    sched.op(g, 32'h1c0, 5, 6, 0, 3, 2);
+    sched.op(g, 32'h300, 5, 6, 0, 3, 2);
+    sched.expect_state(g, ALL_THREADS, 0);
+    sched.op(g, 32'h304, 5, 6, 0, 3, 2);
+
+    // a loop with trip counts 1 to 10 inside seven rows, so that a second loop row would overflow
+    g = 2*WARPS + 4;
+    mask = ALL_THREADS;
+    for (int k = 0; k < 7; k++) begin
+      rows[k] = mask;
+      mask = mask & ~(32'h8000_0000 >> k);
+      sched.branch_op(g, 32'h1000 + 32'h10*k, mask, 32'h9000 + 32'h10*k, 32'h1004 + 32'h10*k, 32'h8000 + 32'h10*k, k % 2);
+      sched.expect_state(g, mask, k + 1);
+    end
+    begin
+      bit [31:0] running;
+      running = mask;
+      for (int trip = 1; trip <= 10; trip++) begin
+        bit [31:0] again;
+        again = 0;
+        for (int t = 0; t < 32; t++) if (running[t] && 1 + (t % 10) > trip) again[t] = 1;
+        sched.op(g, 32'h400, 7, 8, 0, 4, 2);
+        sched.branch_op(g, 32'h404, again, 32'h500, 32'h400, 32'h500, trip % 2);
+        if (again != 0) running = again;
+        sched.expect_state(g, running, 8);
+      end
+    end
+    sched.op(g, 32'h500, 7, 8, 0, 4, 2);
+    sched.expect_state(g, mask, 7);
+    for (int k = 6; k >= 0; k--) begin
+      sched.op(g, 32'h9000 + 32'h10*k, 7, 8, 0, 4, 2);
+      sched.expect_state(g, rows[k] & ~mask, k + 1);
+      sched.op(g, 32'h8000 + 32'h10*k, 7, 8, 0, 4, 2);
+      sched.op(g, 32'h9000 + 32'h10*k, 7, 8, 0, 4, 2);
+      mask = rows[k];
+      sched.expect_state(g, mask, k);
+    end
+
+    // five nested divergent branches
+    g = 3*WARPS + 5;
+    begin
+      bit [31:0] split[5];
+      split = '{32'h0000_ffff, 32'h00ff_00ff, 32'h0f0f_0f0f, 32'h3333_3333, 32'h5555_5555};
+      mask = ALL_THREADS;
+      for (int k = 0; k < 5; k++) begin
+        rows[k] = mask;
+        mask = mask & split[k];
+        sched.branch_op(g, 32'h3000 + 32'h10*k, mask, 32'h4000 + 32'h100*k, 32'h3004 + 32'h10*k, 32'h3800 + 32'h10*k,
+                        k % 2);
+        sched.expect_state(g, mask, k + 1);
+        sched.op(g, 32'h3004 + 32'h10*k, 9, 10, 11, 5, 3);
+      end
+      for (int k = 4; k >= 0; k--) begin
+        sched.op(g, 32'h4000 + 32'h100*k, 9, 10, 0, 5, 2);
+        mask = rows[k] & ~mask;
+        sched.expect_state(g, mask, k + 1);
+        sched.op(g, 32'h3800 + 32'h10*k, 9, 11, 0, 5, 2);
+        sched.op(g, 32'h4000 + 32'h100*k, 9, 10, 0, 5, 2);
+        mask = rows[k];
+        sched.expect_state(g, mask, k);
+      end
+    end
+    settle();
+    while (!model.idle()) @(tick);
+    check_after(0, 1, 32'h200, ALL_THREADS, 32'h184);
+    check_after(1, 2, 32'h300, ALL_THREADS, 32'h1a4);
+    check_after(1, 3, 32'h300, ALL_THREADS, 32'h1c0);
+
+    // four slices reconverge in one cycle at equal depth
+    for (int s = 0; s < SLICES; s++) begin
+      g = s*WARPS + 6;
+      sched.branch_op(g, 32'h2000, 32'h0000_ffff, 32'h2900, 32'h2004, 32'h2800, 0);
+      sched.branch_op(g, 32'h2004, 32'h0000_00ff, 32'h2a00, 32'h2008, 32'h2700, 0);
+      sched.branch_op(g, 32'h2008, 32'h0000_000f, 32'h2b00, 32'h200c, 32'h2600, 0);
+      sched.op(g, 32'h200c, 1, 2, 0, 1, 2);
+      sched.op(g, 32'h2b00, 1, 2, 0, 1, 2);
+      sched.op(g, 32'h2600, 1, 2, 0, 1, 2);
+      sched.expect_state(g, 32'h0000_00f0, 3);
+      sched.wait_idle(g, 1);
+      sched.sync(g, 7);
+      sched.op(g, 32'h2b00, 1, 2, 0, 1, 2);
+      sched.expect_state(g, 32'h0000_00ff, 2);
+      sched.op(g, 32'h2a00, 1, 2, 0, 1, 2);
+      sched.op(g, 32'h2700, 1, 2, 0, 1, 2);
+      sched.op(g, 32'h2a00, 1, 2, 0, 1, 2);
+      sched.op(g, 32'h2900, 1, 2, 0, 1, 2);
+      sched.op(g, 32'h2800, 1, 2, 0, 1, 2);
+      sched.op(g, 32'h2900, 1, 2, 0, 1, 2);
+      sched.expect_state(g, ALL_THREADS, 0);
+    end
+    settle();
+    while (!model.idle()) @(tick);
+    begin
+      longint accepted;
+      int longest;
+      longest = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        int id;
+        id = accepted_id[issue_key(s, 6, 32'h2b00)];
+        if (s == 0) accepted = model.accepted_at[id];
+        else if (model.accepted_at[id] != accepted) bench_fail("reconverge: the four pops did not transfer in one cycle");
+        if (!model.first_beat_at.exists(id)) bench_fail("reconverge: a popping op never issued");
+        if (model.first_beat_at[id] - model.accepted_at[id] > longest)
+          longest = int'(model.first_beat_at[id] - model.accepted_at[id]);
+      end
+      $display("FIGURE reconverge_pop_latency_max %0d", longest);
+      if (longest > 5) bench_fail($sformatf("reconverge: a popping op took %0d cycles to its first beat", longest));
+    end
+    snapshot(1, status);
+    if (status != 0) bench_fail($sformatf("reconverge: STATUS %h ahead of the nine nested divergences", status));
+
+    // nine nested divergences: the ninth overflows
+    g = 7;
+    mask = ALL_THREADS;
+    for (int k = 0; k < 9; k++) begin
+      bit [31:0] taken;
+      taken = mask & ~(32'h1 << k);
+      sched.branch_op(g, 32'h5000 + 32'h10*k, taken, 32'h6000 + 32'h100*k, 32'h5004 + 32'h10*k, 32'h5800 + 32'h10*k, 0);
+      if (k < STACK_ROWS) begin
+        rows[k] = mask;
+        mask = taken;
+      end
+      sched.expect_state(g, mask, k < STACK_ROWS ? k + 1 : STACK_ROWS);
+    end
+    sched.op(g, 32'h7000, 1, 2, 0, 1, 2);
+    sched.op(g, 32'h6800, 1, 2, 0, 1, 2);
+    for (int k = 7; k >= 0; k--) begin
+      sched.op(g, 32'h6000 + 32'h100*k, 1, 2, 0, 1, 2);
+      mask = rows[k] & ~mask;
+      sched.expect_state(g, mask, k + 1);
+      sched.op(g, 32'h5800 + 32'h10*k, 1, 2, 0, 1, 2);
+      sched.op(g, 32'h6000 + 32'h100*k, 1, 2, 0, 1, 2);
+      mask = rows[k];
+      sched.expect_state(g, mask, k);
+    end
+    settle();
+    while (!model.idle()) @(tick);
+    snapshot(1, status);
+    if (status != 32'h1) bench_fail($sformatf("reconverge: STATUS %h after nine nested divergences", status));
+  endtask
+
+  // hold a valid on every input of the core domain
+  task automatic hold_every_valid();
+    force_valid = 1;
+    if (branch.queue.size() == 0) begin
+      vrf_outcome item;
+      item = new;
+      item.warp = vrf_random::below(GLOBAL_WARPS);
+      item.report = 0;
+      item.taken = 0;
+      item.rpc = 32'h2fff_fff0;
+      item.taken_pc = 32'h3000_0000;
+      item.fall_pc = 32'h3100_0000;
+      branch.queue.push_back(item);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (lanes.queue[s].size() == 0) lanes.preload(s, vrf_random::below(WARPS), vrf_random::below(REGS), vrf_random::wide());
+      lanes.queue[s][0].due = 0;
+    end
+    if (loads.queue.size() == 0) begin
+      loads.percent = 100;
+      loads.tick();
+      loads.percent = 30;
+    end
+    hold_request = 1;
+    @(held);
+  endtask
+
+  task automatic test_reset_core();
+    bit [31:0] data;
+    preload();
+    random_mix();
+    sched.policy = 2;
+    generate_all(1);
+    lanes.percent = 60;
+    loads.percent = 30;
+    stalls(10, 4);
+    cycles(600);
+
+    hold_every_valid();
+    #(period_ps / 4) rst_n = 0;
+    fork
+      begin
+        apb_write(ADDR_SCRATCH, 32'h5a5a_0f0f);
+        apb_read(ADDR_SCRATCH, data);
+        apb_read(ADDR_ID, data);
+      end
+      begin
+        cycles(16);
+        @(posedge clk);
+        #(period_ps / 3) rst_n = 1;
+        do @(tick); while (pins.in_reset);
+        for (int s = 0; s < SLICES; s++) begin
+          int w;
+          w = pins.op_data[s*OP_BITS + OP_WARP_LSB +: WARP_BITS];
+          if (!(pins.op_valid[s] && pins.op_ready[s*WARPS + w]))
+            bench_fail($sformatf("reset_core: slice %0d took no op in the first cycle", s));
+          if (!(pins.wb_valid[s] && pins.wb_ready[s]))
+            bench_fail($sformatf("reset_core: slice %0d took no writeback in the first cycle", s));
+        end
+        if (!(pins.br_valid && pins.br_ready)) bench_fail("reset_core: no outcome taken in the first cycle");
+        if (!(pins.ld_valid && pins.ld_ready)) bench_fail("reset_core: no load taken in the first cycle");
+        force_valid = 0;
+        hold_inputs = 0;
+      end
+    join
+    cycles(600);
+  endtask
+
+  task automatic test_reset_apb();
+    bit [31:0] data;
+    bit error;
+    bit [31:0] status;
+    realtime released;
+    preload();
+    random_mix();
+    generate_all(1);
+    lanes.percent = 60;
+    loads.percent = 30;
+    cycles(100);
+    apb_write(ADDR_SCRATCH, 32'h1234_5678);
+    apb_read(ADDR_SCRATCH, data);
+    apb_write(ADDR_SNAP, 32'h1);
+    fork
+      apb_access(1, ADDR_SCRATCH, 32'hcafe_f00d, data, error);
+      begin
+        wait (apb_psel && apb_penable);
+        #1000 presetn = 0;
+        repeat (5) @(posedge pclk);
+        #2000 presetn = 1;
+        wait (!apb_in_reset);
+        released = $realtime;
+      end
+    join
+    if (error) bench_fail("reset_apb: the held write answered pslverr");
+    if (last_apb_edge != released + 10000)
+      bench_fail($sformatf("reset_apb: the held write ended at %0t, the domain left reset at %0t", last_apb_edge, released));
+    scratch_due = 32'hcafe_f00d;
+    apb_read(ADDR_SCRATCH, data);
+    apb_read(ADDR_SNAP, data);
+    if (data[8]) bench_fail("reset_apb: SNAP busy after the reset");
+    snapshot(1, status);
+    cycles(300);
+    snapshot(0, status);
+  endtask
+
+  task automatic test_apb();
+    bit [31:0] data;
+    bit [31:0] status;
+    bit [31:0] again;
+    bit [31:0] mask;
+    int first_count;
+    int g;
+    apb_read(ADDR_ID, data);
+    apb_write(ADDR_SCRATCH, 32'hffff_ffff);
+    apb_read(ADDR_SCRATCH, data);
+    apb_write(ADDR_SCRATCH, 32'ha5a5_5a5a);
+    apb_read(ADDR_SCRATCH | 12'h3, data);
+    apb_write(ADDR_SCRATCH | 12'h1, 32'h0123_4567);
+    apb_read(ADDR_SCRATCH, data);
+    apb_write(ADDR_ID, 32'h0);
+    apb_read(ADDR_ID, data);
+    apb_write(ADDR_STATUS, 32'hffff_ffff);
+    apb_write(ADDR_ISSUES, 32'hffff_ffff);
+    apb_write(ADDR_OPS + 12'hc, 32'hffff_ffff);
+    apb_read(12'h030, data);
+    apb_write(12'h030, 32'h1);
+    apb_read(12'h0fc, data);
+    apb_read(12'h800, data);
+    apb_write(12'hffc, 32'hdead_beef);
+    apb_read(12'hffc, data);
+    apb_read(ADDR_SCRATCH, data);
+    snapshot(1, status);
+    if (status != 0) bench_fail($sformatf("apb: STATUS %h after reset", status));
+    for (int r = 3; r < 12; r++) apb_read(12'(4*r), data);
+
+    // eight rows in warp 7 of slice 0, so that each further divergence overflows
+    g = 7;
+    mask = ALL_THREADS;
+    for (int k = 0; k < STACK_ROWS; k++) begin
+      mask = mask & ~(32'h1 << k);
+      sched.branch_op(g, 32'h5000 + 32'h10*k, mask, 32'h6000 + 32'h100*k, 32'h5004 + 32'h10*k, 32'h5800 + 32'h10*k, 0);
+      sched.expect_state(g, mask, k + 1);
+    end
+    settle();
+    snapshot(1, status);
+    if (status != 0) bench_fail($sformatf("apb: STATUS %h ahead of any overflow", status));
+
+    first_count = 0;
+    for (int phase = 0; phase < 12; phase++) begin
+      fork
+        snapshot(1, status);
+        begin
+          vrf_outcome item;
+          wait (snap_pending);
+          repeat (phase) @(tick);
+          item = new;
+          item.warp = g;
+          item.report = mask;
+          item.taken = mask & 32'h0f0f_0f0f;
+          item.rpc = 32'h7700;
+          item.taken_pc = 32'h7704;
+          item.fall_pc = 32'h7708;
+          branch.queue.push_back(item);
+        end
+      join
+      while (branch.queue.size() > 0) @(tick);
+      cycles(4);
+      snapshot(1, again);
+      if (status[0] == again[0])
+        bench_fail($sformatf("apb: overflow at phase %0d seen in %0d snapshots", phase, status[0] + again[0]));
+      first_count += status[0];
+    end
+    $display("apb: %0d of 12 overflow events fell ahead of the copy", first_count);
+    for (int r = 3; r < 12; r++) apb_read(12'(4*r), data);
+  endtask
+
+  task automatic test_random();
+    bit [31:0] status;
+    preload();
+    random_mix();
+    sched.mix.stray_percent = 3;
+    sched.policy = 2;
+    sched.unready_percent = 10;
+    junk_when_idle = 1;
+    lanes.percent = 60;
+    lanes.partial_masks = 1;
+    loads.percent = 35;
+    stalls(8, 8);
+    generate_all(1);
+    fork
+      cycles(4000);
+      repeat (5) begin
+        repeat (vrf_random::range(20, 60)) @(posedge pclk);
+        snapshot(vrf_random::chance(50), status);
+      end
+    join
+  endtask
