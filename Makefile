@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: flow synth-slice floorplan-slice place-slice grt-slice abstract-slice early-slice synth-top floorplan-top place-top ci FORCE
+.PHONY: flow synth-slice floorplan-slice place-slice grt-slice abstract-slice early-slice synth-top floorplan-top place-top grt-top ci FORCE
 
 SLICE := build/vrf_slice
 SLICE_DESIGN ?= designs/vrf_slice.json
@@ -21,7 +21,7 @@ TOP_FLOW := flow/common/stage.tcl flow/common/platform.tcl flow/common/regions.t
   flow/vrf_top/settings.tcl
 TOP_ENV = LEVEL=vrf_top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) NETLIST=$(TOP)/1_synth.v
 
-flow: grt-slice floorplan-top
+flow: grt-slice grt-top
 
 synth-slice: $(SLICE)/1_synth.v
 floorplan-slice: $(SLICE)/2_3_scan.odb
@@ -32,6 +32,7 @@ abstract-slice: $(SLICE)/vrf_slice.lef
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_3_scan.odb $(TOP)/2_2_pdn.png
 place-top: $(TOP)/3_2_place.odb $(TOP)/3_2_place.png
+grt-top: place-top $(TOP)/4_grt.odb $(TOP)/4_grt.png
 
 # constraints and taps of the floorplan against the slice's limits
 early-slice: $(SLICE)/2_3_scan.odb
@@ -97,6 +98,7 @@ $(eval $(call top_stage,2_1_floorplan,floorplan,1_synth.v))
 $(eval $(call top_stage,2_2_pdn,pdn,2_1_floorplan.odb))
 $(eval $(call top_stage,2_3_scan,scan_swap,2_2_pdn.odb))
 $(eval $(call top_stage,3_2_place,place,2_3_scan.odb))
+$(eval $(call top_stage,4_grt,grt,3_2_place.odb))
 
 $(TOP)/%.png: $(TOP)/%.odb flow/common/picture.tcl
 	LEVEL=vrf_top DEF=$(TOP)/$*.def IMAGE=$@ $(VIEW) flow/common/picture.tcl > $(TOP)/logs/$*.picture.log 2>&1

@@ -51,3 +51,4 @@ set scan_exempt {u_core_reset.* u_apb_reset.*}
 set density_unit {}
 set top_routing_level 7
 set centre_bands {}
+set routing_adjustment 0.2
