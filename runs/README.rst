@@ -28,11 +28,12 @@ s7     global route  +3.3 / -72.6       0 / -15.9           -11.4     45%, 0 edg
 s8     global route  +8.5 / -77.9       0 / -17.0           -11.4     47%, 3 edges     80,626  12,193
 s9     global route  -55.2 / -88.3      -8.3 / -42.9        -11.3     38%, 0 edges     81,420  12,212
 t1     placement     -227.5             -44.6               -8.3      not routed       57,704  9,956
+t2     global route  -227.5 / -312.6    -44.6 / -88.5       -8.2      6%, 18,278       57,704  9,956
 =====  ============  =================  ==================  ========  ===============  ======  ==========
 
 Records: `s1 <s1.rst>`_, `s2 <s2.rst>`_, `s3 <s3.rst>`_, `s4 <s4.rst>`_,
 `s5 <s5.rst>`_, `s6 <s6.rst>`_, `s7 <s7.rst>`_, `s8 <s8.rst>`_,
-`s9 <s9.rst>`_, `t1 <t1.rst>`_.
+`s9 <s9.rst>`_, `t1 <t1.rst>`_, `t2 <t2.rst>`_.
 
 First synthesis
 ---------------

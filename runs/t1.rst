@@ -48,8 +48,8 @@ macros stand MY (pins east, towards the logic) where its pattern
 ``u_stack_sram*`` does not reach their hierarchical names; 23 supply pin
 shapes lie on M9, above the signal limit of M7; and the 16 top chains are
 neither stitched nor able to be within the rules, because 14,890 scan flops
-do not fit 16 chains of 512. Not run: global route of the top, the early
-sign-off of the top, and the slice views at TT and FF.
+do not fit 16 chains of 512. Not run: the early sign-off of the top, and the slice views at TT and FF.
+Global route is run t2.
 
 ==============  ============
 figure          placement
