@@ -110,7 +110,7 @@ package vrf_tb_pkg;
     int outstanding;
   endclass
 
-  // branch unit: outcomes in steps order, whole or in the pieces of the issues
+  // branch unit: outcomes in program order, whole or in the pieces of the issues
   class vrf_branch_unit;
     vrf_outcome queue[$];
     vrf_branch_state open[GLOBAL_WARPS];
