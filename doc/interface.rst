@@ -26,7 +26,7 @@ name                      value   meaning
 ``SLICES``                4       slices per block
 ``WINDOW_DEPTH``          4       ops held per warp in a slice, and credits
 ``SLICE_CHAINS``          32      scan chains per slice
-``TOP_CHAINS``            16      scan chains of the top's own registers
+``TOP_CHAINS``            32      scan chains of the top's own registers
 ========================  ======  ==============================================
 
 A warp is named at the block ports by a 5-bit global number
@@ -55,9 +55,9 @@ port              dir    bits   description
 ``presetn``       in     1      APB reset, active low, asynchronous assertion
 ``test_mode``     in     1      1 bypasses the reset synchronizers
 ``scan_en``       in     1      scan shift enable
-``scan_in``       in     144    128 slice chains (32 a slice, slice 0 first),
-                                then 16 top chains
-``scan_out``      out    144    as ``scan_in``
+``scan_in``       in     160    128 slice chains (32 a slice, slice 0 first),
+                                then 32 top chains
+``scan_out``      out    160    as ``scan_in``
 ================  =====  =====  ===============================================
 
 Decoded ops (``op_``)
@@ -96,7 +96,8 @@ Each warp has ``WINDOW_DEPTH`` credits. A credit is taken when an op of the
 warp transfers and returned when that op has fully issued, or at once when
 the op is discarded at a reconvergence point. ``op_ready[8*s + w]`` is 1
 when the warp has a free credit counting the transfer of the current edge,
-and the warp's stack is not refilling (see *Reconvergence*).
+the warp's stack is not refilling, and no op of the warp arrived at a
+reconvergence row at the last edge (see *Reconvergence*).
 
 Branch outcomes (``br_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,7 +390,8 @@ The taken path runs first. A push with all eight rows in use sets
 ``overflow``; the row is not written and ``A`` is unchanged.
 
 An outcome that transfers at edge t takes effect for ops that transfer at
-edge t + 1 and later.
+edge t + 2 and later; an op of that warp that transfers at edge t + 1 takes
+the mask from before the outcome.
 
 Arrivals
 ~~~~~~~~

@@ -39,7 +39,7 @@ package vrf_pkg;
 
   // scan
   localparam int SLICE_CHAINS = 32;
-  localparam int TOP_CHAINS = 16;
+  localparam int TOP_CHAINS = 32;
   localparam int BLOCK_CHAINS = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
   // stack
