@@ -80,7 +80,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/vrf_top/config.mk",
+    "config": "flow/vrf_top/settings.tcl",
     "sdc": [
       "constraints/vrf_top.func.sdc",
       "constraints/vrf_top.shift.sdc"

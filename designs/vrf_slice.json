@@ -68,7 +68,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/vrf_slice/config.mk",
+    "config": "flow/vrf_slice/settings.tcl",
     "sdc": [
       "constraints/vrf_slice.func.sdc",
       "constraints/vrf_slice.shift.sdc"

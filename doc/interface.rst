@@ -93,8 +93,8 @@ bits    field        description
 ======  ===========  ==========================================================
 
 Each warp has ``WINDOW_DEPTH`` credits. A credit is taken when an op of the
-warp transfers and returned when that op has fully issued, or at once when
-the op is discarded at a reconvergence point. ``op_ready[8*s + w]`` is 1
+warp transfers and returned at the edge after that op has fully issued, or
+at once when the op is discarded at a reconvergence point. ``op_ready[8*s + w]`` is 1
 when the warp has a free credit counting the transfer of the current edge,
 the warp's stack is not refilling, and no op of the warp arrived at a
 reconvergence row at the last edge (see *Reconvergence*).
@@ -217,7 +217,8 @@ offset   name          access  description
 0x000    ``ID``        RO      0x5652_4601
 0x004    ``SCRATCH``   RW      32 bits, reset 0, no effect
 0x008    ``SNAP``      RW      bit 0 ``request``, bit 1 ``clear``, bit 8
-                               ``busy`` (RO)
+                               ``busy`` (RO); ``request`` reads 1 until
+                               the copy, ``clear`` reads as last written
 0x00C    ``STATUS``    RO      snapshot of the sticky status, below
 0x010    ``ISSUES0``   RO      snapshot of slice 0's issue count; slices 1 to 3
                                at 0x014, 0x018, 0x01C
@@ -235,7 +236,10 @@ status and all eight counters into the snapshot registers. With ``clear``
 set as well, the live status and counters are cleared in the same ``clk``
 cycle as the copy, so no event is lost between two snapshots. A write to
 ``SNAP`` while ``busy`` is 1 is ignored. ``STATUS``, ``ISSUES*`` and
-``OPS*`` read the snapshot registers, which change only at a copy.
+``OPS*`` read the snapshot registers, which change only at a copy and read
+zero after a core reset. An event reaches its counter up to two cycles
+after it is seen at the ports, so a copy may leave out the events of its
+last two cycles; they are counted in the next.
 
 ====  ==============  ===========================================================
 bit   name            set when
