@@ -199,6 +199,7 @@ foreach {pattern per_pair} $target(pin_order) {
 set top_level [[[ord::get_db_tech] findLayer $target(top_layer)] getRoutingLevel]
 set high_pins 0
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "POWER" || [$bterm getSigType] eq "GROUND"} { continue }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]

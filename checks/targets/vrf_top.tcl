@@ -3,7 +3,7 @@ set target(utilization_min) 20
 set target(utilization_max) 95
 set target(macro_count) 6
 set target(macro_orient) {R0}
-set target(macro_orient_by_name) {u_stack_sram* {R0 MY}}
+set target(macro_orient_by_name) {*u_stack_sram* {R0 MY}}
 set target(halo_um) 0.5
 
 # pins by interface edge
@@ -16,7 +16,7 @@ set target(top_layer) M7
 # scan: the slices' chains pass through, the top adds its own
 set target(scan_in) scan_in*
 set target(scan_out) scan_out*
-set target(scan_chains) 144
+set target(scan_chains) 160
 set target(chain_max) 512
 
 # none at the top
