@@ -60,9 +60,9 @@ set_output_delay {*}$outside -max 400 [get_ports {opnd_valid opnd_a opnd_b opnd_
 set_output_delay {*}$outside -min 0 [get_ports {opnd_valid opnd_a opnd_b opnd_mask opnd_map opnd_dst opnd_pc opnd_ctrl opnd_beat}]
 
 # scan and test
-# 45% of the period, the block's 40% and the top's wire to the slice pins
-set_input_delay {*}$outside -max 381 [get_ports {scan_in scan_en test_mode}]
+# half the period, the block's 40% and the top's port buffer and wire from scan pins above the slice
+set_input_delay {*}$outside -max 424 [get_ports {scan_in scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in scan_en test_mode}]
-# 45% of the period, the block's 40% and the top's wire from the slice pins
-set_output_delay {*}$outside -max 381 [get_ports scan_out]
+# half the period, the block's 40% and the top's port buffer and wire to scan pins above the slice
+set_output_delay {*}$outside -max 424 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

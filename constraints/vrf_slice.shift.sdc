@@ -32,9 +32,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # every port
-# 45% of the period, the block's 40% and the top's wire to the slice pins
-set_input_delay {*}$outside -max 4500 [all_inputs -no_clocks]
+# half the period, the block's 40% and the top's port buffers and wire to the slice pins
+set_input_delay {*}$outside -max 5000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-# 45% of the period, the block's 40% and the top's wire from the slice pins
-set_output_delay {*}$outside -max 4500 [all_outputs]
+# half the period, the block's 40% and the top's port buffers and wire from the slice pins
+set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -95,21 +95,21 @@ set_output_delay {*}$apb -max 4000 [get_ports {scan_out[143]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[143]}]
 
 # resets
-# rst_n asserts asynchronously and its synchronizer must release within one clk period of the pin
+# rst_n is asynchronous, so its path to both synchronizer stages is bounded to one clk period
 set_max_delay 847 -ignore_clock_latency -from [get_ports rst_n]
-# the synchronizer stages take any hold time of rst_n, which has no clock
+# rst_n has no clock, so no hold check applies to it
 set_false_path -hold -from [get_ports rst_n]
-# presetn asserts asynchronously and its synchronizer must release within one pclk period of the pin
+# presetn is asynchronous, so its path to both synchronizer stages is bounded to one pclk period
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
-# the synchronizer stages take any hold time of presetn, which has no clock
+# presetn has no clock, so no hold check applies to it
 set_false_path -hold -from [get_ports presetn]
 
 # crossings between clk and pclk
-# each request, acknowledge and snapshot bit must settle within one clk period, faster than the two-flop synchronizers take
+# request and clear reach their synchronizer within one clk period, so the clear set a cycle earlier is never seen late
 set_max_delay 847 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# hold across the asynchronous clocks is met by the synchronizers, not by timing
+# clk and pclk are asynchronous, so no hold relation holds between them
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# each request, acknowledge and snapshot bit must settle within one clk period, faster than the two-flop synchronizers take
+# acknowledge and snapshot reach pclk within one clk period, long before the acknowledge leaves its synchronizer
 set_max_delay 847 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# hold across the asynchronous clocks is met by the synchronizers, not by timing
+# clk and pclk are asynchronous, so no hold relation holds between them
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -59,11 +59,11 @@ set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # crossings between clk and pclk
-# each request, acknowledge and snapshot bit must settle within one functional clk period, faster than the two-flop synchronizers take
+# request and clear keep their functional bound of one clk period, which the same wires meet in shift
 set_max_delay 847 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# hold across the asynchronous clocks is met by the synchronizers, not by timing
+# clk and pclk are asynchronous, so no hold relation holds between them
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# each request, acknowledge and snapshot bit must settle within one functional clk period, faster than the two-flop synchronizers take
+# acknowledge and snapshot keep their functional bound of one clk period, which the same wires meet in shift
 set_max_delay 847 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# hold across the asynchronous clocks is met by the synchronizers, not by timing
+# clk and pclk are asynchronous, so no hold relation holds between them
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
