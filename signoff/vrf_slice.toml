@@ -60,16 +60,16 @@ load_ff = 10.0
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]
-input_pct = [0.0, 45.0]
-output_pct = [0.0, 45.0]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 45.0]
-output_pct = [0.0, 45.0]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 

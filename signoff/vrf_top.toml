@@ -62,7 +62,8 @@ scheme = "qualified"
 from = ["u_regs.snap_status", "u_regs.snap_issues", "u_regs.snap_ops"]
 reason = "the snapshot registers change only at the copy, whose clock gate follows the synchronized request, and pclk reads them once busy has cleared"
 
-# the compute unit's bumps: a 50 um grid of 16 um pads a rail, VSS 25 um off VDD in x and y, fed on the M9 strap under each pad
+# the compute unit's bumps: a 50 um grid of 16 um pads a rail from 25 um, VSS 25 um off VDD in x and y, over the
+# 577.152 x 339.66 um die; each pad feeds the M9 strap centred under it
 [power]
 macro_mw = { fakeregfile_128x64 = 3.0 }
 sources.VDD = [
@@ -77,7 +78,6 @@ sources.VDD = [
   ["M9", 425.0, 19.0], ["M9", 425.0, 25.0], ["M9", 425.0, 31.0],
   ["M9", 475.0, 19.0], ["M9", 475.0, 25.0], ["M9", 475.0, 31.0],
   ["M9", 525.0, 19.0], ["M9", 525.0, 25.0], ["M9", 525.0, 31.0],
-  ["M9", 575.0, 19.0], ["M9", 575.0, 25.0], ["M9", 575.0, 31.0],
   ["M9", 25.0, 69.0], ["M9", 25.0, 75.0], ["M9", 25.0, 81.0],
   ["M9", 75.0, 69.0], ["M9", 75.0, 75.0], ["M9", 75.0, 81.0],
   ["M9", 125.0, 69.0], ["M9", 125.0, 75.0], ["M9", 125.0, 81.0],
@@ -89,7 +89,6 @@ sources.VDD = [
   ["M9", 425.0, 69.0], ["M9", 425.0, 75.0], ["M9", 425.0, 81.0],
   ["M9", 475.0, 69.0], ["M9", 475.0, 75.0], ["M9", 475.0, 81.0],
   ["M9", 525.0, 69.0], ["M9", 525.0, 75.0], ["M9", 525.0, 81.0],
-  ["M9", 575.0, 69.0], ["M9", 575.0, 75.0], ["M9", 575.0, 81.0],
   ["M9", 25.0, 119.0], ["M9", 25.0, 125.0], ["M9", 25.0, 131.0],
   ["M9", 75.0, 119.0], ["M9", 75.0, 125.0], ["M9", 75.0, 131.0],
   ["M9", 125.0, 119.0], ["M9", 125.0, 125.0], ["M9", 125.0, 131.0],
@@ -101,7 +100,6 @@ sources.VDD = [
   ["M9", 425.0, 119.0], ["M9", 425.0, 125.0], ["M9", 425.0, 131.0],
   ["M9", 475.0, 119.0], ["M9", 475.0, 125.0], ["M9", 475.0, 131.0],
   ["M9", 525.0, 119.0], ["M9", 525.0, 125.0], ["M9", 525.0, 131.0],
-  ["M9", 575.0, 119.0], ["M9", 575.0, 125.0], ["M9", 575.0, 131.0],
   ["M9", 25.0, 169.0], ["M9", 25.0, 175.0], ["M9", 25.0, 181.0],
   ["M9", 75.0, 169.0], ["M9", 75.0, 175.0], ["M9", 75.0, 181.0],
   ["M9", 125.0, 169.0], ["M9", 125.0, 175.0], ["M9", 125.0, 181.0],
@@ -113,7 +111,6 @@ sources.VDD = [
   ["M9", 425.0, 169.0], ["M9", 425.0, 175.0], ["M9", 425.0, 181.0],
   ["M9", 475.0, 169.0], ["M9", 475.0, 175.0], ["M9", 475.0, 181.0],
   ["M9", 525.0, 169.0], ["M9", 525.0, 175.0], ["M9", 525.0, 181.0],
-  ["M9", 575.0, 169.0], ["M9", 575.0, 175.0], ["M9", 575.0, 181.0],
   ["M9", 25.0, 219.0], ["M9", 25.0, 225.0], ["M9", 25.0, 231.0],
   ["M9", 75.0, 219.0], ["M9", 75.0, 225.0], ["M9", 75.0, 231.0],
   ["M9", 125.0, 219.0], ["M9", 125.0, 225.0], ["M9", 125.0, 231.0],
@@ -125,7 +122,6 @@ sources.VDD = [
   ["M9", 425.0, 219.0], ["M9", 425.0, 225.0], ["M9", 425.0, 231.0],
   ["M9", 475.0, 219.0], ["M9", 475.0, 225.0], ["M9", 475.0, 231.0],
   ["M9", 525.0, 219.0], ["M9", 525.0, 225.0], ["M9", 525.0, 231.0],
-  ["M9", 575.0, 219.0], ["M9", 575.0, 225.0], ["M9", 575.0, 231.0],
   ["M9", 25.0, 269.0], ["M9", 25.0, 275.0], ["M9", 25.0, 281.0],
   ["M9", 75.0, 269.0], ["M9", 75.0, 275.0], ["M9", 75.0, 281.0],
   ["M9", 125.0, 269.0], ["M9", 125.0, 275.0], ["M9", 125.0, 281.0],
@@ -137,7 +133,17 @@ sources.VDD = [
   ["M9", 425.0, 269.0], ["M9", 425.0, 275.0], ["M9", 425.0, 281.0],
   ["M9", 475.0, 269.0], ["M9", 475.0, 275.0], ["M9", 475.0, 281.0],
   ["M9", 525.0, 269.0], ["M9", 525.0, 275.0], ["M9", 525.0, 281.0],
-  ["M9", 575.0, 269.0], ["M9", 575.0, 275.0], ["M9", 575.0, 281.0],
+  ["M9", 25.0, 319.0], ["M9", 25.0, 325.0], ["M9", 25.0, 331.0],
+  ["M9", 75.0, 319.0], ["M9", 75.0, 325.0], ["M9", 75.0, 331.0],
+  ["M9", 125.0, 319.0], ["M9", 125.0, 325.0], ["M9", 125.0, 331.0],
+  ["M9", 175.0, 319.0], ["M9", 175.0, 325.0], ["M9", 175.0, 331.0],
+  ["M9", 225.0, 319.0], ["M9", 225.0, 325.0], ["M9", 225.0, 331.0],
+  ["M9", 275.0, 319.0], ["M9", 275.0, 325.0], ["M9", 275.0, 331.0],
+  ["M9", 325.0, 319.0], ["M9", 325.0, 325.0], ["M9", 325.0, 331.0],
+  ["M9", 375.0, 319.0], ["M9", 375.0, 325.0], ["M9", 375.0, 331.0],
+  ["M9", 425.0, 319.0], ["M9", 425.0, 325.0], ["M9", 425.0, 331.0],
+  ["M9", 475.0, 319.0], ["M9", 475.0, 325.0], ["M9", 475.0, 331.0],
+  ["M9", 525.0, 319.0], ["M9", 525.0, 325.0], ["M9", 525.0, 331.0],
 ]
 sources.VSS = [
   ["M9", 50.0, 44.0], ["M9", 50.0, 50.0], ["M9", 50.0, 56.0],
@@ -195,4 +201,15 @@ sources.VSS = [
   ["M9", 450.0, 244.0], ["M9", 450.0, 250.0], ["M9", 450.0, 256.0],
   ["M9", 500.0, 244.0], ["M9", 500.0, 250.0], ["M9", 500.0, 256.0],
   ["M9", 550.0, 244.0], ["M9", 550.0, 250.0], ["M9", 550.0, 256.0],
+  ["M9", 50.0, 294.0], ["M9", 50.0, 300.0], ["M9", 50.0, 306.0],
+  ["M9", 100.0, 294.0], ["M9", 100.0, 300.0], ["M9", 100.0, 306.0],
+  ["M9", 150.0, 294.0], ["M9", 150.0, 300.0], ["M9", 150.0, 306.0],
+  ["M9", 200.0, 294.0], ["M9", 200.0, 300.0], ["M9", 200.0, 306.0],
+  ["M9", 250.0, 294.0], ["M9", 250.0, 300.0], ["M9", 250.0, 306.0],
+  ["M9", 300.0, 294.0], ["M9", 300.0, 300.0], ["M9", 300.0, 306.0],
+  ["M9", 350.0, 294.0], ["M9", 350.0, 300.0], ["M9", 350.0, 306.0],
+  ["M9", 400.0, 294.0], ["M9", 400.0, 300.0], ["M9", 400.0, 306.0],
+  ["M9", 450.0, 294.0], ["M9", 450.0, 300.0], ["M9", 450.0, 306.0],
+  ["M9", 500.0, 294.0], ["M9", 500.0, 300.0], ["M9", 500.0, 306.0],
+  ["M9", 550.0, 294.0], ["M9", 550.0, 300.0], ["M9", 550.0, 306.0],
 ]
