@@ -14,26 +14,31 @@ and will be replaced by figures of the routed block.
 Outline and pins
 ----------------
 
-The block is a 2:1 rectangle with its long edges north and south, first
-estimated at 600 x 300 um (*estimate*). The four slices stand in a row along
-the south edge, west to east, with channels of 10 to 12 um between them. A
-west column of about 45 um holds dispatch, the reconvergence stack, the APB
-registers and the synchronizers, and a north band of about 40 um holds the
-load and writeback registers. With the slice outline of the current
-floorplan, 124 x 279.45 um (*estimate*), the sum comes to about
-577 x 326 um, so the outline will move once the slice is placed.
+The block is a rectangle with its long edges north and south. The four
+slices stand in a row along the south edge, west to east, with channels of
+11 um between them. A west column of 45 um holds dispatch, the
+reconvergence stack, the APB registers and the synchronizers, a north band
+of 40 um holds the load and writeback registers, and a south strip of
+6.5 um holds the operand port buffers. With the current slice outline of
+123.984 x 292.95 um (*estimate*), the die is 577.152 x 339.66 um
+(*estimate*), and it follows the slice until the slice is routed.
 
 ==========  ==============================================================
 edge        ports
 ==========  ==============================================================
-west        ``op_*``, ``br_*``, ``apb_*``, ``pclk``, ``presetn``
+west        ``op_*``, ``br_*``, ``apb_*``, ``pclk``, ``presetn``,
+            ``test_mode``, ``scan_en``, and ``scan_in`` and ``scan_out``
+            bits 128 to 143
 north       ``clk`` and ``rst_n`` at the centre, ``ld_*`` at the centre,
-            ``wb_*`` of each slice directly above it
+            ``wb_*`` of each slice directly above it, and ``scan_in`` and
+            ``scan_out`` bits ``32*s +: 32`` above slice ``s``
 south       ``opnd_*`` of each slice, each pin in line with the slice pin
             that drives it
 ==========  ==============================================================
 
-Every signal pin is on M7 or below. M8 and M9 carry power only.
+Every signal pin is on M7 or below. M8 and M9 carry power only. The
+current floorplan still places every scan pin on the west edge (see *Slice
+budgets*).
 
 Clocks
 ------
@@ -72,10 +77,12 @@ Power
 
 The rails are ``VDD`` and ``VSS``. The block takes them from the compute
 unit's bumps: for each rail a 50 um square grid of 16 um pads on M9, with
-``VSS`` offset from ``VDD`` by 25 um in x and in y. The sign-off feeds each
-rail at the M9 strap under each pad of its grid, with the grid's origin
-taken at 25 um from the block's south-west corner (*estimate* until the
-top's grid is drawn).
+``VSS`` offset from ``VDD`` by 25 um in x and in y. The first ``VDD`` pad is
+centred 25 um from the block's south-west corner in x and y, and every pad
+lies wholly inside the die (77 ``VDD`` and 66 ``VSS`` pads on the current
+outline). Each pad must have an M9 strap of its own rail centred under it.
+The sign-off feeds each rail on that strap at the pad's centre and 6 um
+either side of it along the strap.
 
 The static drop is at most 3% of the supply on each rail. The top takes
 2.4% from the bumps to the slice pins on M6, and each slice 0.6% from its
@@ -96,9 +103,10 @@ Port budgets
 Budgets are the time outside the block, against the mean clock arrival at
 the block's registers. An input budget is the latest arrival at the pin
 after the clock edge, and an output budget is the time that the receiver
-needs before the next edge. Every minimum is 0. The chip must drive each
-input through a buffer no stronger than ``BUFx4_ASAP7_75t_L`` and may load
-each output with up to 10 fF.
+needs before the next edge. Every minimum is 0. The block is timed with
+each input driven by a ``BUFx4_ASAP7_75t_L`` and each output loaded with
+10 fF, so the chip must drive inputs at least that strongly and load each
+output with no more than 10 fF.
 
 =============  ======  ============  ============  ============================
 ports          edge    input (ps)    output (ps)   clock
@@ -144,18 +152,23 @@ slice port       dir    delay   derivation
 ``rst_n``        in     300 ps  synchronizer clock to output (70), test
                                 bypass (30) and about 300 um from the north
                                 centre to the farthest slice pin (200)
-``scan_*``,      both   45%     the block's 40% and 5% for the top's port
-``test_mode``                   buffers and wire
-every port,      both   45%     as for scan
+``scan_*``,      both   50%     the block's 40% and 10% for the top's port
+``test_mode``                   buffer and about 85 um of wire from scan pins
+                                on the north edge above the slice
+every port,      both   50%     as for scan
 shift mode
 ===============  =====  ======  ===========================================
 
 The ``rst_n`` budget holds only if the core reset synchronizer is placed
 near the north centre, where ``rst_n`` enters, and not in the west column.
+The scan budget holds only if the scan pins of each slice's chains stand on
+the north edge above that slice. From the west edge, about 560 um from the
+far slice, the functional mode leaves that slice's ``scan_out`` path a few
+picoseconds at the top.
 
 The slice gates ``opnd_valid`` with ``rst_n`` directly, which makes a path
 from the north edge to the south edge. Its timed sum (300 ps in, 400 ps
-out) leaves about 120 ps for some 280 um of wire, which cannot close. The
+out) leaves about 120 ps for some 290 um of wire, which cannot close. The
 path is false in the functional mode, because the output register is
 cleared while ``rst_n`` is low, so a release never raises ``opnd_valid``,
 and an assertion comes unclocked from the top's synchronizer. The slice's
