@@ -65,10 +65,11 @@ set_output_delay {*}$core -max 340 [get_ports {opnd_valid opnd_a opnd_b opnd_mas
 set_output_delay {*}$core -min 0 [get_ports {opnd_valid opnd_a opnd_b opnd_mask opnd_map opnd_dst opnd_pc opnd_ctrl opnd_beat}]
 
 # scan and test controls
-# chains 0 to 142 are on clk, and the top's last chain holds the pclk registers
+# the top's last chain holds the pclk registers, and every other chain is on clk
+set apb_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in [get_ports {scan_en test_mode}]
 set core_scan_out {}
-for {set chain 0} {$chain < 143} {incr chain} {
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -89,10 +90,10 @@ set_output_delay {*}$apb -max 5000 [get_ports {apb_prdata apb_pready apb_pslverr
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata apb_pready apb_pslverr}]
 
 # scan chain of the APB registers
-set_input_delay {*}$apb -max 4000 [get_ports {scan_in[143]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[143]}]
-set_output_delay {*}$apb -max 4000 [get_ports {scan_out[143]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[143]}]
+set_input_delay {*}$apb -max 4000 [get_ports "scan_in\[$apb_chain\]"]
+set_input_delay {*}$apb -min 0 [get_ports "scan_in\[$apb_chain\]"]
+set_output_delay {*}$apb -max 4000 [get_ports "scan_out\[$apb_chain\]"]
+set_output_delay {*}$apb -min 0 [get_ports "scan_out\[$apb_chain\]"]
 
 # resets
 # rst_n is asynchronous, so its path to both synchronizer stages is bounded to one clk period

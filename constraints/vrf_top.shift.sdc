@@ -35,10 +35,11 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # every core port
-# chains 0 to 142 are on clk, and the top's last chain holds the pclk registers
+# the top's last chain holds the pclk registers, and every other chain is on clk
+set apb_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_inputs [get_ports {rst_n test_mode scan_en op_valid op_data br_valid br_warp br_report br_taken br_rpc br_taken_pc br_fall_pc wb_valid wb_data wb_mask wb_map wb_dst ld_valid ld_data ld_mask ld_warp ld_dst opnd_ready}]
 set core_outputs [get_ports {op_ready br_ready wb_ready ld_ready opnd_valid opnd_a opnd_b opnd_mask opnd_map opnd_dst opnd_pc opnd_ctrl opnd_beat}]
-for {set chain 0} {$chain < 143} {incr chain} {
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
   lappend core_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -51,8 +52,8 @@ set_output_delay {*}$core -min 0 $core_outputs
 set apb [at_mean_arrival pclk]
 
 # every APB port
-set apb_inputs [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata scan_in[143]}]
-set apb_outputs [get_ports {apb_prdata apb_pready apb_pslverr scan_out[143]}]
+set apb_inputs [get_ports [list presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata "scan_in\[$apb_chain\]"]]
+set apb_outputs [get_ports [list apb_prdata apb_pready apb_pslverr "scan_out\[$apb_chain\]"]]
 set_input_delay {*}$apb -max 4000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4000 $apb_outputs
