@@ -28,7 +28,7 @@ edge        ports
 ==========  ==============================================================
 west        ``op_*``, ``br_*``, ``apb_*``, ``pclk``, ``presetn``,
             ``test_mode``, ``scan_en``, and ``scan_in`` and ``scan_out``
-            bits 128 to 143
+            bits 128 to 159
 north       ``clk`` and ``rst_n`` at the centre, ``ld_*`` at the centre,
             ``wb_*`` of each slice directly above it, and ``scan_in`` and
             ``scan_out`` bits ``32*s +: 32`` above slice ``s``
@@ -117,7 +117,7 @@ ports          edge    input (ps)    output (ps)   clock
 ``opnd_*``     south   340           340           ``clk``
 ``wb_*``       north   340           340           ``clk``
 ``ld_*``       north   465           465           ``clk``
-``scan_*``     any     40%           40%           ``clk``, chain 143 ``pclk``
+``scan_*``     any     40%           40%           ``clk``, chain 159 ``pclk``
 =============  ======  ============  ============  ============================
 
 In the shift mode every port takes 40% of the period of its clock, in and
@@ -178,11 +178,11 @@ functional constraints cut it, and the shift mode keeps it timed at
 Test
 ----
 
-The block has 144 scan chains: 32 in each slice (``scan_in`` bits
-``32*s +: 32`` for slice ``s``) and 16 of the top's own registers (bits 128
-to 143). Each chain holds at most 512 flops of one clock domain. Chain 143
-carries the APB registers and is timed against ``pclk``, every other chain
-against ``clk``. ``scan_en`` high shifts every chain and opens every clock
+The block has 160 scan chains: 32 in each slice (``scan_in`` bits
+``32*s +: 32`` for slice ``s``) and 32 of the top's own registers (bits 128
+to 159). Each chain holds at most 512 flops of one clock domain. The last
+chain (159) carries the APB registers and is timed against ``pclk``, every
+other chain against ``clk``. ``scan_en`` high shifts every chain and opens every clock
 gate. Shift runs at 10,000 ps on both clocks with ``test_mode`` high.
 
 Views
