@@ -9,8 +9,12 @@ SYNTH = gatesyn tools/synth.tcl threads=$(SYNTH_THREADS)
 # place and route: $(PNR) SCRIPT, with the stage's variables in the environment
 PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
 
-# pictures of a DEF: $(VIEW) SCRIPT
+# pictures of a DEF: $(VIEW) SCRIPT, or $(PICTURE) DEF PNG WIDTH UNIT=COLOUR.. LEF..
 VIEW = QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_splash -exit
+PICTURE = python3 flow/common/picture.py
+
+# layout checks of the project: $(CHECK) SCRIPT, with the inputs in the environment
+CHECK = openroad -threads 1 -no_splash -no_init -exit
 
 # simulation: $(SIM) -f FILES.f --top TB --seed N
 SIM = poppy sim
