@@ -1,7 +1,8 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: flow synth-slice floorplan-slice place-slice grt-slice abstract-slice early-slice synth-top floorplan-top place-top grt-top ci FORCE
+.PHONY: flow synth-slice floorplan-slice place-slice grt-slice abstract-slice early-slice synth-top floorplan-top place-top \
+  grt-top ci FORCE
 
 SLICE := build/vrf_slice
 SLICE_DESIGN ?= designs/vrf_slice.json
@@ -9,7 +10,7 @@ SLICE_SDC ?= constraints/vrf_slice.func.sdc
 SLICE_MACROS := fakeregfile_128x64
 SLICE_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN))
 SLICE_FLOW := flow/common/stage.tcl flow/common/platform.tcl flow/common/regions.tcl flow/common/reports.tcl \
-  flow/vrf_slice/settings.tcl
+  flow/common/scan_chains.tcl flow/vrf_slice/settings.tcl
 SLICE_ENV = LEVEL=vrf_slice BUILD_DIR=$(SLICE) SDC=$(SLICE_SDC) NETLIST=$(SLICE)/1_synth.v
 
 TOP := build/vrf_top
@@ -18,7 +19,7 @@ TOP_SDC ?= constraints/vrf_top.func.sdc
 TOP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 TOP_BLOCKS := vrf_slice:$(SLICE)/vrf_slice_SS.lib:$(SLICE)/vrf_slice.lef
 TOP_FLOW := flow/common/stage.tcl flow/common/platform.tcl flow/common/regions.tcl flow/common/reports.tcl \
-  flow/vrf_top/settings.tcl
+  flow/common/scan_chains.tcl flow/vrf_top/settings.tcl
 TOP_ENV = LEVEL=vrf_top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) NETLIST=$(TOP)/1_synth.v
 
 flow: grt-slice grt-top
@@ -28,7 +29,7 @@ floorplan-slice: $(SLICE)/2_3_scan.odb
 place-slice: $(SLICE)/3_2_place.odb $(SLICE)/3_2_place.png
 grt-slice: place-slice $(SLICE)/4_grt.odb $(SLICE)/4_grt.png
 
-abstract-slice: $(SLICE)/vrf_slice.lef
+abstract-slice: $(SLICE)/vrf_slice.lef $(SLICE)/vrf_slice_TT.lib $(SLICE)/vrf_slice_FF.lib
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_3_scan.odb $(TOP)/2_2_pdn.png
 place-top: $(TOP)/3_2_place.odb $(TOP)/3_2_place.png
@@ -77,6 +78,9 @@ $(SLICE)/vrf_slice.inputs: $(SLICE)/3_2_place.odb FORCE
 $(SLICE)/vrf_slice.lef: $(SLICE)/vrf_slice.inputs
 	$(SLICE_ENV) $(PNR) flow/vrf_slice/abstract.tcl > $(SLICE)/logs/abstract.log 2>&1
 
+$(SLICE)/vrf_slice_%.lib: $(SLICE)/vrf_slice.lef
+	CORNER=$* $(SLICE_ENV) $(PNR) flow/vrf_slice/abstract.tcl > $(SLICE)/logs/abstract_$*.log 2>&1
+
 # top synthesis, with the slice by its abstract and timing view
 $(TOP)/1_synth.inputs: $(SLICE)/vrf_slice.lef FORCE
 	$(call stamp,$(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(SLICE)/vrf_slice.lef $(SLICE)/vrf_slice_SS.lib \
@@ -97,13 +101,24 @@ endef
 $(eval $(call top_stage,2_1_floorplan,floorplan,1_synth.v))
 $(eval $(call top_stage,2_2_pdn,pdn,2_1_floorplan.odb))
 $(eval $(call top_stage,2_3_scan,scan_swap,2_2_pdn.odb))
-$(eval $(call top_stage,3_2_place,place,2_3_scan.odb))
+$(eval $(call top_stage,3_1_stitch,scan_stitch,2_3_scan.odb))
+$(eval $(call top_stage,3_2_place,place,3_1_stitch.odb))
 $(eval $(call top_stage,4_grt,grt,3_2_place.odb))
 
-$(TOP)/%.png: $(TOP)/%.odb flow/common/picture.tcl
-	LEVEL=vrf_top DEF=$(TOP)/$*.def IMAGE=$@ $(VIEW) flow/common/picture.tcl > $(TOP)/logs/$*.picture.log 2>&1
+# pictures: the grid by the router's viewer, placements with cells coloured by unit
+TOP_COLOURS := u_stack=e6194b u_dispatch=3cb44b u_scatter=4363d8 u_regs=f58231 u_core_reset=ffe119
+SLICE_COLOURS := u_regroup=e6194b u_write_path=3cb44b u_lane_map=ffe119 u_operand_out=4363d8 u_collector=f58231 \
+  u_bank_array=911eb4
+PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
-$(SLICE)/%.png: $(SLICE)/%.odb flow/common/picture.tcl
-	LEVEL=vrf_slice DEF=$(SLICE)/$*.def IMAGE=$@ $(VIEW) flow/common/picture.tcl > $(SLICE)/logs/$*.picture.log 2>&1
+$(TOP)/2_2_pdn.png: $(TOP)/2_2_pdn.odb flow/common/picture.tcl
+	LEVEL=vrf_top DEF=$(TOP)/2_2_pdn.def IMAGE=$@ $(VIEW) flow/common/picture.tcl > $(TOP)/logs/2_2_pdn.picture.log 2>&1
+
+$(TOP)/3_2_place.png $(TOP)/4_grt.png: $(TOP)/%.png: $(TOP)/%.odb flow/common/picture.py
+	$(PICTURE) $(TOP)/$*.def $@ 480 $(TOP_COLOURS) $(PICTURE_LEFS) $(SLICE)/vrf_slice.lef
+
+$(SLICE)/3_2_place.png $(SLICE)/4_grt.png: $(SLICE)/%.png: $(SLICE)/%.odb flow/common/picture.py
+	$(PICTURE) $(SLICE)/$*.def $@ 240 $(SLICE_COLOURS) $(PICTURE_LEFS)
 
 FORCE:

@@ -9,9 +9,12 @@ foreach {name lef liberty} $blocks {
   read_lef $lef
 }
 
-# slow corner, LVT
-foreach group {AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz
-               SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib} {
+# LVT at the slow corner, unless a view of another is being written
+set corner SS
+if {[info exists ::env(CORNER)]} { set corner $::env(CORNER) }
+foreach group [list AO_LVT_${corner}_nldm_211120.lib.gz INVBUF_LVT_${corner}_nldm_220122.lib.gz \
+                 OA_LVT_${corner}_nldm_211120.lib.gz SIMPLE_LVT_${corner}_nldm_211120.lib.gz \
+                 SEQ_LVT_${corner}_nldm_220123.lib] {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
 }
 foreach macro $macros {

@@ -29,15 +29,18 @@ proc exclusive_fanin {seeds} {
   return [array get owner]
 }
 
-# a fenced region of one box for the cells of owners whose value is key, less those already grouped or
-# matching a pattern of exclude
-proc fence_cells {name box owners key exclude} {
+# a fenced region of one box, or a list of boxes, for the cells of owners whose value is key, less those already
+# grouped or matching a pattern of exclude
+proc fence_cells {name boxes owners key exclude} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  lassign $box x0 y0 x1 y1
+  if {[llength [lindex $boxes 0]] == 1} { set boxes [list $boxes] }
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region $name]
   set count 0
@@ -53,4 +56,51 @@ proc fence_cells {name box owners key exclude} {
     incr count
   }
   return $count
+}
+
+# owners of the cells whose names match patterns, and of the cells without a unit in their name that mostly
+# meet those cells: synthesis moves logic across unit borders, and such a cell left outside its unit's region
+# is pushed to the region's edge; nets of more than fanout_limit pins are not counted
+proc owners_with_neighbours {patterns exclude key rounds fanout_limit} {
+  set block [ord::get_db_block]
+  array set member {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} { continue }
+    set skip 0
+    foreach pattern $exclude {
+      if {[string match $pattern $name]} { set skip 1 }
+    }
+    if {$skip} { continue }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set member($name) 1; break }
+    }
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set added {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[info exists member($name)] || [string first . $name] >= 0} { continue }
+      if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} { continue }
+      set inside 0
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+        set pins [$net getITerms]
+        if {[llength $pins] > $fanout_limit} { continue }
+        foreach other $pins {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst} { continue }
+          if {[info exists member([$other_inst getName])]} { incr inside } else { incr outside }
+        }
+      }
+      if {$inside > $outside} { lappend added $name }
+    }
+    if {[llength $added] == 0} { break }
+    foreach name $added { set member($name) 1 }
+  }
+  set owners {}
+  foreach name [array names member] { lappend owners $name $key }
+  return $owners
 }

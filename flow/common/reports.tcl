@@ -74,56 +74,63 @@ proc report_stage {name} {
   puts $channel $density_line
   puts $channel [format "setup wns %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
   puts $channel [format "hold worst %.1f ps (ideal clocks)" [sta::worst_slack -min]]
+
+  # a loop of registers back to themselves, with its own bar
+  if {[info exists ::loop_registers] && $::loop_registers ne ""} {
+    set registers [get_cells $::loop_registers]
+    set paths [find_timing_paths -from $registers -to $registers -path_delay max]
+    if {[llength $paths] == 0} {
+      puts $channel "loop $::loop_registers: no path"
+    } else {
+      puts $channel [format "loop %s: worst slack %.1f ps" $::loop_registers [get_property [lindex $paths 0] slack]]
+    }
+  }
   close $channel
   report_checks -path_delay max -group_path_count 10 -format end >> $file
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $file
   report_check_types -max_slew -max_capacitance -max_fanout >> $file
-  puts [exec cat $file | head -6]
+  puts [exec cat $file | head -7]
 }
 
-# horizontal routes over the centre line of the die in each band, from the global route guides
-proc report_centre_line {guides file} {
+# horizontal routes that cross each cut, from the global route guides; a cut is {name x y0 y1} in um
+proc report_cuts {guides file cuts} {
   set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-  set bands {}
-  foreach {band y0 y1} $::centre_bands {
-    lappend bands $band [expr {round($y0 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set lines {}
+  foreach {name x y0 y1} $cuts {
+    lappend lines $name [expr {round($x * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($y1 * $dbu)}]
   }
 
   array set used {}
   set channel [open $guides]
   while {[gets $channel line] >= 0} {
     if {[llength $line] != 5} { continue }
-    lassign $line x0 y0 x1 y1 layer
-    if {$x0 >= $centre || $x1 <= $centre} { continue }
-    foreach {band b0 b1} $bands {
-      if {$y0 < $b1 && $y1 > $b0} {
-        set span [expr {(min($y1, $b1) - max($y0, $b0)) / double($y1 - $y0)}]
-        if {![info exists used($band,$layer)]} { set used($band,$layer) 0.0 }
-        set used($band,$layer) [expr {$used($band,$layer) + $span}]
-      }
+    lassign $line gx0 gy0 gx1 gy1 layer
+    foreach {name x y0 y1} $lines {
+      if {$gx0 >= $x || $gx1 <= $x || $gy0 >= $y1 || $gy1 <= $y0} { continue }
+      set span [expr {(min($gy1, $y1) - max($gy0, $y0)) / double($gy1 - $gy0)}]
+      if {![info exists used($name,$layer)]} { set used($name,$layer) 0.0 }
+      set used($name,$layer) [expr {$used($name,$layer) + $span}]
     }
   }
   close $channel
 
   set out [open $file w]
-  puts $out [format "%-8s %-6s %8s %8s %8s" band layer routes tracks usage]
-  foreach {band b0 b1} $bands {
+  puts $out [format "%-8s %-6s %8s %8s %8s" cut layer routes tracks usage]
+  foreach {name x y0 y1} $lines {
     foreach grid [$block getTrackGrids] {
       set layer [$grid getTechLayer]
       if {[$layer getDirection] ne "HORIZONTAL"} { continue }
-      set name [$layer getName]
+      set layer_name [$layer getName]
       if {[$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > $::top_routing_level} { continue }
       set tracks 0
       foreach y [$grid getGridY] {
-        if {$y >= $b0 && $y < $b1} { incr tracks }
+        if {$y >= $y0 && $y < $y1} { incr tracks }
       }
       set routes 0.0
-      if {[info exists used($band,$name)]} { set routes $used($band,$name) }
-      puts $out [format "%-8s %-6s %8.0f %8d %7.1f%%" $band $name $routes $tracks [expr {100.0 * $routes / max(1, $tracks)}]]
+      if {[info exists used($name,$layer_name)]} { set routes $used($name,$layer_name) }
+      puts $out [format "%-8s %-6s %8.0f %8d %7.1f%%" $name $layer_name $routes $tracks \
+        [expr {100.0 * $routes / max(1, $tracks)}]]
     }
   }
   close $out

@@ -6,5 +6,8 @@ set timing_view 1
 open_stage 3_2_place
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $build/vrf_slice.lef
-write_timing_model -cell_name vrf_slice -library_name vrf_slice_SS $build/vrf_slice_SS.lib
+# one corner a session, so that each view has its own corner's delays
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/vrf_slice.lef
+}
+write_timing_model -cell_name vrf_slice -library_name vrf_slice_$corner $build/vrf_slice_$corner.lib

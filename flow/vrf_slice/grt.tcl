@@ -16,5 +16,5 @@ write_guides $build/4_grt.guide
 
 source flow/common/reports.tcl
 report_stage 4_grt
-report_centre_line $build/4_grt.guide $build/4_grt.centre.txt
+report_cuts $build/4_grt.guide $build/4_grt.cuts.txt $route_cuts
 save_stage 4_grt

@@ -5,19 +5,19 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 
 # floorplan
-set die_width 123.984
-set die_height 292.95
+set die_width 139.86
+set die_height 259.47
 set core_margin {0.54 0.54 0.54 0.54}
-set south_band 75.6
+set south_band 61.44
 set macro_stacks 8
-set macro_channel 14.0
+set macro_channel 17.97
 set macro_halo 1.08
 set macro_column {g_column\\?\[([0-9]+)\\?\]}
 set macro_even {u_even}
 set tap_distance 25.0
 set regroup_cells u_regroup.*
 set regroup_top_margin 3.0
-set regroup_height 44.0
+set regroup_height 38.0
 set routing_layers M2-M6
 set pin_layers {M3 M5}
 
@@ -64,11 +64,15 @@ set scan_chain_limit 512
 set scan_enable scan_en
 set scan_in scan_in
 set scan_out scan_out
+set scan_first 0
+set scan_domain_ports {}
 set scan_no_chain_end {}
 
 # reports
 set density_unit u_regroup.*
+set loop_registers u_regroup.pending*
 set top_routing_level 6
 set routing_adjustment 0.2
-set centre_bands [list south [lindex $core_margin 0] [expr {[lindex $core_margin 0] + $south_band}] \
-  north [expr {[lindex $core_margin 0] + $south_band + 4 * 33.6 + 2 * $macro_halo}] [expr {$die_height - [lindex $core_margin 1]}]]
+set route_cuts [list south [expr {$die_width / 2}] [lindex $core_margin 0] [expr {[lindex $core_margin 0] + $south_band}] \
+  north [expr {$die_width / 2}] [expr {[lindex $core_margin 0] + $south_band + 4 * 33.6 + 2 * $macro_halo}] \
+  [expr {$die_height - [lindex $core_margin 1]}]]

@@ -5,30 +5,42 @@ link_design $level
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
-# outline from the placed slice's abstract
+# outline: the slices fix the height, and the width is twice the height
 set db [ord::get_db]
 set slice_master [$db findMaster vrf_slice]
 set dbu [[$db getTech] getDbUnitsPerMicron]
 set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
-set die_width [expr {$west_column + 4 * $slice_width + 3 * $slice_channel + $east_margin}]
-set die_width [expr {ceil($die_width / 1.728) * 1.728}]
-set die_height [expr {ceil(($south_strip + $slice_height + $north_band) / 0.27) * 0.27}]
-puts [format "die %.3f x %.3f um, slice %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
+set die_height [expr {$south_strip + $slice_height + $north_band}]
+set die_width [expr {2 * $die_height}]
+set east_margin [expr {$die_width - $west_column - 4 * $slice_width - 3 * $slice_channel}]
+puts [format "die %.3f x %.3f um, slice %.3f x %.3f um, east margin %.3f um" \
+  $die_width $die_height $slice_width $slice_height $east_margin]
+
+# slices step on the grid common to the sites, the M3 and M5 pin tracks and the M7 tracks kept in threes, so that
+# every slice sees the same strap pattern; rows and that grid also fix the height
+proc on_grid {value step} {
+  expr {abs($value / $step - round($value / $step)) < 1e-6}
+}
+foreach {name value step} [list "die height" $die_height 4.32 "west column" $west_column $slice_grid \
+                             "slice pitch" [expr {$slice_width + $slice_channel}] $slice_grid] {
+  if {![on_grid $value $step]} { error [format "%s %.4f um is off the %.3f um grid" $name $value $step] }
+}
+if {$east_margin < $core_margin} { error "the slices leave no core margin on the east edge" }
+
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
 set block [ord::get_db_block]
 
-# slices in a row, west to east, R0, on a 1.728 um grid, common to the sites, the M3 and M5 pin tracks and the
-# M7 tracks kept in threes, so that the strap pattern over each slice is the same
 set index 0
 foreach name $slice_names {
-  set x [expr {round(($west_column + $index * ($slice_width + $slice_channel)) / 1.728) * 1.728}]
+  set x [expr {$west_column + $index * ($slice_width + $slice_channel)}]
   place_macro -macro_name $name -location [list $x $south_strip] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
   incr index
 }
+set slice_top [expr {$south_strip + $slice_height}]
 
 # the reconvergence stack's two macros at the west edge, pins east
 set index 0
@@ -44,41 +56,51 @@ foreach inst [$block getInsts] {
   }
 }
 
-# pins: clock and reset at the north centre, slice buses in line with or above their slice
-proc place_near {port layer x y} {
+# pins in line with a slice pin: the same track and layer, on the die edge
+proc place_over {port iterm edge} {
+  global dbu
+  set box [$iterm getBBox]
+  set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+  set layer [[$shape getTechLayer] getName]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {$edge eq "top" ? $::die_height : 0}]
   place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
 }
+proc bus_bit {bus width slice bit} {
+  if {$width == 1} { return "$bus\[$slice\]" }
+  return "$bus\[[expr {$slice * $width + $bit}]\]"
+}
+
+# clock and core reset at the north centre
 set centre [expr {$die_width / 2}]
 set offset 0.0
 foreach port $clock_ports {
-  place_near $port M5 [expr {$centre + $offset}] $die_height
+  place_pin -pin_name $port -layer M5 -location [list [expr {$centre + $offset}] $die_height] -force_to_die_boundary
   set offset [expr {$offset + 0.96}]
 }
+
+# operands below and writebacks above each slice, bit for bit over the slice pin they meet
 set index 0
 foreach name $slice_names {
   set inst [$block findInst $name]
   foreach {bus width} $slice_south_buses {
     for {set bit 0} {$bit < $width} {incr bit} {
       set pin [expr {$width == 1 ? $bus : "$bus\[$bit\]"}]
-      set iterm [$inst findITerm $pin]
-      set box [$iterm getBBox]
-      set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-      set layer [[$shape getTechLayer] getName]
-      set port [expr {$width == 1 ? "$bus\[$index\]" : "$bus\[[expr {$index * $width + $bit}]\]"}]
-      place_near $port $layer [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] 0
+      place_over [bus_bit $bus $width $index $bit] [$inst findITerm $pin] bottom
+    }
+  }
+  foreach {bus pin_bus width} $slice_north_buses {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      set pin [expr {$width == 1 ? $pin_bus : "$pin_bus\[$bit\]"}]
+      place_over [bus_bit $bus $width $index $bit] [$inst findITerm $pin] top
     }
   }
   set box [$inst getBBox]
-  set ports {}
-  foreach {bus width} $slice_north_buses {
-    for {set bit 0} {$bit < $width} {incr bit} {
-      lappend ports [expr {$width == 1 ? "$bus\[$index\]" : "$bus\[[expr {$index * $width + $bit}]\]"}]
-    }
-  }
-  set_io_pin_constraint -pin_names $ports -region [format "top:%.3f-%.3f" \
+  set_io_pin_constraint -pin_names [list "wb_ready\[$index\]"] -region [format "top:%.3f-%.3f" \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
   incr index
 }
+
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -86,9 +108,24 @@ proc port_names {patterns} {
   }
   return $names
 }
-set_io_pin_constraint -pin_names [port_names $west_ports] -region left:*
 set_io_pin_constraint -pin_names [port_names $north_centre_ports] \
-  -region [format "top:%.3f-%.3f" [expr {$centre - 60}] [expr {$centre + 60}]]
+  -region [format "top:%.3f-%.3f" [expr {$centre - $north_centre_span / 2}] [expr {$centre + $north_centre_span / 2}]]
+
+# west edge in bands from north to south: the slices' chains, ops, outcomes, the top's chains and test, APB
+set top [expr {$die_height - $core_margin}]
+foreach {patterns share} $west_groups {
+  set names {}
+  foreach pattern $patterns {
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $pattern -> bus first last]} {
+      for {set bit $first} {$bit <= $last} {incr bit} { lappend names "$bus\[$bit\]" }
+    } else {
+      set names [concat $names [port_names $pattern]]
+    }
+  }
+  set bottom [expr {$top - $share * ($die_height - 2 * $core_margin)}]
+  set_io_pin_constraint -pin_names $names -region [format "left:%.3f-%.3f" $bottom $top]
+  set top $bottom
+}
 place_pins -hor_layers {M4 M6} -ver_layers $pin_layers
 
 # every third M7 track kept free over the whole die
@@ -103,6 +140,18 @@ foreach x [$grid getGridX] {
   incr count
 }
 puts "reserved $reserved_layer tracks: [expr {($count + $reserved_every - 1) / $reserved_every}]"
+
+# regions for global placement: the stack and dispatch in the upper west column, the registers and
+# synchronizers below them; the rest is free, because the placer keeps other cells out of a region's boxes,
+# and the write multiplexers follow their pins anyway
+source flow/common/regions.tcl
+set band_top [expr {$die_height - $core_margin}]
+set column_right [expr {$west_column - $slice_halo}]
+set grouped [fence_cells stack [list $core_margin $stack_bottom $column_right $band_top] \
+  [owners_with_neighbours $stack_cells {} 1 4 64] 1 {}]
+incr grouped [fence_cells column [list $core_margin $core_margin $column_right $stack_bottom] \
+  [owners_with_neighbours $column_cells $column_exclude 2 4 64] 2 {}]
+puts "cells in placement regions: $grouped"
 
 tapcell -tapcell_master $tap_cell -distance $tap_distance -halo_width_x $macro_halo -halo_width_y $macro_halo
 

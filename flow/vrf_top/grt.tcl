@@ -16,4 +16,20 @@ write_guides $build/4_grt.guide
 
 source flow/common/reports.tcl
 report_stage 4_grt
+
+# the north band's horizontal routes at the west column, in each channel and at the centre
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set boxes {}
+foreach name $slice_names { lappend boxes [[$block findInst $name] getBBox] }
+set band_bottom [expr {[[lindex $boxes 0] yMax] / double($dbu) + $slice_halo}]
+set band_top [expr {[$die yMax] / double($dbu) - $core_margin}]
+set cuts [list west [expr {[[lindex $boxes 0] xMin] / double($dbu)}] $band_bottom $band_top]
+for {set index 0} {$index < 3} {incr index} {
+  set x [expr {([[lindex $boxes $index] xMax] + [[lindex $boxes [expr {$index + 1}]] xMin]) / 2.0 / $dbu}]
+  lappend cuts channel$index $x $band_bottom $band_top
+}
+lappend cuts centre [expr {[$die xMax] / 2.0 / $dbu}] $band_bottom $band_top
+report_cuts $build/4_grt.guide $build/4_grt.cuts.txt $cuts
 save_stage 4_grt

@@ -1,9 +1,11 @@
 source flow/common/stage.tcl
-open_stage 2_3_scan
+open_stage 3_1_stitch
 set_opt_config -keep_reset_gates 1
 
 global_placement -timing_driven -density $place_density
+release_regions
 estimate_parasitics -placement
+buffer_ports
 repair_design
 repair_timing -setup
 detailed_placement

@@ -4,12 +4,13 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL*}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 
-# floorplan: the west column, four slices along the south edge, the north band
-set west_column 45.0
-set slice_channel 11.0
+# floorplan: the west column, four slices along the south edge, the north band; the outline is twice as wide as
+# it is tall
+set west_column 46.656
+set slice_channel 10.476
 set south_strip 6.48
-set north_band 40.05
-set east_margin 2.0
+set north_band 53.73
+set slice_grid 1.728
 set core_margin 0.54
 set slice_names {u_slice0 u_slice1 u_slice2 u_slice3}
 set slice_halo 1.08
@@ -24,31 +25,53 @@ set pin_layers {M3 M5 M7}
 set reserved_layer M7
 set reserved_every 3
 
-# pins
-set west_ports {op_* br_* apb_* pclk presetn scan_* test_mode}
+# pins: west edge bands from north to south, each {patterns share of the edge}
+set west_groups {
+  {scan_in[0:127] scan_out[0:127]} 0.15
+  {br_*} 0.10
+  {op_*} 0.25
+  {scan_in[128:159] scan_out[128:159] scan_en test_mode} 0.10
+  {apb_* pclk presetn} 0.40
+}
 set north_centre_ports {ld_*}
+set north_centre_span 120.0
 set clock_ports {clk rst_n}
-set slice_north_buses {wb_valid 1 wb_ready 1 wb_data 1024 wb_mask 32 wb_map 144 wb_dst 5}
+set slice_north_buses {wb_valid wr_valid 1 wb_data wr_data 1024 wb_mask wr_mask 32 wb_map wr_map 144 wb_dst wr_dst 5}
 set slice_south_buses {opnd_valid 1 opnd_ready 1 opnd_a 1024 opnd_b 1024 opnd_mask 32 opnd_map 144
                        opnd_dst 5 opnd_pc 30 opnd_ctrl 41 opnd_beat 1}
+
+# placement regions: the stack and dispatch in the upper west column, the registers below them
+set stack_cells {u_stack.* u_dispatch.*}
+set stack_bottom 110.0
+set column_cells {u_regs.* u_request_sync.* u_ack_sync.* u_apb_reset.*}
+set column_exclude {u_regs.issue_seen*}
 
 # power: bumps of the compute unit on M9
 set bump_pitch 50.0
 set bump_size 16.0
 set bump_origin 25.0
 
-# placement
-set place_density 0.60
-
 # M7 straps one track wide, each just east of a reserved track (M7 tracks at 0.016 + 0.064 k, every
 # third kept), because the next legal strap width covers a reserved track
 set m7_offset 0.1
 set m7_pitch 2.304
+
+# scan
 set scan_enable scan_en
 set scan_exempt {u_core_reset.* u_apb_reset.*}
+set scan_chains 32
+set scan_chain_limit 512
+set scan_in scan_in
+set scan_out scan_out
+set scan_first 128
+# the constraints time the last chain against pclk
+set scan_domain_ports {pclk 159}
+set scan_no_chain_end {u_request_sync.meta* u_ack_sync.meta*}
+
+# placement
+set place_density 0.60
 
 # reports
 set density_unit {}
 set top_routing_level 7
-set centre_bands {}
 set routing_adjustment 0.2
