@@ -13,8 +13,8 @@ package vrf_model_pkg;
 
   localparam int HISTORY_DEPTH = 4096;
 
-  // the completed-op counters and the status may be copied from an edge this far from the issue counters
-  localparam int SNAPSHOT_SKEW = 2;
+  // an event reaches its counter up to this many edges after the model sees it
+  localparam int COUNT_DELAY = 2;
 
   bit trace_on = 0;
 
@@ -156,6 +156,7 @@ package vrf_model_pkg;
     int read_a;
     int read_b;
     int read_c;
+    int reads;
     bit [4:0] src_a;
     bit [4:0] src_b;
     bit [4:0] src_c;
@@ -174,6 +175,7 @@ package vrf_model_pkg;
       n.read_a = read_a;
       n.read_b = read_b;
       n.read_c = read_c;
+      n.reads = reads;
       n.src_a = src_a;
       n.src_b = src_b;
       n.src_c = src_c;
@@ -257,7 +259,8 @@ package vrf_model_pkg;
     vrf_op deferred;
     longint deferred_since;
     vrf_beat gone;
-    int returned[WARPS];
+    int returning[WARPS];
+    int reached[string];
 
     function new(int slice, vrf_regfile file);
       index = slice;
@@ -269,6 +272,7 @@ package vrf_model_pkg;
       foreach (count[w]) begin
         count[w] = 0;
         credits[w] = 0;
+        returning[w] = 0;
       end
       go = 1;
       out.delete();
@@ -284,6 +288,7 @@ package vrf_model_pkg;
       for (int w = 0; w < WARPS; w++) begin
         n.count[w] = count[w];
         n.credits[w] = credits[w];
+        n.returning[w] = returning[w];
         for (int i = 0; i < count[w]; i++) n.window[w][i] = window[w][i].copy();
       end
       n.go = go;
@@ -295,6 +300,7 @@ package vrf_model_pkg;
       n.ops = ops;
       if (deferred != null) n.deferred = deferred.copy();
       n.deferred_since = deferred_since;
+      n.reached = reached;
       return n;
     endfunction
 
@@ -303,7 +309,7 @@ package vrf_model_pkg;
       string text;
       text = $sformatf("%0d %0d %0d %0d|", go, adv, next_select, deferred != null);
       for (int w = 0; w < WARPS; w++) begin
-        text = {text, $sformatf("%0d:%0d", w, credits[w])};
+        text = {text, $sformatf("%0d:%0d/%0d", w, credits[w], returning[w])};
         for (int i = 0; i < count[w]; i++)
           text = {text, $sformatf(",%0d/%h/%0d", window[w][i].id, window[w][i].pending,
                                   (window[w][i].head_since < cycle) ? 0 : 1)};
@@ -381,8 +387,7 @@ package vrf_model_pkg;
 
     function void finish(int warp, longint cycle);
       ops++;
-      credits[warp]--;
-      returned[warp]++;
+      returning[warp]++;
       promote(warp, cycle);
     endfunction
 
@@ -406,6 +411,7 @@ package vrf_model_pkg;
       // retire empty heads
       for (int w = 0; w < WARPS; w++) begin
         if (eligible[w] && window[w][0].mask == 0) begin
+          reached["retired"]++;
           finish(w, cycle);
           eligible[w] = 0;
         end
@@ -465,6 +471,21 @@ package vrf_model_pkg;
             end
           end
         end
+      end
+
+      // kinds of issue
+      begin
+        int members;
+        members = 0;
+        foreach (member[w]) members += member[w];
+        if (members > 1) reached["group"]++;
+        for (int column = 0; column < COLUMNS; column++)
+          if (chosen_warp[column] >= 0 && lane_of[column] != chosen_pair[column]) begin
+            reached["displaced"]++;
+            break;
+          end
+        if (head.nsrc < 2) reached[$sformatf("nsrc%0d", head.nsrc)]++;
+        else reached[$sformatf("nsrc%0d parity %0d%0d", head.nsrc, head.src_a[0], head.src_b[0])]++;
       end
 
       // the issue and its read plan
@@ -530,6 +551,7 @@ package vrf_model_pkg;
         issue.c = issue.ab.copy();
         issue.c.c_beat = 1;
       end
+      issue.reads = reads;
       flight.push_back(issue);
       next_select = adv + reads;
 
@@ -573,10 +595,19 @@ package vrf_model_pkg;
     // one edge of clk: output, advance, window write, go
     function void step(longint cycle, bit ready, vrf_op incoming);
       gone = null;
-      foreach (returned[w]) returned[w] = 0;
+
+      // credits of the ops completed at the last edge
+      foreach (returning[w]) begin
+        credits[w] -= returning[w];
+        returning[w] = 0;
+      end
       if (out.size() > 0 && ready) begin
         gone = out.pop_front();
         if (!gone.c_beat) issues++;
+      end
+      if (!go) begin
+        foreach (flight[i])
+          if (adv > flight[i].select_adv && adv < flight[i].select_adv + flight[i].reads) reached["stall in issue"]++;
       end
       if (go) begin
         adv++;
@@ -598,6 +629,15 @@ package vrf_model_pkg;
     endfunction
   endclass
 
+  // an outcome decided at one edge, which acts on the state at the next
+  class vrf_decision;
+    bit push;
+    bit [LANES-1:0] row_mask;
+    bit [31:0] row_rpc;
+    bit row_path;
+    bit [LANES-1:0] active;
+  endclass
+
   class vrf_history;
     realtime when;
     longint cycle;
@@ -605,12 +645,6 @@ package vrf_model_pkg;
     longint ops[SLICES];
     longint overflows;
     longint reports;
-
-    function bit same(vrf_history other);
-      for (int s = 0; s < SLICES; s++)
-        if (issues[s] != other.issues[s] || ops[s] != other.ops[s]) return 0;
-      return overflows == other.overflows && reports == other.reports;
-    endfunction
   endclass
 
   // the block: slices, writes, reconvergence stacks, status and counters
@@ -634,8 +668,12 @@ package vrf_model_pkg;
     bit [LANES-1:0] got_taken[GLOBAL_WARPS];
     longint refill_until[GLOBAL_WARPS];
     longint hold_until[SLICES];
+    longint arrived_at[GLOBAL_WARPS];
+    longint outcome_at[GLOBAL_WARPS];
+    vrf_decision staged[GLOBAL_WARPS];
     longint overflows;
     longint reports;
+    int reached[string];
 
     // writes waiting in the top
     bit wb_full[SLICES];
@@ -653,6 +691,7 @@ package vrf_model_pkg;
     bit ld_ready_due;
     bit [GLOBAL_WARPS-1:0] op_ready_due;
     bit [GLOBAL_WARPS-1:0] op_ready_may_drop;
+    string op_ready_why[GLOBAL_WARPS];
 
     // op bookkeeping
     int next_id;
@@ -666,7 +705,10 @@ package vrf_model_pkg;
 
     // snapshot
     vrf_history history[$];
-    vrf_history bases[$];
+    longint issues_base[SLICES];
+    longint ops_base[SLICES];
+    longint status_low[2];
+    longint status_high[2];
     bit snapshot_valid;
     bit [31:0] snapshot_status;
     bit [31:0] snapshot_issues[SLICES];
@@ -716,13 +758,28 @@ package vrf_model_pkg;
         got_report[g] = '0;
         got_taken[g] = '0;
         refill_until[g] = 0;
+        arrived_at[g] = -1;
+        outcome_at[g] = -1;
+        staged[g] = null;
       end
       ld_full = 0;
       ld_ready_due = 1;
       op_ready_due = '1;
       op_ready_may_drop = '0;
-      bases.delete();
-      bases.push_back(current());
+      for (int s = 0; s < SLICES; s++) begin
+        issues_base[s] = hyp[s][0].issues;
+        ops_base[s] = hyp[s][0].ops;
+      end
+      status_low = '{overflows, reports};
+      status_high = status_low;
+
+      // the snapshot registers read zero after a core reset
+      snapshot_valid = 1;
+      snapshot_status = '0;
+      foreach (snapshot_issues[s]) begin
+        snapshot_issues[s] = '0;
+        snapshot_ops[s] = '0;
+      end
     endfunction
 
     function vrf_history current();
@@ -770,6 +827,7 @@ package vrf_model_pkg;
       send_writes();
       take_writes(pins);
       take_ops(pins);
+      apply_decisions();
       take_outcome(pins);
       due_readies();
       record(pins.now);
@@ -782,7 +840,7 @@ package vrf_model_pkg;
       if (pins.ld_ready != ld_ready_due) fail($sformatf("ld_ready is %0d, due %0d", pins.ld_ready, ld_ready_due));
       for (int g = 0; g < GLOBAL_WARPS; g++) begin
         if (pins.op_ready[g] && !op_ready_due[g])
-          fail($sformatf("op_ready[%0d] is 1 with no free credit", g));
+          fail($sformatf("op_ready[%0d] is 1 %s", g, op_ready_why[g]));
         if (!pins.op_ready[g] && op_ready_due[g] && !op_ready_may_drop[g])
           fail($sformatf("op_ready[%0d] is 0 with a free credit", g));
       end
@@ -979,6 +1037,14 @@ package vrf_model_pkg;
           pops++;
         end
         if (pops > 0) refill_until[g] = cycle + REFILL_EDGES;
+        if (pops > 0 || discarded) arrived_at[g] = cycle;
+        if (discarded) reached[pops > 0 ? "pop then first arrival" : "first arrival"]++;
+        if (pops > 0) reached[pops > 1 ? "pops of two or more rows" : "pop of one row"]++;
+        if (staged[g] != null) reached["op at the edge after its outcome"]++;
+        if (pins.br_valid && pins.br_ready && pins.br_warp == g) reached["op at the edge of an outcome"]++;
+        // the document does not say whether such an outcome is judged against the mask before or after the arrival
+        if (outcome_at[g] == cycle - 1 && (pops > 0 || discarded))
+          fail($sformatf("stimulus: an op of warp %0d arrived at the edge after an outcome of its warp", g));
         last_id[s] = op.id;
         last_discarded[s] = discarded;
         last_pops[s] = pops;
@@ -1010,17 +1076,31 @@ package vrf_model_pkg;
       depth[g]++;
     endfunction
 
+    function void stage(int g, bit push, bit [31:0] rpc, bit path, bit [LANES-1:0] running);
+      vrf_decision d;
+      d = new;
+      d.push = push;
+      d.row_mask = active[g];
+      d.row_rpc = rpc;
+      d.row_path = path;
+      d.active = running;
+      staged[g] = d;
+    endfunction
+
     function void arrive_at_once(int g, bit [LANES-1:0] running, bit [31:0] rpc);
       if (depth[g] > 0 && row_rpc[g][depth[g]-1][31:2] == rpc[31:2] && row_path[g][depth[g]-1]) begin
-        active[g] = running;
+        reached["arrival at once in its row"]++;
+        stage(g, 0, rpc, 1, running);
       end else if (depth[g] == STACK_ROWS) begin
+        reached["overflow"]++;
         overflows++;
       end else begin
-        push_row(g, active[g], rpc, 1);
-        active[g] = running;
+        reached["arrival at once with a push"]++;
+        stage(g, 1, rpc, 1, running);
       end
     endfunction
 
+    // the status counts at the edge of the outcome; the mask and stack change for ops from the edge after next
     function void decide(int g, bit [31:0] rpc, bit [31:0] taken_pc, bit [31:0] fall_pc);
       bit [LANES-1:0] taken;
       bit [LANES-1:0] other;
@@ -1028,16 +1108,30 @@ package vrf_model_pkg;
       bit fall_at_rpc;
       taken = got_taken[g] & active[g];
       other = active[g] & ~taken;
-      if (taken == 0 || taken == active[g]) return;
+      if (taken == 0 || taken == active[g]) begin
+        reached["uniform outcome"]++;
+        return;
+      end
       taken_at_rpc = taken_pc[31:2] == rpc[31:2];
       fall_at_rpc = fall_pc[31:2] == rpc[31:2];
       if (taken_at_rpc && fall_at_rpc) return;
       if (fall_at_rpc) arrive_at_once(g, taken, rpc);
       else if (taken_at_rpc) arrive_at_once(g, other, rpc);
-      else if (depth[g] == STACK_ROWS) overflows++;
-      else begin
-        push_row(g, active[g], rpc, 0);
-        active[g] = taken;
+      else if (depth[g] == STACK_ROWS) begin
+        reached["overflow"]++;
+        overflows++;
+      end else begin
+        reached["divergence"]++;
+        stage(g, 1, rpc, 0, taken);
+      end
+    endfunction
+
+    function void apply_decisions();
+      for (int g = 0; g < GLOBAL_WARPS; g++) begin
+        if (staged[g] == null) continue;
+        if (staged[g].push) push_row(g, staged[g].row_mask, staged[g].row_rpc, staged[g].row_path);
+        active[g] = staged[g].active;
+        staged[g] = null;
       end
     endfunction
 
@@ -1046,8 +1140,13 @@ package vrf_model_pkg;
       bit [LANES-1:0] mask;
       if (!(pins.br_valid && pins.br_ready)) return;
       g = pins.br_warp;
+      outcome_at[g] = cycle;
       mask = active[g];
-      if ((pins.br_report & ~mask) != 0) reports++;
+      if ((pins.br_report & ~mask) != 0) begin
+        reached["stray report"]++;
+        reports++;
+      end
+      if ((got_report[g] | (pins.br_report & mask)) != mask) reached["outcome in pieces"]++;
       got_report[g] |= pins.br_report & mask;
       got_taken[g] |= pins.br_taken & pins.br_report & mask;
       if ((got_report[g] & mask) == mask) begin
@@ -1068,11 +1167,14 @@ package vrf_model_pkg;
         int s;
         s = g / WARPS;
         op_ready_due[g] = hyp[s][0].credits[g % WARPS] < WINDOW_DEPTH;
+        op_ready_why[g] = "with no free credit";
         op_ready_may_drop[g] = refill_until[g] > cycle || hold_until[s] > cycle;
-        // a completion may reach the credit count an edge late: op_done is a registered pulse
-        if (hyp[s][0].credits[g % WARPS] + hyp[s][0].returned[g % WARPS] >= WINDOW_DEPTH) op_ready_may_drop[g] = 1;
         // several entry edges still open: the credit count is not known exactly
         if (hyp[s].size() > 1 || hyp[s][0].deferred != null) op_ready_due[g] = 1;
+        if (arrived_at[g] == cycle) begin
+          op_ready_due[g] = 0;
+          op_ready_why[g] = "in the cycle after an arrival";
+        end
       end
     endfunction
 
@@ -1084,78 +1186,94 @@ package vrf_model_pkg;
       if (history.size() > HISTORY_DEPTH) void'(history.pop_front());
     endfunction
 
-    function vrf_history mixed(int issues_at, int ops_at, int status_at);
-      vrf_history h;
-      h = new;
-      h.cycle = history[issues_at].cycle;
-      h.when = history[issues_at].when;
-      h.issues = history[issues_at].issues;
-      h.ops = history[ops_at].ops;
-      h.overflows = history[status_at].overflows;
-      h.reports = history[status_at].reports;
-      return h;
+    function string show_counts(vrf_history h);
+      return $sformatf("status %0d%0d issues %0d %0d %0d %0d ops %0d %0d %0d %0d", h.reports > status_low[1],
+                       h.overflows > status_low[0], h.issues[0] - issues_base[0], h.issues[1] - issues_base[1],
+                       h.issues[2] - issues_base[2], h.issues[3] - issues_base[3], h.ops[0] - ops_base[0],
+                       h.ops[1] - ops_base[1], h.ops[2] - ops_base[2], h.ops[3] - ops_base[3]);
     endfunction
 
-    function string show_counts(vrf_history h, vrf_history base);
-      return $sformatf("status %0d%0d issues %0d %0d %0d %0d ops %0d %0d %0d %0d", h.reports > base.reports,
-                       h.overflows > base.overflows, 32'(h.issues[0] - base.issues[0]),
-                       32'(h.issues[1] - base.issues[1]), 32'(h.issues[2] - base.issues[2]),
-                       32'(h.issues[3] - base.issues[3]), 32'(h.ops[0] - base.ops[0]), 32'(h.ops[1] - base.ops[1]),
-                       32'(h.ops[2] - base.ops[2]), 32'(h.ops[3] - base.ops[3]));
+    function bit count_fits(longint low, longint high, longint base, bit [31:0] value);
+      return longint'(value) >= low - base && longint'(value) <= high - base;
     endfunction
 
-    function bit fits(vrf_history h, vrf_history base, bit [31:0] status, bit [31:0] issues[SLICES],
-                      bit [31:0] ops[SLICES]);
-      if (status != {30'd0, h.reports > base.reports, h.overflows > base.overflows}) return 0;
-      for (int s = 0; s < SLICES; s++) begin
-        if (32'(h.issues[s] - base.issues[s]) != issues[s]) return 0;
-        if (32'(h.ops[s] - base.ops[s]) != ops[s]) return 0;
-      end
-      return 1;
-    endfunction
-
-    // the copy took place at an edge strictly between the two times; with clear, each group of
-    // counters starts again from the edge it was copied at, so that no event is lost or counted twice
+    // The copy took place at an edge strictly between the two times. Each event reaches its counter up
+    // to two edges late, so a counter holds at least the events up to two edges before the copy and at
+    // most those up to it. With clear, every counter starts again after the events it handed over.
     function void snapshot(realtime after, realtime prior, bit clear, bit [31:0] status,
                            bit [31:0] issues[SLICES], bit [31:0] ops[SLICES]);
-      vrf_history kept[$];
+      bit found;
       string closest;
+      longint next_low[2];
+      longint next_high[2];
+      found = 0;
       closest = "";
-      foreach (bases[b]) begin
-        bit base_fits;
-        base_fits = 0;
-        foreach (history[i]) begin
-          if (history[i].when <= after || history[i].when >= prior) continue;
-          if (closest == "") closest = $sformatf("%s at edge %0d", show_counts(history[i], bases[b]), history[i].cycle);
-          for (int ops_skew = -SNAPSHOT_SKEW; ops_skew <= SNAPSHOT_SKEW; ops_skew++) begin
-            for (int status_skew = -SNAPSHOT_SKEW; status_skew <= SNAPSHOT_SKEW; status_skew++) begin
-              vrf_history h;
-              if (i + ops_skew < 0 || i + ops_skew >= history.size()) continue;
-              if (i + status_skew < 0 || i + status_skew >= history.size()) continue;
-              h = mixed(i, i + ops_skew, i + status_skew);
-              if (!fits(h, bases[b], status, issues, ops)) continue;
-              base_fits = 1;
-              if (clear) begin
-                bit twin;
-                twin = 0;
-                foreach (kept[k]) if (kept[k].same(h)) twin = 1;
-                if (!twin) kept.push_back(h);
-              end
-            end
-          end
+      next_low = '{-1, -1};
+      next_high = '{-1, -1};
+      for (int i = COUNT_DELAY; i < history.size(); i++) begin
+        vrf_history late;
+        vrf_history early;
+        bit fits;
+        longint low[2];
+        longint high[2];
+        early = history[i];
+        late = history[i - COUNT_DELAY];
+        if (early.when <= after || early.when >= prior) continue;
+        if (closest == "") closest = $sformatf("%s at edge %0d", show_counts(early), early.cycle);
+        fits = 1;
+        for (int s = 0; s < SLICES; s++) begin
+          if (!count_fits(late.issues[s], early.issues[s], issues_base[s], issues[s])) fits = 0;
+          if (!count_fits(late.ops[s], early.ops[s], ops_base[s], ops[s])) fits = 0;
         end
-        if (base_fits && !clear) kept.push_back(bases[b]);
+
+        // Each status bit has a range of event counts at its last clear. With clear, the range that
+        // follows is that of the events the copy took in, else the range narrowed by what it showed.
+        for (int b = 0; b < 2; b++) begin
+          longint least;
+          longint most;
+          least = (b == 0) ? late.overflows : late.reports;
+          most = (b == 0) ? early.overflows : early.reports;
+          if (status[b] && clear) begin
+            low[b] = (least > status_low[b] + 1) ? least : status_low[b] + 1;
+            high[b] = most;
+          end else if (status[b]) begin
+            low[b] = status_low[b];
+            high[b] = (most - 1 < status_high[b]) ? most - 1 : status_high[b];
+          end else begin
+            low[b] = (least > status_low[b]) ? least : status_low[b];
+            high[b] = (most < status_high[b]) ? most : status_high[b];
+          end
+          if (low[b] > high[b]) fits = 0;
+        end
+        if (status[31:2] != 0) fits = 0;
+        if (!fits) continue;
+        for (int b = 0; b < 2; b++) begin
+          if (!found || low[b] < next_low[b]) next_low[b] = low[b];
+          if (!found || high[b] > next_high[b]) next_high[b] = high[b];
+        end
+        found = 1;
       end
-      if (kept.size() == 0) begin
+      if (!found) begin
         fail($sformatf("snapshot status %h issues %0d %0d %0d %0d ops %0d %0d %0d %0d fits no edge; first: %s",
                        status, issues[0], issues[1], issues[2], issues[3], ops[0], ops[1], ops[2], ops[3], closest));
         return;
       end
-      bases = kept;
+      if (clear) begin
+        for (int s = 0; s < SLICES; s++) begin
+          issues_base[s] += issues[s];
+          ops_base[s] += ops[s];
+        end
+      end
+      status_low = next_low;
+      status_high = next_high;
       snapshot_valid = 1;
       snapshot_status = status;
       snapshot_issues = issues;
       snapshot_ops = ops;
+    endfunction
+
+    function bit settling(int g);
+      return outcome_at[g] == cycle;
     endfunction
 
     // queries for the bench

@@ -178,11 +178,13 @@ module vrf_tb;
 
   // register side of the APB port
   bit [31:0] scratch_due;
+  bit snap_clear_due;
   bit snap_pending;
   realtime snap_written;
   realtime last_apb_edge;
 
   function automatic void bench_fail(string reason);
+    if (reason.substr(0, 5) != "cycle ") reason = $sformatf("cycle %0d: %s", model.cycle, reason);
     $display("BENCH FAIL %s", reason);
     $fatal(1, "%s", reason);
   endfunction
@@ -404,7 +406,7 @@ module vrf_tb;
   always @(rst_n) rst_moved = 1;
 
   function automatic void drive();
-    sched.prepare(model.cycle);
+    sched.prepare(model.cycle, br_ready === 1'b1);
     for (int s = 0; s < SLICES; s++) begin
       int w;
       w = sched.pick(s, op_ready);
@@ -496,8 +498,11 @@ module vrf_tb;
       apb_in_reset = 1;
       apb_release_edges = 0;
       scratch_due = 0;
+      snap_clear_due = 0;
+
+      // a snapshot that was started completes in the clk domain and changes the registers unseen
+      if (snap_pending) model.snapshot_valid = 0;
       snap_pending = 0;
-      model.snapshot_valid = 0;
       #1;
       if (judge && apb_pready !== 1'b0) bench_fail("apb_pready is not 0 right after presetn fell");
     end
@@ -532,8 +537,7 @@ module vrf_tb;
       #4999;
       ready = apb_pready === 1'b1 && !apb_in_reset;
       if (ready && $isunknown(apb_pslverr)) bench_fail($sformatf("apb: unknown pslverr at %h", addr));
-      // read data counts on reads only, and the snapshot registers hold nothing defined before the first copy
-      if (ready && !write && (addr[11:2] < 10'd3 || model.snapshot_valid) && $isunknown(apb_prdata))
+      if (ready && !write && $isunknown(apb_prdata))
         bench_fail($sformatf("apb: unknown read data at %h", addr));
       rdata = apb_prdata;
       error = apb_pslverr;
@@ -557,10 +561,13 @@ module vrf_tb;
     apb_access(1, addr, data, ignored, error);
     if (error != !mapped(addr)) bench_fail($sformatf("apb: write to %h answered pslverr %0d", addr, error));
     if (addr[11:2] == ADDR_SCRATCH[11:2]) scratch_due = data;
-    if (addr[11:2] == ADDR_SNAP[11:2] && data[0]) begin
-      if (snap_pending) bench_fail("bench: snapshot requested while one may still be busy");
-      snap_pending = 1;
-      snap_written = last_apb_edge;
+    if (addr[11:2] == ADDR_SNAP[11:2]) begin
+      if (snap_pending) bench_fail("bench: SNAP written while a snapshot may still be busy");
+      snap_clear_due = data[1];
+      if (data[0]) begin
+        snap_pending = 1;
+        snap_written = last_apb_edge;
+      end
     end
   endtask
 
@@ -580,6 +587,9 @@ module vrf_tb;
       10'd1: if (data != scratch_due) bench_fail($sformatf("apb: SCRATCH reads %h, written %h", data, scratch_due));
       10'd2: begin
         if (data[8] && !snap_pending) bench_fail("apb: SNAP busy with no snapshot requested");
+        if (data[0] != data[8]) bench_fail($sformatf("apb: SNAP reads %h, request and busy differ", data));
+        if (data[1] != snap_clear_due) bench_fail($sformatf("apb: SNAP reads %h, clear written %0d", data, snap_clear_due));
+        if ((data & ~32'h103) != 0) bench_fail($sformatf("apb: SNAP reads %h, with bits set beyond request, clear and busy", data));
         if (!data[8]) snap_pending = 0;
       end
       default: begin

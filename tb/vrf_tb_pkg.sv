@@ -189,6 +189,12 @@ package vrf_tb_pkg;
       if (open[item.warp] != null) open[item.warp].outstanding--;
     endfunction
 
+    // the outcome that closes warp g's branch is driven now, and the port takes it at the next edge
+    function bit closing(int g, bit ready);
+      return ready && open[g] != null && open[g].reported_all && open[g].outstanding == 1 && queue.size() > 0 &&
+             queue[0].warp == g;
+    endfunction
+
     function bit settled(int g);
       if (open[g] == null) return 1;
       if (open[g].reported_all && open[g].outstanding == 0) begin
@@ -301,6 +307,9 @@ package vrf_tb_pkg;
     int stray_percent;
     int nsrc_weights[4];
     int alike_percent;
+    int shared_pcs;
+    int early_percent;
+    int deep_warp;
     bit full_width;
 
     function new();
@@ -312,6 +321,9 @@ package vrf_tb_pkg;
       stray_percent = 0;
       nsrc_weights = '{0, 0, 100, 0};
       alike_percent = 0;
+      shared_pcs = 0;
+      early_percent = 0;
+      deep_warp = -1;
       full_width = 1;
     endfunction
   endclass
@@ -436,8 +448,12 @@ package vrf_tb_pkg;
       int src_b;
       int pick;
       int total;
+      bit deep;
       serial[g]++;
       pc = 32'h1000_0000 + (g << 16) + (serial[g] << 2);
+
+      // warps of a slice that share a few pcs meet in groups, where partial masks collide on homes
+      if (mix.shared_pcs > 0) pc = 32'h1800_0000 + ((g / WARPS) << 16) + (vrf_random::below(mix.shared_pcs) << 2);
       total = 0;
       foreach (mix.nsrc_weights[i]) total += mix.nsrc_weights[i];
       pick = vrf_random::below(total);
@@ -454,7 +470,9 @@ package vrf_tb_pkg;
       if (vrf_random::chance(mix.alike_percent)) src_b[0] = src_a[0];
       else src_b[0] = ~src_a[0];
 
-      if (model.depth[g] > 0 && vrf_random::chance(mix.arrive_percent)) begin
+      // one warp of each slice seldom arrives and drops one thread a divergence, so that its stack fills
+      deep = g % WARPS == mix.deep_warp;
+      if (model.depth[g] > 0 && vrf_random::chance(deep ? mix.arrive_percent / 5 : mix.arrive_percent)) begin
         op(g, model.top_rpc(g), src_a, src_b, vrf_random::below(REGS), vrf_random::below(REGS), nsrc);
         return;
       end
@@ -471,6 +489,7 @@ package vrf_tb_pkg;
           1: taken = mask;
           default: taken = mask & vrf_random::next();
         endcase
+        if (deep && vrf_random::chance(70)) taken = mask & (mask - 1);
         if (model.depth[g] > 0 && vrf_random::chance(mix.shared_rpc_percent)) rpc = model.top_rpc(g);
         else begin
           next_rpc++;
@@ -494,10 +513,15 @@ package vrf_tb_pkg;
     endfunction
 
     // steps that are not ops, taken ahead of the slices pick
-    function void prepare(longint cycle);
+    function void prepare(longint cycle, bit br_ready);
       int arrived[int];
       for (int g = 0; g < GLOBAL_WARPS; g++) begin
-        if (waiting[g] && branch.settled(g)) waiting[g] = 0;
+        if (waiting[g] && branch.settled(g)) begin
+          if (!model.settling(g)) waiting[g] = 0;
+          else if (mix.early_percent > 0) send_early(g);
+        end else if (waiting[g] && mix.early_percent > 0 && branch.closing(g, br_ready)) begin
+          send_early(g);
+        end
         if (waiting[g]) continue;
         if (steps[g].size() == 0 && generate_on[g]) generate_step(g);
         while (steps[g].size() > 0) begin
@@ -537,8 +561,22 @@ package vrf_tb_pkg;
       end
     endfunction
 
+    // a plain op may go with the outcome or at the edge after it, and then runs with the mask from before it
+    function void send_early(int g);
+      if (steps[g].size() == 0 && generate_on[g]) generate_step(g);
+      if (!plain(g) || !vrf_random::chance(mix.early_percent)) return;
+      waiting[g] = 0;
+    endfunction
+
+    // an op that neither branches nor arrives
+    function bit plain(int g);
+      if (steps[g].size() == 0 || steps[g][0].kind != STEP_OP || steps[g][0].branch) return 0;
+      return {steps[g][0].op[OP_PC_LSB +: PC_BITS], 2'b00} != model.top_rpc(g);
+    endfunction
+
     function bit can_send(int g);
-      return !waiting[g] && steps[g].size() > 0 && steps[g][0].kind == STEP_OP;
+      if (waiting[g] || steps[g].size() == 0 || steps[g][0].kind != STEP_OP) return 0;
+      return !model.settling(g) || plain(g);
     endfunction
 
     // the op to drive on slice s, or -1

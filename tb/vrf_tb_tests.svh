@@ -15,7 +15,29 @@
     sched.mix.at_once_percent = 15;
     sched.mix.nsrc_weights = '{5, 10, 45, 40};
     sched.mix.alike_percent = 40;
+    sched.mix.shared_pcs = 3;
+    sched.mix.early_percent = 30;
+    sched.mix.deep_warp = 0;
   endfunction
+
+  function automatic int covered(string name);
+    int total;
+    total = model.reached.exists(name) ? model.reached[name] : 0;
+    for (int s = 0; s < SLICES; s++)
+      if (model.hyp[s][0].reached.exists(name)) total += model.hyp[s][0].reached[name];
+    return total;
+  endfunction
+
+  // every case named must have come up in the run
+  task automatic check_cover(string names[$]);
+    string missing;
+    missing = "";
+    foreach (names[i]) begin
+      $display("cover %s: %0d", names[i], covered(names[i]));
+      if (covered(names[i]) == 0) missing = {missing, " '", names[i], "'"};
+    end
+    if (missing != "") bench_fail($sformatf("%s: never reached%s", test, missing));
+  endtask
 
   function automatic void generate_all(bit on);
     foreach (sched.generate_on[g]) sched.generate_on[g] = on;
@@ -469,6 +491,7 @@
 
   // hold a valid on every input of the core domain
   task automatic hold_every_valid();
+    @(tick);
     force_valid = 1;
     if (branch.queue.size() == 0) begin
       vrf_outcome item;
@@ -496,6 +519,7 @@
 
   task automatic test_reset_core();
     bit [31:0] data;
+    bit [31:0] status;
     preload();
     random_mix();
     sched.policy = 2;
@@ -503,7 +527,9 @@
     lanes.percent = 60;
     loads.percent = 30;
     stalls(10, 4);
-    cycles(600);
+    cycles(500);
+    snapshot(0, status);
+    if (model.snapshot_issues[0] == 0) bench_fail("reset_core: no issue counted ahead of the reset");
 
     hold_every_valid();
     #(period_ps / 4) rst_n = 0;
@@ -532,6 +558,9 @@
         hold_inputs = 0;
       end
     join
+
+    // the snapshot registers read zero after the core reset
+    for (int r = 3; r < 12; r++) apb_read(12'(4*r), data);
     cycles(600);
   endtask
 
@@ -663,4 +692,10 @@
         snapshot(vrf_random::chance(50), status);
       end
     join
+    check_cover('{"group", "displaced", "nsrc0", "nsrc1", "nsrc2 parity 00", "nsrc2 parity 01", "nsrc2 parity 10",
+                  "nsrc2 parity 11", "nsrc3 parity 00", "nsrc3 parity 01", "nsrc3 parity 10", "nsrc3 parity 11",
+                  "stall in issue", "first arrival", "pop of one row", "pops of two or more rows", "divergence",
+                  "arrival at once with a push", "arrival at once in its row", "uniform outcome", "outcome in pieces",
+                  "stray report", "op at the edge after its outcome", "op at the edge of an outcome", "pop then first arrival",
+                  "overflow"});
   endtask
