@@ -6,7 +6,8 @@ module vrf_load_scatter
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic port_rst_n,
+  input  logic [SLICES-1:0] wb_port_rst_n,
+  input  logic ld_port_rst_n,
   input  logic scan_en,
 
   // writeback, one port per slice
@@ -52,7 +53,7 @@ module vrf_load_scatter
   logic [SLICE_BITS-1:0] load_slice_next;
   logic [MAP_ALL_BITS-1:0] load_map;
 
-  assign ld_ready = ld_ready_q & port_rst_n;
+  assign ld_ready = ld_ready_q & ld_port_rst_n;
   assign load_accept = ld_valid & ld_ready;
 
   vrf_clock_gate u_load_gate (
@@ -115,7 +116,7 @@ module vrf_load_scatter
     logic [REG_BITS-1:0] result_dst;
 
     // writeback register
-    assign wb_ready[s] = wb_ready_q & port_rst_n;
+    assign wb_ready[s] = wb_ready_q & wb_port_rst_n[s];
     assign result_accept = wb_valid[s] & wb_ready[s];
 
     vrf_clock_gate u_result_gate (

@@ -1,14 +1,21 @@
-module vrf_reset_sync (
+module vrf_reset_sync #(
+  parameter int COPIES = 1
+) (
   input  logic clk,
   input  logic reset_pin_n,
   input  logic test_mode,
   output logic reset_n,
-  output logic port_reset_n
+  output logic [COPIES-1:0] port_reset_n
 );
 
   logic first_qn;
   logic second_qn;
-  logic copy_qn;
+  logic [COPIES-1:0] copy_qn;
+  logic bypass_n;
+
+  // test mode bypasses the stages through their asynchronous inputs, so no mux
+  // follows a stage and every reset output is a flop output
+  assign bypass_n = ~(test_mode & reset_pin_n);
 
   // the cell has QN only: the first stage is cleared by the pin (QN 1),
   // the second is set by it (QN 0), so the second QN is the active-low reset
@@ -23,22 +30,24 @@ module vrf_reset_sync (
   DFFASRHQNx1_ASAP7_75t_L u_second (
     .CLK    (clk),
     .D      (first_qn),
-    .RESETN (1'b1),
+    .RESETN (bypass_n),
     .SETN   (reset_pin_n),
     .QN     (second_qn)
   );
 
-  // a copy of the second stage gates the ready outputs, so that they need
-  // not wait for the buffer tree of the reset
-  DFFASRHQNx1_ASAP7_75t_L u_gate (
-    .CLK    (clk),
-    .D      (first_qn),
-    .RESETN (1'b1),
-    .SETN   (reset_pin_n),
-    .QN     (copy_qn)
-  );
+  // copies of the second stage, one per group of gated outputs, to stand next
+  // to the group; all sample the one first stage, so they release together
+  for (genvar i = 0; i < COPIES; i++) begin : g_copy
+    DFFASRHQNx1_ASAP7_75t_L u_copy (
+      .CLK    (clk),
+      .D      (first_qn),
+      .RESETN (bypass_n),
+      .SETN   (reset_pin_n),
+      .QN     (copy_qn[i])
+    );
+  end
 
-  assign reset_n = test_mode ? reset_pin_n : second_qn;
-  assign port_reset_n = test_mode ? reset_pin_n : copy_qn;
+  assign reset_n = second_qn;
+  assign port_reset_n = copy_qn;
 
 endmodule

@@ -72,19 +72,32 @@ module vrf_top
   output logic apb_pslverr
 );
 
+  // core reset copies: one per group of ready outputs and one per slice
+  localparam int OP_GATE = 0;
+  localparam int BR_GATE = 1;
+  localparam int LD_GATE = 2;
+  localparam int WB_GATE = 3;
+  localparam int SLICE_GATE = WB_GATE + SLICES;
+  localparam int CORE_COPIES = SLICE_GATE + SLICES;
+
   logic core_rst_n;
-  logic core_port_rst_n;
+  logic [CORE_COPIES-1:0] core_port_rst_n;
+  logic [SLICES-1:0] slice_rst_n;
   logic apb_rst_n;
   logic apb_port_rst_n;
 
   // resets
-  vrf_reset_sync u_core_reset (
+  vrf_reset_sync #(
+    .COPIES (CORE_COPIES)
+  ) u_core_reset (
     .clk          (clk),
     .reset_pin_n  (rst_n),
     .test_mode    (test_mode),
     .reset_n      (core_rst_n),
     .port_reset_n (core_port_rst_n)
   );
+
+  assign slice_rst_n = core_port_rst_n[SLICE_GATE +: SLICES];
 
   vrf_reset_sync u_apb_reset (
     .clk          (pclk),
@@ -120,7 +133,7 @@ module vrf_top
   vrf_dispatch u_dispatch (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .port_rst_n       (core_port_rst_n),
+    .port_rst_n       (core_port_rst_n[OP_GATE]),
     .scan_en          (scan_en),
     .op_valid         (op_valid),
     .op_data          (op_data),
@@ -148,7 +161,7 @@ module vrf_top
   vrf_reconv_stack u_stack (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .port_rst_n       (core_port_rst_n),
+    .port_rst_n       (core_port_rst_n[BR_GATE]),
     .scan_en          (scan_en),
     .br_valid         (br_valid),
     .br_ready         (br_ready),
@@ -184,27 +197,28 @@ module vrf_top
   logic [SLICES*REG_BITS-1:0] wr_dst;
 
   vrf_load_scatter u_scatter (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .port_rst_n (core_port_rst_n),
-    .scan_en    (scan_en),
-    .wb_valid   (wb_valid),
-    .wb_ready   (wb_ready),
-    .wb_data    (wb_data),
-    .wb_mask    (wb_mask),
-    .wb_map     (wb_map),
-    .wb_dst     (wb_dst),
-    .ld_valid   (ld_valid),
-    .ld_ready   (ld_ready),
-    .ld_data    (ld_data),
-    .ld_mask    (ld_mask),
-    .ld_warp    (ld_warp),
-    .ld_dst     (ld_dst),
-    .wr_valid   (wr_valid),
-    .wr_data    (wr_data),
-    .wr_mask    (wr_mask),
-    .wr_map     (wr_map),
-    .wr_dst     (wr_dst)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .wb_port_rst_n (core_port_rst_n[WB_GATE +: SLICES]),
+    .ld_port_rst_n (core_port_rst_n[LD_GATE]),
+    .scan_en       (scan_en),
+    .wb_valid      (wb_valid),
+    .wb_ready      (wb_ready),
+    .wb_data       (wb_data),
+    .wb_mask       (wb_mask),
+    .wb_map        (wb_map),
+    .wb_dst        (wb_dst),
+    .ld_valid      (ld_valid),
+    .ld_ready      (ld_ready),
+    .ld_data       (ld_data),
+    .ld_mask       (ld_mask),
+    .ld_warp       (ld_warp),
+    .ld_dst        (ld_dst),
+    .wr_valid      (wr_valid),
+    .wr_data       (wr_data),
+    .wr_mask       (wr_mask),
+    .wr_map        (wr_map),
+    .wr_dst        (wr_dst)
   );
 
   // registers and the snapshot handshake
@@ -263,13 +277,13 @@ module vrf_top
   // the top's own chains are stitched by the flow
   logic unused_top_scan;
 
-  assign unused_top_scan = ^scan_in[BLOCK_CHAINS-1:SLICES*SLICE_CHAINS];
-  assign scan_out[BLOCK_CHAINS-1:SLICES*SLICE_CHAINS] = '0;
+  assign unused_top_scan = ^scan_in[SLICES*SLICE_CHAINS +: TOP_CHAINS];
+  assign scan_out[SLICES*SLICE_CHAINS +: TOP_CHAINS] = '0;
 
   // slices
   vrf_slice u_slice0 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (slice_rst_n[0]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[0*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -297,7 +311,7 @@ module vrf_top
 
   vrf_slice u_slice1 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (slice_rst_n[1]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[1*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -325,7 +339,7 @@ module vrf_top
 
   vrf_slice u_slice2 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (slice_rst_n[2]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[2*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -353,7 +367,7 @@ module vrf_top
 
   vrf_slice u_slice3 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (slice_rst_n[3]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[3*SLICE_CHAINS +: SLICE_CHAINS]),
