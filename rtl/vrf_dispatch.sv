@@ -14,7 +14,7 @@ module vrf_dispatch
   input  logic [SLICES*OP_BITS-1:0] op_data,
   output logic [GLOBAL_WARPS-1:0] op_ready,
 
-  // arrival probe of the stack
+  // arrival probe and mask from the stack
   output logic [SLICES*PC_BITS-1:0] probe_pc,
   output logic [SLICES*WARP_BITS-1:0] probe_warp,
   input  logic [SLICES-1:0] probe_hit_top,
@@ -22,15 +22,17 @@ module vrf_dispatch
   input  logic [SLICES-1:0] probe_hit_below,
   input  logic [SLICES-1:0] probe_path_below,
   input  logic [SLICES-1:0] probe_stable,
+  input  logic [GLOBAL_WARPS-1:0] probe_arrives,
+  input  logic [SLICES-1:0] probe_waits,
+  input  logic [SLICES*LANES-1:0] probe_mask,
 
   // stack actions of the dispatch registers
+  output logic [SLICES-1:0] step_transfer,
   output logic [GLOBAL_WARPS-1:0] step_named,
   output logic [SLICES-1:0] step_pop,
   output logic [SLICES-1:0] step_first_top,
   output logic [SLICES-1:0] step_first_below,
 
-  input  logic [SLICES*LANES-1:0] step_active_mask,
-  input  logic [SLICES*LANES-1:0] step_top_mask,
   input  logic [GLOBAL_WARPS-1:0] busy_next,
 
   // slice op ports
@@ -48,27 +50,28 @@ module vrf_dispatch
     logic [OP_BITS-1:0] incoming;
     logic [WARP_BITS-1:0] incoming_warp;
     logic transfer;
-    logic arrives;
     logic will_wait;
+    logic act_next;
 
     logic op_clk;
+    logic mask_clk;
     logic [OP_BITS-1:0] held_op;
+    logic [LANES-1:0] held_mask;
     logic [WARP_BITS-1:0] held_warp;
     logic [WARPS-1:0] held_named;
-    logic held_valid;
     logic waiting;
-    logic probe_valid;
+    logic act;
     logic hit_top;
     logic path_top;
     logic hit_below;
     logic path_below;
 
-    logic new_op;
     logic pop;
     logic first_top;
     logic first_below;
     logic keep_waiting;
     logic issue;
+    logic issue_q;
     logic discard;
     logic wait_next;
     logic block_next;
@@ -82,8 +85,7 @@ module vrf_dispatch
                                                     : incoming[OP_PC_LSB +: PC_BITS];
     assign probe_warp[s*WARP_BITS +: WARP_BITS] = waiting ? held_warp : incoming_warp;
 
-    assign arrives = transfer & probe_hit_top[s];
-    assign will_wait = arrives & probe_path_top[s] & probe_hit_below[s] & probe_path_below[s];
+    assign will_wait = transfer & probe_waits[s];
 
     // dispatch register (E0)
     vrf_clock_gate u_op_gate (
@@ -100,6 +102,20 @@ module vrf_dispatch
       held_named <= WARPS'(1) << incoming_warp;
     end
 
+    // mask selected ahead of the register, so only wire follows it; a waiting
+    // op takes it again with each probe
+    vrf_clock_gate u_mask_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (transfer | waiting),
+      .scan_en (scan_en),
+      .gclk    (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
+      held_mask <= probe_mask[s*LANES +: LANES];
+    end
+
     assign held_warp = held_op[OP_WARP_LSB +: WARP_BITS];
 
     always_ff @(posedge clk) begin
@@ -109,40 +125,43 @@ module vrf_dispatch
       path_below <= probe_path_below[s];
     end
 
+    // the held op acts the cycle after its transfer, a waiting op the cycle after
+    // a stable probe; act and the slice's op_valid are flops of their own, as the
+    // stack's decision waits for the action and op_valid travels to the far slice
+    assign act_next = transfer | (waiting & ~act & probe_stable[s]);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        held_valid <= 1'b0;
         waiting <= 1'b0;
-        probe_valid <= 1'b0;
+        act <= 1'b0;
+        issue_q <= 1'b0;
       end else begin
-        held_valid <= transfer | wait_next;
         waiting <= wait_next;
-        probe_valid <= waiting & ~pop & probe_stable[s];
+        act <= act_next;
+        issue_q <= act_next & (~probe_hit_top[s] | (probe_path_top[s] & ~probe_hit_below[s]));
       end
     end
 
-    // action of the held op; a waiting op acts once its probe has seen the
-    // refilled row below
-    assign new_op = held_valid & ~waiting;
-    assign pop = (new_op & hit_top & path_top) | (waiting & probe_valid);
-    assign first_top = new_op & hit_top & ~path_top;
+    // action of the held op; a waiting op is compared with the top like a new one
+    assign pop = act & hit_top & path_top;
+    assign first_top = act & hit_top & ~path_top;
     assign first_below = pop & hit_below & ~path_below;
     assign keep_waiting = pop & hit_below & path_below;
-    assign issue = (new_op & ~hit_top) | (pop & ~hit_below);
+    assign issue = (act & ~hit_top) | (pop & ~hit_below);
     assign discard = first_top | first_below;
-    assign wait_next = keep_waiting | (waiting & ~probe_valid);
+    assign wait_next = keep_waiting | (waiting & ~act);
     assign block_next = will_wait | wait_next;
 
+    assign step_transfer[s] = transfer;
     assign step_named[s*WARPS +: WARPS] = held_named;
     assign step_pop[s] = pop;
     assign step_first_top[s] = first_top;
     assign step_first_below[s] = first_below;
 
-    // send to the slice (E1): only the mask select follows the register
-    assign slice_op_valid[s] = issue;
+    // send to the slice (E1)
+    assign slice_op_valid[s] = issue_q;
     assign slice_op_data[s*OP_BITS +: OP_BITS] = held_op;
-    assign slice_op_mask[s*LANES +: LANES] = pop ? step_top_mask[s*LANES +: LANES]
-                                                 : step_active_mask[s*LANES +: LANES];
+    assign slice_op_mask[s*LANES +: LANES] = held_mask;
 
     // credits and ready
     for (genvar w = 0; w < WARPS; w++) begin : g_warp
@@ -174,7 +193,7 @@ module vrf_dispatch
         end else begin
           credit <= credit_next;
           ready <= ~empty_next & ~busy_next[GLOBAL] & ~block_next
-                   & ~(arrives & (incoming_warp == WARP_BITS'(w)));
+                   & ~(transfer & (incoming_warp == WARP_BITS'(w)) & probe_arrives[GLOBAL]);
         end
       end
 
@@ -191,6 +210,7 @@ module vrf_dispatch
     always_ff @(posedge clk) begin
       if (rst_n) begin
         assert (!(transfer && waiting));
+        assert (issue_q == issue);
       end
     end
   end

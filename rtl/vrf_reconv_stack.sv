@@ -20,7 +20,7 @@ module vrf_reconv_stack
   input  logic [BYTE_PC_BITS-1:0] br_taken_pc,
   input  logic [BYTE_PC_BITS-1:0] br_fall_pc,
 
-  // arrival probe, one per slice
+  // arrival probe and mask of the op in front of each dispatch register
   input  logic [SLICES*PC_BITS-1:0] probe_pc,
   input  logic [SLICES*WARP_BITS-1:0] probe_warp,
   output logic [SLICES-1:0] probe_hit_top,
@@ -28,22 +28,23 @@ module vrf_reconv_stack
   output logic [SLICES-1:0] probe_hit_below,
   output logic [SLICES-1:0] probe_path_below,
   output logic [SLICES-1:0] probe_stable,
+  output logic [GLOBAL_WARPS-1:0] probe_arrives,
+  output logic [SLICES-1:0] probe_waits,
+  output logic [SLICES*LANES-1:0] probe_mask,
 
   // actions of the dispatch registers
+  input  logic [SLICES-1:0] step_transfer,
   input  logic [GLOBAL_WARPS-1:0] step_named,
   input  logic [SLICES-1:0] step_pop,
   input  logic [SLICES-1:0] step_first_top,
   input  logic [SLICES-1:0] step_first_below,
 
-  output logic [SLICES*LANES-1:0] step_active_mask,
-  output logic [SLICES*LANES-1:0] step_top_mask,
   output logic [GLOBAL_WARPS-1:0] busy_next,
 
   output logic overflow_event,
   output logic report_event
 );
 
-  localparam int SLICE_BITS = $clog2(SLICES);
   localparam int DEPTH_BITS = $clog2(STACK_ROWS + 1);
   localparam int BANKS = 2;
   localparam int PAIR_BITS = $clog2(STACK_ROWS / BANKS);
@@ -93,22 +94,19 @@ module vrf_reconv_stack
     return PAIR_BITS'(level >> 1);
   endfunction
 
-  // outcome registers: a main one being decided and a skid behind it
+  // outcome pipeline: taken at its transfer t, with a snapshot of its warp at
+  // t + 1, and decided up to t + 2 after any arrival of the op of t + 1
   outcome_t arriving;
+  outcome_t received;
   outcome_t main;
-  outcome_t skid;
-  logic [GLOBAL_WARPS-1:0] named;
   logic [GLOBAL_WARPS-1:0] arriving_named;
-  logic [GLOBAL_WARPS-1:0] skid_named;
+  logic [GLOBAL_WARPS-1:0] received_named;
+  logic [GLOBAL_WARPS-1:0] named;
+  logic received_valid;
   logic main_valid;
-  logic skid_valid;
-  logic ready_q;
   logic accept;
-  logic hold;
-  logic decide;
-  logic advance;
+  logic received_clk;
   logic main_clk;
-  logic skid_clk;
 
   assign arriving.warp = br_warp;
   assign arriving.report = br_report;
@@ -116,74 +114,169 @@ module vrf_reconv_stack
   assign arriving.rpc = br_rpc[BYTE_PC_BITS-1:2];
   assign arriving.taken_at_rpc = br_taken_pc[BYTE_PC_BITS-1:2] == br_rpc[BYTE_PC_BITS-1:2];
   assign arriving.fall_at_rpc = br_fall_pc[BYTE_PC_BITS-1:2] == br_rpc[BYTE_PC_BITS-1:2];
+  assign arriving_named = GLOBAL_WARPS'(1) << br_warp;
 
   logic [5:0] unused_pc_bits;
   assign unused_pc_bits = {br_rpc[1:0], br_taken_pc[1:0], br_fall_pc[1:0]};
 
-  assign br_ready = ready_q & port_rst_n;
+  // one outcome is decided every cycle, so the port never waits
+  assign br_ready = port_rst_n;
   assign accept = br_valid & br_ready;
 
-  // warps that a dispatch register changes in this cycle
-  logic [GLOBAL_WARPS-1:0] touched;
+  vrf_clock_gate u_received_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (accept),
+    .scan_en (scan_en),
+    .gclk    (received_clk)
+  );
 
-  for (genvar g = 0; g < GLOBAL_WARPS; g++) begin : g_touched
-    assign touched[g] = (step_pop[g / WARPS] | step_first_top[g / WARPS]) & step_named[g];
+  always_ff @(posedge received_clk) begin
+    received <= arriving;
+    received_named <= arriving_named;
   end
-
-  // an outcome waits a cycle where a dispatch register changes the same warp,
-  // so that the op sent with it acts first, as it took the mask from before;
-  // it waits once more where its snapshot missed such a change
-  logic stale;
-
-  assign hold = main_valid & |(named & touched);
-  assign decide = main_valid & ~hold & ~stale;
-  assign advance = ~main_valid | decide;
 
   vrf_clock_gate u_main_gate (
     .clk     (clk),
     .rst_n   (rst_n),
-    .enable  (advance & (skid_valid | accept)),
+    .enable  (received_valid),
     .scan_en (scan_en),
     .gclk    (main_clk)
   );
 
-  vrf_clock_gate u_skid_gate (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .enable  (~advance & accept),
-    .scan_en (scan_en),
-    .gclk    (skid_clk)
-  );
-
-  // the named warp is kept one-hot, as it selects all the state below
-  assign arriving_named = GLOBAL_WARPS'(1) << br_warp;
-
   always_ff @(posedge main_clk) begin
-    main <= skid_valid ? skid : arriving;
-    named <= skid_valid ? skid_named : arriving_named;
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid <= arriving;
-    skid_named <= arriving_named;
+    main <= received;
+    named <= received_named;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      received_valid <= 1'b0;
       main_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      ready_q <= 1'b1;
     end else begin
-      main_valid <= advance ? (skid_valid | accept) : 1'b1;
-      skid_valid <= ~advance & (skid_valid | accept);
-      ready_q <= advance | ~(skid_valid | accept);
+      received_valid <= accept;
+      main_valid <= received_valid;
     end
   end
 
+  // a warp's view for a decision: its mask, rows, depth and collected outcomes
+  typedef struct packed {
+    logic [LANES-1:0] active;
+    row_t top;
+    row_t below;
+    logic [DEPTH_BITS-1:0] depth;
+    logic [LANES-1:0] seen;
+    logic [LANES-1:0] taken;
+  } view_t;
+
+  // an arrival of a dispatch register on the warp in the same cycle; the row
+  // below is stale after a pop, but nothing reads it before the refill
+  function automatic view_t after_arrival(input view_t view, input logic pop, input logic first_top,
+                                          input logic first_below);
+    view_t next;
+    next = view;
+    if (first_top) begin
+      next.active = view.top.mask & ~view.active;
+      next.top.path = 1'b1;
+    end else if (pop) begin
+      next.active = first_below ? view.below.mask & ~view.top.mask : view.top.mask;
+      next.top = view.below;
+      next.top.path = view.below.path | first_below;
+      next.depth = view.depth - DEPTH_BITS'(1);
+    end
+    return next;
+  endfunction
+
+  // dispatch actions on one warp, whose match with each held op is registered a cycle ahead
+  typedef struct packed {
+    logic pop;
+    logic first_top;
+    logic first_below;
+  } action_t;
+
+  function automatic action_t action_on(input logic [SLICES-1:0] here);
+    action_t action;
+    action.pop = |(here & step_pop);
+    action.first_top = |(here & step_first_top);
+    action.first_below = |(here & step_first_below);
+    return action;
+  endfunction
+
+  // the transfer of this edge selects last, as it comes late
+  function automatic logic [SLICES-1:0] held_in(input logic [GLOBAL_WARPS-1:0] which);
+    logic [SLICES-1:0] here;
+    logic [WARPS-1:0] slice_which;
+    for (int s = 0; s < SLICES; s++) begin
+      slice_which = which[s*WARPS +: WARPS];
+      here[s] = step_transfer[s] ? slice_which[probe_warp[s*WARP_BITS +: WARP_BITS]]
+                                 : |(slice_which & step_named[s*WARPS +: WARPS]);
+    end
+    return here;
+  endfunction
+
+  logic [SLICES-1:0] received_here;
+  logic [SLICES-1:0] named_here;
+
+  always_ff @(posedge clk) begin
+    received_here <= held_in(accept ? arriving_named : received_named);
+    named_here <= held_in(received_valid ? received_named : named);
+  end
+
+  // snapshot of the received warp as it stands after this edge, so that the
+  // decision starts at registers
+  view_t received_view;
+  view_t received_after;
+  view_t decided_view;
+  view_t snapshot_d;
+  view_t snapshot;
+  action_t received_action;
+  logic forward;
+
+  always_comb begin
+    received_view = '0;
+    for (int g = 0; g < GLOBAL_WARPS; g++) begin
+      received_view.active = received_view.active | (active[g] & {LANES{received_named[g]}});
+      received_view.top = received_view.top | (top[g] & {$bits(row_t){received_named[g]}});
+      received_view.below = received_view.below | (below[g] & {$bits(row_t){received_named[g]}});
+      received_view.depth = received_view.depth | (depth[g] & {DEPTH_BITS{received_named[g]}});
+      received_view.seen = received_view.seen | (seen[g] & {LANES{received_named[g]}});
+      received_view.taken = received_view.taken | (taken[g] & {LANES{received_named[g]}});
+    end
+  end
+
+  assign received_action = action_on(received_here);
+  assign received_after = after_arrival(received_view, received_action.pop, received_action.first_top,
+                                        received_action.first_below);
+  assign forward = main_valid & (received.warp == main.warp);
+  assign snapshot_d = forward ? decided_view : received_after;
+
+  always_ff @(posedge main_clk) begin
+    snapshot <= snapshot_d;
+  end
+
+  // named warp after an arrival
+  view_t cur;
+  action_t named_action;
+  logic [LANES-1:0] cur_active;
+  logic [LANES-1:0] cur_seen;
+  logic [LANES-1:0] cur_taken;
+  row_t cur_top;
+  logic [DEPTH_BITS-1:0] cur_depth;
+
+  assign named_action = action_on(named_here);
+  assign cur = after_arrival(snapshot, named_action.pop, named_action.first_top, named_action.first_below);
+  assign cur_active = cur.active;
+  assign cur_seen = cur.seen;
+  assign cur_taken = cur.taken;
+  assign cur_top = cur.top;
+  assign cur_depth = cur.depth;
+
   // decision on the named warp
+  logic decide;
   logic [LANES-1:0] reported;
   logic [LANES-1:0] seen_next;
   logic [LANES-1:0] seen_d;
+  logic [LANES-1:0] taken_next;
   logic [LANES-1:0] taken_d;
   logic covered;
   logic [LANES-1:0] taken_set;
@@ -201,70 +294,14 @@ module vrf_reconv_stack
   logic [LANES-1:0] new_active;
   row_t push_row;
 
-  // snapshot of the warp that the main register holds in the next cycle,
-  // taken with the decision of this cycle, so the decision starts at registers
-  logic [GLOBAL_WARP_BITS-1:0] source_warp;
-  logic [GLOBAL_WARPS-1:0] source_named;
-  logic source_valid;
-  logic forward;
-  logic [LANES-1:0] source_active;
-  logic [LANES-1:0] source_seen;
-  logic [LANES-1:0] source_taken;
-  row_t source_top;
-  logic [DEPTH_BITS-1:0] source_depth;
-  logic [LANES-1:0] cur_active;
-  logic [LANES-1:0] cur_seen;
-  logic [LANES-1:0] cur_taken;
-  row_t cur_top;
-  logic [DEPTH_BITS-1:0] cur_depth;
-
-  assign source_warp = ~advance ? main.warp : skid_valid ? skid.warp : arriving.warp;
-  assign source_named = ~advance ? named : skid_valid ? skid_named : arriving_named;
-  assign source_valid = ~advance | skid_valid | accept;
-  assign forward = decide & (source_warp == main.warp);
-
-  always_comb begin
-    source_active = '0;
-    source_seen = '0;
-    source_taken = '0;
-    source_top = '0;
-    source_depth = '0;
-    for (int g = 0; g < GLOBAL_WARPS; g++) begin
-      source_active = source_active | (active[g] & {LANES{source_named[g]}});
-      source_seen = source_seen | (seen[g] & {LANES{source_named[g]}});
-      source_taken = source_taken | (taken[g] & {LANES{source_named[g]}});
-      source_top = source_top | (top[g] & {$bits(row_t){source_named[g]}});
-      source_depth = source_depth | (depth[g] & {DEPTH_BITS{source_named[g]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    cur_active <= (forward & set_active) ? new_active : source_active;
-    cur_seen <= forward ? seen_d : source_seen;
-    cur_taken <= forward ? taken_d : source_taken;
-    cur_top <= (forward & push) ? push_row : source_top;
-    cur_depth <= (forward & push) ? cur_depth + DEPTH_BITS'(1) : source_depth;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stale <= 1'b0;
-    end else begin
-      stale <= source_valid & |(source_named & touched);
-    end
-  end
-
-  // ops of a warp whose outcome waits for a fresh snapshot are held back a cycle
-  logic [GLOBAL_WARPS-1:0] outcome_wait;
-
-  assign outcome_wait = source_named & touched & {GLOBAL_WARPS{source_valid}};
-
+  assign decide = main_valid;
   assign reported = main.report & cur_active;
   assign seen_next = cur_seen | reported;
   assign covered = &(seen_next | ~cur_active);
-  assign taken_d = (reported & main.taken) | (~reported & cur_taken);
+  assign taken_next = cur_taken | (reported & main.taken);
   assign seen_d = covered ? '0 : seen_next;
-  assign taken_set = cur_active & taken_d;
+  assign taken_d = covered ? '0 : taken_next;
+  assign taken_set = cur_active & taken_next;
   assign other_set = cur_active & ~taken_set;
   assign split = (|taken_set) & (|other_set);
   assign arrived = main.taken_at_rpc ^ main.fall_at_rpc;
@@ -293,17 +330,19 @@ module vrf_reconv_stack
   assign outcome_top = push ? push_row : cur_top;
   assign outcome_depth = push ? cur_depth + DEPTH_BITS'(1) : cur_depth;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      overflow_event <= 1'b0;
-      report_event <= 1'b0;
-    end else begin
-      overflow_event <= wants_push & full;
-      report_event <= decide & |(main.report & ~cur_active);
-    end
-  end
+  assign decided_view.active = outcome_active;
+  assign decided_view.top = outcome_top;
+  assign decided_view.below = push ? cur_top : cur.below;
+  assign decided_view.depth = outcome_depth;
+  assign decided_view.seen = seen_d;
+  assign decided_view.taken = taken_d;
 
-  // rows of the warp in each dispatch register, for the mask attach and the arrivals
+  // status events are not registered here, so the status register takes them
+  // two edges after the transfer
+  assign overflow_event = wants_push & full;
+  assign report_event = decide & |(main.report & ~cur_active);
+
+  // rows of the warp in each dispatch register, for its arrival
   logic [SLICES-1:0][LANES-1:0] step_active;
   logic [SLICES-1:0][LANES-1:0] step_top;
   logic [SLICES-1:0][LANES-1:0] step_below;
@@ -332,9 +371,6 @@ module vrf_reconv_stack
         step_new_active[s] = step_top[s] & ~step_active[s];
       end
     end
-
-    assign step_active_mask[s*LANES +: LANES] = step_active[s];
-    assign step_top_mask[s*LANES +: LANES] = step_top[s];
   end
 
   // warps
@@ -387,7 +423,7 @@ module vrf_reconv_stack
     assign refill_bank[g] = pop_here ? early_level[0] : pending_level[0];
     assign refill_pair[g] = pair_of(pop_here ? early_level : pending_level);
 
-    // top row: mask and pc change at a push or pop, the path bit also at a first arrival
+    // top row: an outcome writes what it leaves, a pop alone moves the row below up
     vrf_clock_gate u_row_gate (
       .clk     (clk),
       .rst_n   (rst_n),
@@ -421,7 +457,7 @@ module vrf_reconv_stack
     );
 
     always_ff @(posedge below_clk) begin
-      below_q <= push_here ? top[g] : return_row;
+      below_q <= push_here ? cur_top : return_row;
     end
 
     // active mask
@@ -453,13 +489,14 @@ module vrf_reconv_stack
     always_ff @(posedge collect_clk) begin
       if (!rst_n) begin
         seen_q <= '0;
+        taken_q <= '0;
       end else begin
         seen_q <= seen_d;
+        taken_q <= taken_d;
       end
-      taken_q <= taken_d;
     end
 
-    // depth and refill
+    // depth and refill; a push after a pop in one cycle leaves the row below current
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         depth_q <= '0;
@@ -480,9 +517,8 @@ module vrf_reconv_stack
       end
     end
 
-    // refilling, or holding back ops for a waiting outcome
-    assign busy_next[g] = (push_here ? 1'b0 : pop_here ? refill_wanted : pending_q & ~refill_here)
-                          | outcome_wait[g];
+    // refilling
+    assign busy_next[g] = push_here ? 1'b0 : pop_here ? refill_wanted : pending_q & ~refill_here;
 
     assign active[g] = active_q;
     assign top[g].rpc = top_rpc_q;
@@ -496,45 +532,83 @@ module vrf_reconv_stack
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(outcome_here && (pop_here || first_top_here)));
         assert (!(pop_here && pending_q));
+        assert (!(pop_here && first_top_here));
       end
     end
   end
 
-  // probes: the view after this edge, with a push of this edge already in
+  // probes: the view after this edge, with a push of this edge already in;
+  // every warp is compared at once while the masks are selected by the warp
+  // field, so the compare only picks one of two masks at the end
   for (genvar s = 0; s < SLICES; s++) begin : g_probe
-    logic [GLOBAL_WARP_BITS-1:0] warp;
     logic [PC_BITS-1:0] pc;
-    logic [PC_BITS-1:0] top_rpc;
-    logic [PC_BITS-1:0] below_rpc;
-    logic top_path;
-    logic below_path;
-    logic [DEPTH_BITS-1:0] probe_depth;
+    logic [WARP_BITS-1:0] warp;
+    logic [WARPS-1:0] selected;
+    logic [WARPS-1:0] warp_hit_top;
+    logic [WARPS-1:0] warp_path_top;
+    logic [WARPS-1:0] warp_hit_below;
+    logic [WARPS-1:0] warp_path_below;
+    logic [WARPS-1:0] warp_pops;
+    logic [WARPS-1:0] warp_waits;
+    logic [WARPS-1:0] warp_pending;
+    logic [WARPS-1:0] warp_pushed;
+    logic [LANES-1:0] warp_active;
+    logic [LANES-1:0] warp_top_mask;
+    logic [LANES-1:0] top_choice;
+    logic [LANES-1:0] active_choice;
+    logic decided;
     logic pushed;
-    logic top_match;
-    logic below_match;
     logic push_match;
+    logic pops;
 
-    assign warp = {SLICE_BITS'(s), probe_warp[s*WARP_BITS +: WARP_BITS]};
     assign pc = probe_pc[s*PC_BITS +: PC_BITS];
-    assign top_rpc = top[warp].rpc;
-    assign top_path = top[warp].path;
-    assign below_rpc = below[warp].rpc;
-    assign below_path = below[warp].path;
-    assign probe_depth = depth[warp];
-    assign pushed = push & named[warp];
-
-    assign top_match = pc == top_rpc;
-    assign below_match = pc == below_rpc;
+    assign warp = probe_warp[s*WARP_BITS +: WARP_BITS];
+    assign selected = WARPS'(1) << warp;
     assign push_match = pc == main.rpc;
 
-    assign probe_hit_top[s] = pushed ? push_match : (probe_depth != '0) & top_match;
-    assign probe_path_top[s] = pushed ? arrived : top_path;
-    assign probe_hit_below[s] = pushed ? (probe_depth != '0) & top_match
-                                       : (probe_depth > DEPTH_BITS'(1)) & below_match;
-    assign probe_path_below[s] = pushed ? top_path : below_path;
-    assign probe_stable[s] = ~pending[warp] & ~pushed;
+    for (genvar w = 0; w < WARPS; w++) begin : g_compare
+      localparam int GLOBAL = s * WARPS + w;
+
+      assign warp_hit_top[w] = (depth[GLOBAL] != '0) & (pc == top[GLOBAL].rpc);
+      assign warp_path_top[w] = top[GLOBAL].path;
+      assign warp_hit_below[w] = (depth[GLOBAL] > DEPTH_BITS'(1)) & (pc == below[GLOBAL].rpc);
+      assign warp_path_below[w] = below[GLOBAL].path;
+      assign warp_pops[w] = warp_hit_top[w] & warp_path_top[w];
+      assign warp_waits[w] = warp_pops[w] & warp_hit_below[w] & warp_path_below[w];
+      assign warp_pending[w] = pending[GLOBAL];
+      assign warp_pushed[w] = push & named[GLOBAL];
+
+      // an op of each warp with this pc, for the warp's own ready
+      assign probe_arrives[GLOBAL] = warp_pushed[w] ? push_match : warp_hit_top[w];
+    end
+
+    always_comb begin
+      warp_active = '0;
+      warp_top_mask = '0;
+      for (int w = 0; w < WARPS; w++) begin
+        warp_active = warp_active | (active[s*WARPS + w] & {LANES{selected[w]}});
+        warp_top_mask = warp_top_mask | (top[s*WARPS + w].mask & {LANES{selected[w]}});
+      end
+    end
+
+    assign decided = decide & |(selected & named[s*WARPS +: WARPS]);
+    assign pushed = decided & push;
+
+    // compare results by the warp bits, not the decoded warp
+    assign probe_hit_top[s] = pushed ? push_match : warp_hit_top[warp];
+    assign probe_path_top[s] = pushed ? arrived : warp_path_top[warp];
+    assign probe_hit_below[s] = pushed ? warp_hit_top[warp] : warp_hit_below[warp];
+    assign probe_path_below[s] = pushed ? warp_path_top[warp] : warp_path_below[warp];
+    assign probe_waits[s] = pushed ? push_match & arrived & warp_pops[warp] : warp_waits[warp];
+    assign probe_stable[s] = ~warp_pending[warp] & ~pushed;
+
+    // a pop issues with the popped row, which a push of this edge may have written; a
+    // decision of this edge reaches the mask, as its outcome transferred two edges before
+    assign pops = pushed ? push_match & arrived : warp_pops[warp];
+    assign top_choice = pushed ? push_row.mask : warp_top_mask;
+    assign active_choice = decided ? outcome_active : warp_active;
+    assign probe_mask[s*LANES +: LANES] = pops ? top_choice : active_choice;
   end
 
   // a push writes the old top, which becomes the row below, to the stack memory,

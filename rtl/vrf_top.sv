@@ -115,12 +115,14 @@ module vrf_top
   logic [SLICES-1:0] probe_hit_below;
   logic [SLICES-1:0] probe_path_below;
   logic [SLICES-1:0] probe_stable;
+  logic [GLOBAL_WARPS-1:0] probe_arrives;
+  logic [SLICES-1:0] probe_waits;
+  logic [SLICES*LANES-1:0] probe_mask;
+  logic [SLICES-1:0] step_transfer;
   logic [GLOBAL_WARPS-1:0] step_named;
   logic [SLICES-1:0] step_pop;
   logic [SLICES-1:0] step_first_top;
   logic [SLICES-1:0] step_first_below;
-  logic [SLICES*LANES-1:0] step_active_mask;
-  logic [SLICES*LANES-1:0] step_top_mask;
   logic [GLOBAL_WARPS-1:0] busy_next;
   logic overflow_event;
   logic report_event;
@@ -145,13 +147,15 @@ module vrf_top
     .probe_hit_below  (probe_hit_below),
     .probe_path_below (probe_path_below),
     .probe_stable     (probe_stable),
+    .probe_arrives    (probe_arrives),
+    .probe_waits      (probe_waits),
+    .probe_mask       (probe_mask),
+    .step_transfer    (step_transfer),
     .step_named       (step_named),
     .step_pop         (step_pop),
     .step_first_top   (step_first_top),
     .step_first_below (step_first_below),
-    .step_active_mask (step_active_mask),
-    .step_top_mask    (step_top_mask),
-    .busy_next      (busy_next),
+    .busy_next        (busy_next),
     .slice_op_valid   (slice_op_valid),
     .slice_op_data    (slice_op_data),
     .slice_op_mask    (slice_op_mask),
@@ -178,13 +182,15 @@ module vrf_top
     .probe_hit_below  (probe_hit_below),
     .probe_path_below (probe_path_below),
     .probe_stable     (probe_stable),
+    .probe_arrives    (probe_arrives),
+    .probe_waits      (probe_waits),
+    .probe_mask       (probe_mask),
+    .step_transfer    (step_transfer),
     .step_named       (step_named),
     .step_pop         (step_pop),
     .step_first_top   (step_first_top),
     .step_first_below (step_first_below),
-    .step_active_mask (step_active_mask),
-    .step_top_mask    (step_top_mask),
-    .busy_next      (busy_next),
+    .busy_next        (busy_next),
     .overflow_event   (overflow_event),
     .report_event     (report_event)
   );
