@@ -60,7 +60,8 @@ module vrf_apb_regs
   logic [SLICES-1:0][APB_DATA_BITS-1:0] issues;
   logic [SLICES-1:0][APB_DATA_BITS-1:0] ops;
 
-  assign copy = snap_request_sync & ~snap_ack & rst_n;
+  // a reset overrides the copy below, so the copy need not wait for it
+  assign copy = snap_request_sync & ~snap_ack;
   assign wipe = copy & snap_clear_sync;
 
   always_comb begin
@@ -72,7 +73,7 @@ module vrf_apb_regs
     end
   end
 
-  // events are registered first; a wipe keeps those of its own cycle
+  // issue and completion events are registered first; a wipe keeps those of its own cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snap_ack <= 1'b0;
@@ -86,14 +87,15 @@ module vrf_apb_regs
       issue_seen <= opnd_valid & opnd_ready & ~opnd_beat;
       done_seen <= op_done;
       status <= (wipe ? '0 : status) | {report_event, overflow_event};
+      // wipe after the sum, so the adders start at registers
       for (int s = 0; s < SLICES; s++) begin
-        issues[s] <= (wipe ? '0 : issues[s]) + APB_DATA_BITS'(issue_seen[s]);
-        ops[s] <= (wipe ? '0 : ops[s]) + APB_DATA_BITS'(done_count[s]);
+        issues[s] <= wipe ? APB_DATA_BITS'(issue_seen[s]) : issues[s] + APB_DATA_BITS'(issue_seen[s]);
+        ops[s] <= wipe ? APB_DATA_BITS'(done_count[s]) : ops[s] + APB_DATA_BITS'(done_count[s]);
       end
     end
   end
 
-  // snapshot registers, written at the copy alone (not in reset either)
+  // snapshot registers, written at the copy and cleared by the core reset
   logic snap_clk;
   logic [STATUS_BITS-1:0] snap_status;
   logic [SLICES-1:0][APB_DATA_BITS-1:0] snap_issues;
@@ -101,22 +103,29 @@ module vrf_apb_regs
 
   vrf_clock_gate u_snap_gate (
     .clk     (clk),
-    .rst_n   (1'b1),
+    .rst_n   (rst_n),
     .enable  (copy),
     .scan_en (scan_en),
     .gclk    (snap_clk)
   );
 
   always_ff @(posedge snap_clk) begin
-    snap_status <= status;
-    snap_issues <= issues;
-    snap_ops <= ops;
+    if (!rst_n) begin
+      snap_status <= '0;
+      snap_issues <= '0;
+      snap_ops <= '0;
+    end else begin
+      snap_status <= status;
+      snap_issues <= issues;
+      snap_ops <= ops;
+    end
   end
 
   // APB side
   logic setup;
   logic access;
   logic [WORD_BITS-1:0] word;
+  logic snap_written;
   logic snap_write;
   logic start;
   logic busy;
@@ -130,8 +139,8 @@ module vrf_apb_regs
   assign access = apb_psel & apb_penable;
   assign word = apb_paddr[APB_ADDR_BITS-1:2];
   assign busy = start | snap_request | snap_ack_sync;
-  assign snap_write = access & apb_pwrite & (word == WORD_BITS'(SNAP_WORD)) & ~busy
-                      & apb_pwdata[REQUEST_BIT];
+  assign snap_written = access & apb_pwrite & (word == WORD_BITS'(SNAP_WORD)) & ~busy;
+  assign snap_write = snap_written & apb_pwdata[REQUEST_BIT];
 
   logic [1:0] unused_byte_bits;
   assign unused_byte_bits = apb_paddr[1:0];
@@ -140,7 +149,7 @@ module vrf_apb_regs
     readable = '0;
     readable[ID_WORD] = ID_VALUE;
     readable[SCRATCH_WORD] = scratch;
-    readable[SNAP_WORD][REQUEST_BIT] = start | snap_request;
+    readable[SNAP_WORD][REQUEST_BIT] = busy;
     readable[SNAP_WORD][CLEAR_BIT] = snap_clear;
     readable[SNAP_WORD][BUSY_BIT] = busy;
     readable[STATUS_WORD][STATUS_BITS-1:0] = snap_status;
@@ -174,7 +183,7 @@ module vrf_apb_regs
       if (access & apb_pwrite & (word == WORD_BITS'(SCRATCH_WORD))) begin
         scratch <= apb_pwdata;
       end
-      if (snap_write) begin
+      if (snap_written) begin
         snap_clear <= apb_pwdata[CLEAR_BIT];
       end
       start <= snap_write;
