@@ -5,8 +5,7 @@ module vrf_read_xbar
   input  logic parity,
   input  logic [DATA_BITS-1:0] even_data,
   input  logic [DATA_BITS-1:0] odd_data,
-  input  logic [PAIRS*COLUMN_BITS-1:0] map_col,
-  input  logic [PAIRS-1:0] pair_valid,
+  input  logic [PAIRS*COLUMNS-1:0] route,
   output logic [DATA_BITS-1:0] data
 );
 
@@ -20,12 +19,7 @@ module vrf_read_xbar
     logic [COLUMNS-1:0] select;
     logic [PAIR_DATA_BITS-1:0] merged;
 
-    always_comb begin
-      for (int column = 0; column < COLUMNS; column++) begin
-        select[column] = enable & pair_valid[pair]
-                         & (map_col[pair*COLUMN_BITS +: COLUMN_BITS] == COLUMN_BITS'(column));
-      end
-    end
+    assign select = {COLUMNS{enable}} & route[pair*COLUMNS +: COLUMNS];
 
     always_comb begin
       merged = '0;

@@ -14,6 +14,7 @@ module vrf_regroup
   output logic iss_last,
   output logic [COLUMNS-1:0] iss_col_valid,
   output logic [COLUMNS*WARP_BITS-1:0] iss_col_warp,
+  output logic [COLUMNS*WARPS-1:0] iss_col_select,
   output logic [COLUMNS*2-1:0] iss_col_mask,
   output logic [WARPS-1:0] iss_done,
   output logic [PC_BITS-1:0] iss_pc,
@@ -331,7 +332,10 @@ module vrf_regroup
       iss_done <= complete;
     end
 
+  // the selection again in one-hot form, for the lane map
   always_ff @(posedge issue_clock) begin
+    for (int c = 0; c < COLUMNS; c++)
+      iss_col_select[c*WARPS +: WARPS] <= selected[c];
     iss_col_warp <= column_warp;
     iss_col_mask <= column_mask;
     iss_pc <= lead_field[0 +: PC_BITS];

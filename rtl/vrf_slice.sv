@@ -42,6 +42,7 @@ module vrf_slice
   logic iss_last;
   logic [COLUMNS-1:0] iss_col_valid;
   logic [COLUMNS*WARP_BITS-1:0] iss_col_warp;
+  logic [COLUMNS*WARPS-1:0] iss_col_select;
   logic [COLUMNS*2-1:0] iss_col_mask;
   logic [WARPS-1:0] iss_done;
   logic [PC_BITS-1:0] iss_pc;
@@ -52,10 +53,9 @@ module vrf_slice
   logic [1:0] iss_nsrc;
   logic [CTRL_BITS-1:0] iss_ctrl;
 
-  logic [PAIRS*COLUMN_BITS-1:0] map_col;
+  logic [PAIRS*COLUMNS-1:0] map_route;
   logic [MAP_ALL_BITS-1:0] map_bus;
   logic [LANES-1:0] map_mask;
-  logic [PAIRS-1:0] map_valid;
 
   logic [DATA_BITS-1:0] even_data;
   logic [DATA_BITS-1:0] odd_data;
@@ -92,42 +92,45 @@ module vrf_slice
 
   // issue
   vrf_regroup u_regroup (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .go            (go),
-    .op_valid      (op_valid),
-    .op_data       (op_data),
-    .op_mask       (op_mask),
-    .op_done       (op_done),
-    .iss_valid     (iss_valid),
-    .iss_cycle     (iss_cycle),
-    .iss_last      (iss_last),
-    .iss_col_valid (iss_col_valid),
-    .iss_col_warp  (iss_col_warp),
-    .iss_col_mask  (iss_col_mask),
-    .iss_done      (iss_done),
-    .iss_pc        (iss_pc),
-    .iss_src_a     (iss_src_a),
-    .iss_src_b     (iss_src_b),
-    .iss_src_c     (iss_src_c),
-    .iss_dst       (iss_dst),
-    .iss_nsrc      (iss_nsrc),
-    .iss_ctrl      (iss_ctrl)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .go             (go),
+    .op_valid       (op_valid),
+    .op_data        (op_data),
+    .op_mask        (op_mask),
+    .op_done        (op_done),
+    .iss_valid      (iss_valid),
+    .iss_cycle      (iss_cycle),
+    .iss_last       (iss_last),
+    .iss_col_valid  (iss_col_valid),
+    .iss_col_warp   (iss_col_warp),
+    .iss_col_select (iss_col_select),
+    .iss_col_mask   (iss_col_mask),
+    .iss_done       (iss_done),
+    .iss_pc         (iss_pc),
+    .iss_src_a      (iss_src_a),
+    .iss_src_b      (iss_src_b),
+    .iss_src_c      (iss_src_c),
+    .iss_dst        (iss_dst),
+    .iss_nsrc       (iss_nsrc),
+    .iss_ctrl       (iss_ctrl)
   );
 
   vrf_lane_map u_lane_map (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .go            (go),
-    .iss_valid     (iss_valid),
-    .iss_col_valid (iss_col_valid),
-    .iss_col_warp  (iss_col_warp),
-    .iss_col_mask  (iss_col_mask),
-    .iss_done      (iss_done),
-    .map_col       (map_col),
-    .map_bus       (map_bus),
-    .map_mask      (map_mask)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .go             (go),
+    .iss_valid      (iss_valid),
+    .iss_col_valid  (iss_col_valid),
+    .iss_col_warp   (iss_col_warp),
+    .iss_col_select (iss_col_select),
+    .iss_col_mask   (iss_col_mask),
+    .iss_done       (iss_done),
+    .map_route      (map_route),
+    .map_bus        (map_bus),
+    .map_mask       (map_mask)
   );
 
   // banks
@@ -163,28 +166,22 @@ module vrf_slice
   );
 
   // read crossbars
-  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_map_valid
-    assign map_valid[pair] = map_bus[pair*MAP_BITS + MAP_VALID];
-  end
-
   vrf_read_xbar u_read_xbar_a (
-    .enable     (a_enable),
-    .parity     (a_parity),
-    .even_data  (even_data),
-    .odd_data   (odd_data),
-    .map_col    (map_col),
-    .pair_valid (map_valid),
-    .data       (a_direct)
+    .enable    (a_enable),
+    .parity    (a_parity),
+    .even_data (even_data),
+    .odd_data  (odd_data),
+    .route     (map_route),
+    .data      (a_direct)
   );
 
   vrf_read_xbar u_read_xbar_b (
-    .enable     (b_enable),
-    .parity     (b_parity),
-    .even_data  (even_data),
-    .odd_data   (odd_data),
-    .map_col    (map_col),
-    .pair_valid (map_valid),
-    .data       (b_data)
+    .enable    (b_enable),
+    .parity    (b_parity),
+    .even_data (even_data),
+    .odd_data  (odd_data),
+    .route     (map_route),
+    .data      (b_data)
   );
 
   vrf_collector u_collector (
