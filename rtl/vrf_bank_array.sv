@@ -30,8 +30,8 @@ module vrf_bank_array
   output logic beat_c,
   output logic a_enable,
   output logic b_enable,
-  output logic a_parity,
-  output logic b_parity,
+  output logic [COLUMNS-1:0] a_parity,
+  output logic [COLUMNS-1:0] b_parity,
   output logic capture,
   output logic use_collector
 );
@@ -111,8 +111,8 @@ module vrf_bank_array
       beat_c <= 1'b0;
       a_enable <= 1'b0;
       b_enable <= 1'b0;
-      a_parity <= 1'b0;
-      b_parity <= 1'b0;
+      a_parity <= '0;
+      b_parity <= '0;
       capture <= 1'b0;
       use_collector <= 1'b0;
     end else if (go) begin
@@ -120,8 +120,9 @@ module vrf_bank_array
       beat_c <= read_c;
       a_enable <= iss_valid & read_a;
       b_enable <= iss_valid & read_b;
-      a_parity <= a_reg[0];
-      b_parity <= iss_src_b[0];
+      // a copy of each parity per column, so that each drives only its own column's swap
+      a_parity <= {COLUMNS{a_reg[0]}};
+      b_parity <= {COLUMNS{iss_src_b[0]}};
       capture <= iss_valid & read_to_collector;
       use_collector <= iss_valid & read_b_alone;
     end

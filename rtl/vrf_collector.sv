@@ -29,6 +29,7 @@ module vrf_collector
     held <= direct;
   end
 
-  assign operand = use_held ? held : direct;
+  // direct is zero while the held operand is used
+  assign operand = ({DATA_BITS{use_held}} & held) | direct;
 
 endmodule

@@ -5,6 +5,7 @@ module vrf_operand_out
   input  logic rst_n,
   input  logic scan_en,
   output logic go,
+  output logic skid_valid,
 
   input  logic iss_valid,
   input  logic [REG_BITS-1:0] iss_dst,
@@ -51,13 +52,13 @@ module vrf_operand_out
   beat_t arriving;
   logic arrive;
   logic out_valid;
-  logic skid_valid;
   logic out_load;
   logic skid_load;
   logic out_valid_next;
   logic skid_valid_next;
   logic out_clk;
   logic skid_clk;
+  beat_t out_next;
   beat_t out_beat;
   beat_t skid_beat;
 
@@ -106,8 +107,15 @@ module vrf_operand_out
     .gclk    (out_clk)
   );
 
+  // the slice zeroes a and b beside a skid beat, so an or merges them
+  always_comb begin
+    out_next = skid_valid ? skid_beat : arriving;
+    out_next.a = ({DATA_BITS{skid_valid}} & skid_beat.a) | arriving.a;
+    out_next.b = ({DATA_BITS{skid_valid}} & skid_beat.b) | arriving.b;
+  end
+
   always_ff @(posedge out_clk) begin
-    out_beat <= skid_valid ? skid_beat : arriving;
+    out_beat <= out_next;
   end
 
   vrf_clock_gate u_skid_gate (
@@ -121,6 +129,8 @@ module vrf_operand_out
   always_ff @(posedge skid_clk) begin
     skid_beat <= arriving;
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) skid_valid |-> ~|{a_data, b_data});
 
   // valid falls with the reset pin, ahead of the first reset edge
   assign opnd_valid = out_valid & rst_n;

@@ -2,7 +2,7 @@ module vrf_read_xbar
   import vrf_pkg::*;
 (
   input  logic enable,
-  input  logic parity,
+  input  logic [COLUMNS-1:0] parity,
   input  logic [DATA_BITS-1:0] even_data,
   input  logic [DATA_BITS-1:0] odd_data,
   input  logic [PAIRS*COLUMNS-1:0] route,
@@ -12,7 +12,9 @@ module vrf_read_xbar
   logic [DATA_BITS-1:0] column_data;
 
   // parity swap
-  assign column_data = parity ? odd_data : even_data;
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_swap
+    assign column_data[column*PAIR_DATA_BITS +: PAIR_DATA_BITS] = parity[column] ? odd_data[column*PAIR_DATA_BITS +: PAIR_DATA_BITS] : even_data[column*PAIR_DATA_BITS +: PAIR_DATA_BITS];
+  end
 
   // one-hot and-or, zero where no column is selected
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair

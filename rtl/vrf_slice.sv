@@ -63,10 +63,14 @@ module vrf_slice
   logic beat_c;
   logic a_enable;
   logic b_enable;
-  logic a_parity;
-  logic b_parity;
+  logic [COLUMNS-1:0] a_parity;
+  logic [COLUMNS-1:0] b_parity;
   logic capture;
   logic use_collector;
+  logic skid_valid;
+  logic a_select;
+  logic a_held;
+  logic b_select;
 
   logic [DATA_BITS-1:0] a_direct;
   logic [DATA_BITS-1:0] a_data;
@@ -166,8 +170,14 @@ module vrf_slice
   );
 
   // read crossbars
+  // A and B are zero beside a skid beat, and the crossbar's A is zero while
+  // the collector supplies it, so the output register merges them by an or
+  assign a_select = a_enable & ~use_collector & ~skid_valid;
+  assign a_held = use_collector & ~skid_valid;
+  assign b_select = b_enable & ~skid_valid;
+
   vrf_read_xbar u_read_xbar_a (
-    .enable    (a_enable),
+    .enable    (a_select),
     .parity    (a_parity),
     .even_data (even_data),
     .odd_data  (odd_data),
@@ -176,7 +186,7 @@ module vrf_slice
   );
 
   vrf_read_xbar u_read_xbar_b (
-    .enable    (b_enable),
+    .enable    (b_select),
     .parity    (b_parity),
     .even_data (even_data),
     .odd_data  (odd_data),
@@ -190,7 +200,7 @@ module vrf_slice
     .scan_en  (scan_en),
     .go       (go),
     .capture  (capture),
-    .use_held (use_collector),
+    .use_held (a_held),
     .direct   (a_direct),
     .operand  (a_data)
   );
@@ -201,6 +211,7 @@ module vrf_slice
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .go         (go),
+    .skid_valid (skid_valid),
     .iss_valid  (iss_valid),
     .iss_dst    (iss_dst),
     .iss_pc     (iss_pc),
