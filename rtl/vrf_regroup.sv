@@ -74,6 +74,7 @@ module vrf_regroup
   logic op_nonempty;
 
   logic [DEPTH-1:0] head [WARPS];
+  logic [DEPTH-1:0] read_head [WARPS];
   logic [DEPTH-1:0] tail [WARPS];
   logic [DEPTH-1:0] occupied [WARPS];
   logic [DEPTH-1:0] next_slot [WARPS];
@@ -95,7 +96,10 @@ module vrf_regroup
   logic [WARPS-1:0] next_stored;
   logic [COLUMNS-1:0] incoming_pending [WARPS];
   logic [COLUMNS-1:0] next_pending [WARPS];
-  logic [WARPS-1:0] next_ready;
+  logic [WARPS-1:0] load_empty;
+  logic [WARPS-1:0] ready_advance;
+  logic [WARPS-1:0] ready_stay;
+  logic [WARPS-1:0] ready_next;
 
   logic [WARPS-1:0] lead;
   logic [WARPS-1:0] in_group;
@@ -106,6 +110,8 @@ module vrf_regroup
   logic [WARPS-1:0] candidate [COLUMNS];
   logic [WARPS-1:0] selected [COLUMNS];
   logic [COLUMNS-1:0] taken [WARPS];
+  logic [COLUMNS-1:0] cleared [WARPS];
+  logic [COLUMNS-1:0] pending_next [WARPS];
   logic step;
   logic any_ready;
 
@@ -154,6 +160,8 @@ module vrf_regroup
   // pc match bits between entries of two warps
   // each bit is written by whichever of its two entries is written last, so
   // it always compares the later pc against the stored earlier one
+  // the write selects come from the warp field ahead of the compare, so the
+  // compare result enters only the last gate before the register
   for (genvar a = 0; a < WARPS; a++) begin : g_match_row
     assign same_head[a][a] = 1'b1;
 
@@ -164,10 +172,9 @@ module vrf_regroup
       always_ff @(posedge clk)
         for (int i = 0; i < DEPTH; i++)
           for (int j = 0; j < DEPTH; j++)
-            if (write_entry[a*DEPTH+i])
-              same[i*DEPTH+j] <= entry_equal[b*DEPTH+j];
-            else if (write_entry[b*DEPTH+j])
-              same[i*DEPTH+j] <= entry_equal[a*DEPTH+i];
+            same[i*DEPTH+j] <= (write_entry[a*DEPTH+i] & entry_equal[b*DEPTH+j])
+                               | (write_entry[b*DEPTH+j] & entry_equal[a*DEPTH+i])
+                               | (~write_entry[a*DEPTH+i] & ~write_entry[b*DEPTH+j] & same[i*DEPTH+j]);
 
       always_comb begin
         head_pair = 1'b0;
@@ -189,15 +196,14 @@ module vrf_regroup
       head_mask[w] = '0;
       next_mask[w] = '0;
       for (int i = 0; i < DEPTH; i++) begin
-        head_field[w] = head_field[w] | ({FIELD_BITS{head[w][i]}} & entry_field[w*DEPTH+i]);
-        head_mask[w] = head_mask[w] | ({LANES{head[w][i]}} & entry_mask[w*DEPTH+i]);
-        next_mask[w] = next_mask[w] | ({LANES{next_slot[w][i]}} & entry_mask[w*DEPTH+i]);
+        head_field[w] = head_field[w] | ({FIELD_BITS{read_head[w][i]}} & entry_field[w*DEPTH+i]);
+        head_mask[w] = head_mask[w] | ({LANES{read_head[w][i]}} & entry_mask[w*DEPTH+i]);
+        next_mask[w] = next_mask[w] | ({LANES{read_head[w][(i + DEPTH - 1) % DEPTH]}} & entry_mask[w*DEPTH+i]);
       end
       head_valid[w] = |(occupied[w] & head[w]);
       next_stored[w] = |(occupied[w] & next_slot[w]);
       incoming_pending[w] = column_view(op_mask, w);
       next_pending[w] = next_stored[w] ? column_view(next_mask[w], w) : incoming_pending[w];
-      next_ready[w] = next_stored[w] ? |next_mask[w] : write_warp[w] & op_nonempty;
     end
 
   // lead and group
@@ -232,22 +238,22 @@ module vrf_regroup
   assign advance = {WARPS{step}} & (complete | retire);
 
   // window state
+  // read_head copies head for the entry read muxes, which keeps their load
+  // off the select loop
   always_ff @(posedge clk)
     if (!rst_n)
       for (int w = 0; w < WARPS; w++) begin
         head[w] <= DEPTH'(1);
+        read_head[w] <= DEPTH'(1);
         tail[w] <= DEPTH'(1);
         occupied[w] <= '0;
-        ready[w] <= 1'b0;
       end
     else
       for (int w = 0; w < WARPS; w++) begin
         if (advance[w]) begin
           head[w] <= next_slot[w];
-          ready[w] <= next_ready[w];
+          read_head[w] <= rotate(read_head[w]);
         end
-        else if (~head_valid[w] & write_warp[w])
-          ready[w] <= op_nonempty;
 
         if (write_warp[w])
           tail[w] <= rotate(tail[w]);
@@ -255,17 +261,47 @@ module vrf_regroup
         occupied[w] <= (occupied[w] & ~({DEPTH{advance[w]}} & head[w])) | ({DEPTH{write_warp[w]}} & tail[w]);
       end
 
-  // pending pairs of each head, in column order
+  // ready and pending state of the heads
+  // the completion of a head comes last in the select loop and the incoming
+  // mask last from the top, so both enter these registers at the last gates
+  // a head in the group always has a valid entry, so an empty window, a
+  // retiring head and a head in the group exclude each other
+  always_comb
+    for (int w = 0; w < WARPS; w++) begin
+      load_empty[w] = ~head_valid[w] & write_warp[w];
+      ready_advance[w] = rst_n & (next_stored[w] ? |next_mask[w] : write_warp[w] & op_nonempty);
+      if (step & retire[w])
+        ready_stay[w] = ready_advance[w];
+      else if (load_empty[w])
+        ready_stay[w] = rst_n & op_nonempty;
+      else
+        ready_stay[w] = rst_n & ready[w];
+      ready_next[w] = (step & complete[w]) ? ready_advance[w] : ready_stay[w];
+    end
+
+  always_ff @(posedge clk)
+    ready <= ready_next;
+
+  // outside the group nothing is taken, so the cleared pairs are the pending
+  // ones, and a complete head has none left
+  always_comb
+    for (int w = 0; w < WARPS; w++) begin
+      cleared[w] = pending[w] & ~taken[w];
+      if (step & retire[w])
+        pending_next[w] = next_pending[w];
+      else if (load_empty[w])
+        pending_next[w] = incoming_pending[w];
+      else if (step)
+        pending_next[w] = cleared[w] | ({COLUMNS{complete[w]}} & next_pending[w]);
+      else
+        pending_next[w] = pending[w];
+    end
+
   // no reset, because a head loads its pending pairs when it becomes head and
   // they are read only while its ready bit is set
   always_ff @(posedge clk)
     for (int w = 0; w < WARPS; w++)
-      if (advance[w])
-        pending[w] <= next_pending[w];
-      else if (step & in_group[w])
-        pending[w] <= pending[w] & ~taken[w];
-      else if (~head_valid[w] & write_warp[w])
-        pending[w] <= incoming_pending[w];
+      pending[w] <= pending_next[w];
 
   // credits at the top keep every write off a full window
   always @(posedge clk)
