@@ -130,6 +130,9 @@ module vrf_operand_out
     skid_beat <= arriving;
   end
 
+  // rst_n to opnd_valid is a false path, which holds only while a reset edge clears out_valid
+  assert property (@(posedge clk) !rst_n |=> !out_valid);
+
   assert property (@(posedge clk) disable iff (!rst_n) skid_valid |-> ~|{a_data, b_data});
 
   // valid falls with the reset pin, ahead of the first reset edge
