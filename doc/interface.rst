@@ -237,7 +237,7 @@ set as well, the live status and counters are cleared in the same ``clk``
 cycle as the copy, so no event is lost between two snapshots. A write to
 ``SNAP`` while ``busy`` is 1 is ignored. ``STATUS``, ``ISSUES*`` and
 ``OPS*`` read the snapshot registers, which change only at a copy and read
-zero after a core reset. An event reaches its counter up to two cycles
+zero after a core reset. While ``busy`` is 1 they read zero. An event reaches its counter up to two cycles
 after it is seen at the ports, so a copy may leave out the events of its
 last two cycles; they are counted in the next.
 

@@ -152,10 +152,12 @@ module vrf_apb_regs
     readable[SNAP_WORD][REQUEST_BIT] = busy;
     readable[SNAP_WORD][CLEAR_BIT] = snap_clear;
     readable[SNAP_WORD][BUSY_BIT] = busy;
-    readable[STATUS_WORD][STATUS_BITS-1:0] = snap_status;
+    // the snapshot is read only while no copy is under way, so that the
+    // acknowledge's synchronizer qualifies every bit that crosses from clk
+    readable[STATUS_WORD][STATUS_BITS-1:0] = snap_status & {STATUS_BITS{~busy}};
     for (int s = 0; s < SLICES; s++) begin
-      readable[ISSUES_WORD + s] = snap_issues[s];
-      readable[OPS_WORD + s] = snap_ops[s];
+      readable[ISSUES_WORD + s] = snap_issues[s] & {APB_DATA_BITS{~busy}};
+      readable[OPS_WORD + s] = snap_ops[s] & {APB_DATA_BITS{~busy}};
     end
   end
 

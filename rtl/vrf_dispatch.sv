@@ -24,7 +24,8 @@ module vrf_dispatch
   input  logic [SLICES-1:0] probe_stable,
   input  logic [GLOBAL_WARPS-1:0] probe_arrives,
   input  logic [SLICES-1:0] probe_waits,
-  input  logic [SLICES*LANES-1:0] probe_mask,
+  input  logic [SLICES*LANES-1:0] probe_top_mask,
+  input  logic [SLICES*LANES-1:0] probe_active_mask,
 
   // stack actions of the dispatch registers
   output logic [SLICES-1:0] step_transfer,
@@ -56,7 +57,8 @@ module vrf_dispatch
     logic op_clk;
     logic mask_clk;
     logic [OP_BITS-1:0] held_op;
-    logic [LANES-1:0] held_mask;
+    logic [LANES-1:0] held_top_mask;
+    logic [LANES-1:0] held_active_mask;
     logic [WARP_BITS-1:0] held_warp;
     logic [WARPS-1:0] held_named;
     logic waiting;
@@ -102,8 +104,8 @@ module vrf_dispatch
       held_named <= WARPS'(1) << incoming_warp;
     end
 
-    // mask selected ahead of the register, so only wire follows it; a waiting
-    // op takes it again with each probe
+    // both masks of the warp are taken ahead of the register, and the registered
+    // compare picks one behind it, so the pc compare stays off the mask's path
     vrf_clock_gate u_mask_gate (
       .clk     (clk),
       .rst_n   (rst_n),
@@ -113,7 +115,8 @@ module vrf_dispatch
     );
 
     always_ff @(posedge mask_clk) begin
-      held_mask <= probe_mask[s*LANES +: LANES];
+      held_top_mask <= probe_top_mask[s*LANES +: LANES];
+      held_active_mask <= probe_active_mask[s*LANES +: LANES];
     end
 
     assign held_warp = held_op[OP_WARP_LSB +: WARP_BITS];
@@ -161,7 +164,7 @@ module vrf_dispatch
     // send to the slice (E1)
     assign slice_op_valid[s] = issue_q;
     assign slice_op_data[s*OP_BITS +: OP_BITS] = held_op;
-    assign slice_op_mask[s*LANES +: LANES] = held_mask;
+    assign slice_op_mask[s*LANES +: LANES] = (hit_top & path_top) ? held_top_mask : held_active_mask;
 
     // credits and ready
     for (genvar w = 0; w < WARPS; w++) begin : g_warp

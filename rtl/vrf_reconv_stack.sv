@@ -30,7 +30,8 @@ module vrf_reconv_stack
   output logic [SLICES-1:0] probe_stable,
   output logic [GLOBAL_WARPS-1:0] probe_arrives,
   output logic [SLICES-1:0] probe_waits,
-  output logic [SLICES*LANES-1:0] probe_mask,
+  output logic [SLICES*LANES-1:0] probe_top_mask,
+  output logic [SLICES*LANES-1:0] probe_active_mask,
 
   // actions of the dispatch registers
   input  logic [SLICES-1:0] step_transfer,
@@ -560,7 +561,6 @@ module vrf_reconv_stack
     logic decided;
     logic pushed;
     logic push_match;
-    logic pops;
 
     assign pc = probe_pc[s*PC_BITS +: PC_BITS];
     assign warp = probe_warp[s*WARP_BITS +: WARP_BITS];
@@ -605,10 +605,10 @@ module vrf_reconv_stack
 
     // a pop issues with the popped row, which a push of this edge may have written; a
     // decision of this edge reaches the mask, as its outcome transferred two edges before
-    assign pops = pushed ? push_match & arrived : warp_pops[warp];
     assign top_choice = pushed ? push_row.mask : warp_top_mask;
     assign active_choice = decided ? outcome_active : warp_active;
-    assign probe_mask[s*LANES +: LANES] = pops ? top_choice : active_choice;
+    assign probe_top_mask[s*LANES +: LANES] = top_choice;
+    assign probe_active_mask[s*LANES +: LANES] = active_choice;
   end
 
   // a push writes the old top, which becomes the row below, to the stack memory,

@@ -117,7 +117,8 @@ module vrf_top
   logic [SLICES-1:0] probe_stable;
   logic [GLOBAL_WARPS-1:0] probe_arrives;
   logic [SLICES-1:0] probe_waits;
-  logic [SLICES*LANES-1:0] probe_mask;
+  logic [SLICES*LANES-1:0] probe_top_mask;
+  logic [SLICES*LANES-1:0] probe_active_mask;
   logic [SLICES-1:0] step_transfer;
   logic [GLOBAL_WARPS-1:0] step_named;
   logic [SLICES-1:0] step_pop;
@@ -149,7 +150,8 @@ module vrf_top
     .probe_stable     (probe_stable),
     .probe_arrives    (probe_arrives),
     .probe_waits      (probe_waits),
-    .probe_mask       (probe_mask),
+    .probe_top_mask   (probe_top_mask),
+    .probe_active_mask (probe_active_mask),
     .step_transfer    (step_transfer),
     .step_named       (step_named),
     .step_pop         (step_pop),
@@ -184,7 +186,8 @@ module vrf_top
     .probe_stable     (probe_stable),
     .probe_arrives    (probe_arrives),
     .probe_waits      (probe_waits),
-    .probe_mask       (probe_mask),
+    .probe_top_mask   (probe_top_mask),
+    .probe_active_mask (probe_active_mask),
     .step_transfer    (step_transfer),
     .step_named       (step_named),
     .step_pop         (step_pop),
