@@ -2,9 +2,126 @@ source flow/common/stage.tcl
 open_stage 3_1_stitch
 set_opt_config -keep_reset_gates 1
 
+# the top's worst paths are logic from the ports, which repair cannot mend, and it then stops short of the wire
+# paths that it can; cell area counts for little here, with three times the cells' area free
+set_opt_config -close_reachable 1 -area_per_period $area_per_period
+
 global_placement -timing_driven -density $place_density
 release_regions
 estimate_parasitics -placement
+
+# long nets to and from slice pins (the chains to the west edge, where the floorplan check wants their ports, and
+# the dispatch buses) get evenly spaced strong repeaters, held from repair: its strings of BUFx3 ran at about
+# 0.95 ps/um, against 0.6 for these, and were longer than the check's chain trace follows
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc centre {object} {
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# the far end of a slice pin's net through a string of buffers: the driver of an input, which may have other
+# loads, or the one load of an output; {buffers far_end}, or {} where an output's net branches
+proc far_end {iterm} {
+  set buffers {}
+  set net [$iterm getNet]
+  set arrived $iterm
+  set input [$iterm isInputSignal]
+  while {1} {
+    set driver NULL
+    set loads {}
+    foreach other [$net getITerms] {
+      if {$other eq $arrived} { continue }
+      if {[$other isOutputSignal]} { set driver $other } else { lappend loads $other }
+    }
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "INPUT"} { set driver $port } else { lappend loads $port }
+    }
+    if {$input} {
+      if {$driver eq "NULL"} { return {} }
+      if {[llength $loads] > 0 || [string match *dbBTerm* $driver] ||
+          ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return [list $buffers $driver]
+      }
+      set inst [$driver getInst]
+      set arrived [$inst findITerm A]
+    } else {
+      if {[llength $loads] != 1} { return {} }
+      set load [lindex $loads 0]
+      if {[string match *dbBTerm* $load] || ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+        return [list $buffers $load]
+      }
+      set inst [$load getInst]
+      set arrived [$inst findITerm Y]
+    }
+    lappend buffers $inst
+    set net [$arrived getNet]
+  }
+}
+
+set pins {}
+foreach name $slice_names {
+  foreach iterm [[$block findInst $name] getITerms] {
+    foreach pattern $repeated_pins {
+      if {[string match $pattern [[$iterm getMTerm] getName]]} { lappend pins $iterm; break }
+    }
+  }
+}
+set removed {}
+set ends {}
+foreach iterm $pins {
+  set path [far_end $iterm]
+  if {[llength $path] == 0} { continue }
+  lassign $path buffers end
+  foreach inst $buffers { lappend removed [$inst getName] }
+  lappend ends $iterm $end
+}
+if {[llength $removed] > 0} { remove_buffers {*}$removed }
+
+set repeaters 0
+foreach {iterm end} $ends {
+  # the load end: the slice pin for an input, the port or cell pin for an output
+  if {[$iterm isOutputSignal]} {
+    set load $end
+    lassign [centre $end] x0 y0
+    lassign [centre $iterm] x1 y1
+  } else {
+    set load $iterm
+    lassign [centre $iterm] x0 y0
+    lassign [centre $end] x1 y1
+  }
+
+  # one repeater at each end and one every pitch between, placed from the load end back
+  set chain {}
+  set count [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $dbu / $repeater_pitch)) + 1}]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set share [expr {0.01 + 0.98 * $stage / double($count - 1)}]
+    if {[string match *dbBTerm* $load]} {
+      set load_pin [get_ports [$load getName]]
+    } else {
+      set load_pin [get_pins [pin_name $load]]
+    }
+    insert_buffer -load_pins $load_pin -buffer_cell $repeater \
+      -location [list [expr {($x0 + $share * ($x1 - $x0)) / $dbu}] [expr {($y0 + $share * ($y1 - $y0)) / $dbu}]] \
+      -buffer_name repeater -net_name repeated
+    foreach pin [[$load getNet] getITerms] {
+      if {[$pin isOutputSignal]} { set inst [$pin getInst] }
+    }
+    lappend chain $inst
+    set load [$inst findITerm A]
+    incr repeaters
+  }
+  foreach inst $chain {
+    $inst setDoNotTouch 1
+    [[$inst findITerm A] getNet] setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+puts "repeaters on slice pin nets: $repeaters for [expr {[llength $ends] / 2}] nets, in place of [llength $removed] buffers"
+
 buffer_ports
 repair_design
 repair_timing -setup

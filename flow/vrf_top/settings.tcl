@@ -70,6 +70,10 @@ set scan_no_chain_end {u_request_sync.meta* u_ack_sync.meta*}
 
 # placement
 set place_density 0.60
+set area_per_period 10
+set repeated_pins {scan_in* scan_out* op_valid op_data* op_mask*}
+set repeater BUFx12f_ASAP7_75t_L
+set repeater_pitch 120.0
 
 # reports
 set density_unit {}
