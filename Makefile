@@ -39,7 +39,10 @@ grt-top: place-top $(TOP)/4_grt.odb $(TOP)/4_grt.png
 early-slice: $(SLICE)/2_3_scan.odb
 	$(SIGNOFF) run signoff/vrf_slice.toml --early $(SLICE)/2_3_scan.def
 
-ci: early-slice
+# the project's test: sign-off of the sources, the flow at full size, early sign-off and the floorplan check of
+# each placed level, and the four-state reset run, each with a case that must fail
+ci:
+	SIGNOFF="$(SIGNOFF)" SIM="$(SIM)" CHECK="$(CHECK)" MAKE="$(MAKE)" bash tests/ci.sh
 
 # a stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes
 define stamp

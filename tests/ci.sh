@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# run from make ci, which passes the tool commands in SIGNOFF, SIM, CHECK and MAKE
+set -u
+: "${SIGNOFF:?}" "${SIM:?}" "${CHECK:?}" "${MAKE:?}"
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+summary=()
+
+# part NAME EXPECT COMMAND..: EXPECT is pass, or fail:TEXT for a case that must exit non-zero and show TEXT
+part() {
+  local name=$1 expect=$2
+  shift 2
+  local start=$SECONDS
+  echo "---- $name"
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  local seconds=$((SECONDS - start))
+  local verdict=FAIL
+  if [ "$expect" = pass ]; then
+    [ $status -eq 0 ] && verdict=PASS
+  elif [ $status -ne 0 ] && grep -qF -- "${expect#fail:}" "$out/$name.log"; then
+    verdict=PASS
+  fi
+  tail -n 4 "$out/$name.log" | sed 's/^/    /'
+  if [ $verdict = PASS ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+  summary+=("$(printf '%-4s %-22s exit %-3s %6d s' $verdict "$name" $status $seconds)")
+  echo "$verdict $name: exit $status, expected $expect, $seconds s"
+}
+
+# the broken case of the floorplan check: one bank macro turned R180 in a copy of the placed slice
+broken_floorplan() {
+  sed -f tests/cases/macro_r180.sed build/vrf_slice/3_2_place.def > "$out/vrf_slice_r180.def" &&
+    ! cmp -s build/vrf_slice/3_2_place.def "$out/vrf_slice_r180.def" &&
+    DEF="$out/vrf_slice_r180.def" TARGETS=checks/targets/vrf_slice.tcl SETTINGS=flow/vrf_slice/settings.tcl \
+      $CHECK checks/floorplan.tcl
+}
+
+part signoff_slice pass $SIGNOFF run signoff/vrf_slice.toml --only lock,design,bench --out "$out/signoff_slice"
+part signoff_top pass $SIGNOFF run signoff/vrf_top.toml --only lock,design,bench --out "$out/signoff_top"
+part flow_slice pass $MAKE grt-slice abstract-slice
+part flow_top pass $MAKE grt-top
+part early_slice pass $SIGNOFF run signoff/vrf_slice.toml --early build/vrf_slice/3_2_place.def \
+  --out "$out/early_slice"
+part early_top pass $SIGNOFF run signoff/vrf_top.toml --early build/vrf_top/3_2_place.def --out "$out/early_top"
+part floorplan_slice pass env DEF=build/vrf_slice/3_2_place.def TARGETS=checks/targets/vrf_slice.tcl \
+  SETTINGS=flow/vrf_slice/settings.tcl $CHECK checks/floorplan.tcl
+part floorplan_top pass env DEF=build/vrf_top/3_2_place.def TARGETS=checks/targets/vrf_top.tcl \
+  SETTINGS=flow/vrf_top/settings.tcl LEFS=build/vrf_slice/vrf_slice.lef $CHECK checks/floorplan.tcl
+part floorplan_broken "fail:macros in a wrong orientation" broken_floorplan
+part fourstate_good pass tests/fourstate/run.sh build/fourstate/good
+part fourstate_bad "fail:FOURSTATE FAIL" tests/fourstate/run.sh build/fourstate/bad tests/cases/fourstate_ungated_ready.sed
+
+echo "---- summary"
+printf '%s\n' "${summary[@]}"
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
