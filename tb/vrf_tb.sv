@@ -405,6 +405,10 @@ module vrf_tb;
 
   always @(rst_n) rst_moved = 1;
 
+  // with the synchronizers bypassed, each domain leaves reset as its pin rises
+  always @(posedge rst_n) if (clocks_on && test_mode) core_in_reset = 0;
+  always @(posedge presetn) if (clocks_on && test_mode) apb_in_reset = 0;
+
   function automatic void drive();
     sched.prepare(model.cycle, br_ready === 1'b1);
     for (int s = 0; s < SLICES; s++) begin
@@ -608,19 +612,36 @@ module vrf_tb;
     bit [31:0] data;
     bit [31:0] issues[SLICES];
     bit [31:0] ops[SLICES];
+    bit [31:0] copied[12];
+    bit [31:0] probe;
+    int probe_word;
     realtime finished;
     int polls;
     apb_write(ADDR_SNAP, {30'd0, clear, 1'b1});
     polls = 0;
+    probe_word = -1;
+
+    // a snapshot word read between two reads of busy as 1 must read zero
     do begin
       apb_read(ADDR_SNAP, data);
+      if (data[8] && probe_word >= 0 && probe != 0)
+        bench_fail($sformatf("apb: %h reads %h while SNAP is busy", 12'(4*probe_word), probe));
+      if (data[8]) begin
+        probe_word = vrf_random::range(3, 11);
+        apb_read(12'(4*probe_word), probe, 1);
+      end
       polls++;
       if (polls > 64) bench_fail("apb: SNAP busy for 64 reads");
     end while (data[8]);
     finished = last_apb_edge;
-    apb_read(ADDR_STATUS, status, 1);
-    for (int s = 0; s < SLICES; s++) apb_read(ADDR_ISSUES + 12'(4*s), issues[s], 1);
-    for (int s = 0; s < SLICES; s++) apb_read(ADDR_OPS + 12'(4*s), ops[s], 1);
+    for (int r = 3; r < 12; r++) apb_read(12'(4*r), copied[r], 1);
+    if (probe_word >= 0 && probe != 0 && probe != copied[probe_word])
+      bench_fail($sformatf("apb: %h read %h as busy fell, then %h", 12'(4*probe_word), probe, copied[probe_word]));
+    status = copied[3];
+    for (int s = 0; s < SLICES; s++) begin
+      issues[s] = copied[4 + s];
+      ops[s] = copied[8 + s];
+    end
     model.snapshot(snap_written, finished, clear, status, issues, ops);
     if (model.failed) bench_fail(model.fault);
   endtask

@@ -517,6 +517,26 @@
     @(held);
   endtask
 
+  // release rst_n a third of a cycle after an edge and check that every port takes its input in the first cycle
+  task automatic release_core(int held);
+    cycles(held);
+    @(posedge clk);
+    #(period_ps / 3) rst_n = 1;
+    do @(tick); while (pins.in_reset);
+    for (int s = 0; s < SLICES; s++) begin
+      int w;
+      w = pins.op_data[s*OP_BITS + OP_WARP_LSB +: WARP_BITS];
+      if (!(pins.op_valid[s] && pins.op_ready[s*WARPS + w]))
+        bench_fail($sformatf("reset_core: slice %0d took no op in the first cycle", s));
+      if (!(pins.wb_valid[s] && pins.wb_ready[s]))
+        bench_fail($sformatf("reset_core: slice %0d took no writeback in the first cycle", s));
+    end
+    if (!(pins.br_valid && pins.br_ready)) bench_fail("reset_core: no outcome taken in the first cycle");
+    if (!(pins.ld_valid && pins.ld_ready)) bench_fail("reset_core: no load taken in the first cycle");
+    force_valid = 0;
+    hold_inputs = 0;
+  endtask
+
   task automatic test_reset_core();
     bit [31:0] data;
     bit [31:0] status;
@@ -539,29 +559,29 @@
         apb_read(ADDR_SCRATCH, data);
         apb_read(ADDR_ID, data);
       end
-      begin
-        cycles(16);
-        @(posedge clk);
-        #(period_ps / 3) rst_n = 1;
-        do @(tick); while (pins.in_reset);
-        for (int s = 0; s < SLICES; s++) begin
-          int w;
-          w = pins.op_data[s*OP_BITS + OP_WARP_LSB +: WARP_BITS];
-          if (!(pins.op_valid[s] && pins.op_ready[s*WARPS + w]))
-            bench_fail($sformatf("reset_core: slice %0d took no op in the first cycle", s));
-          if (!(pins.wb_valid[s] && pins.wb_ready[s]))
-            bench_fail($sformatf("reset_core: slice %0d took no writeback in the first cycle", s));
-        end
-        if (!(pins.br_valid && pins.br_ready)) bench_fail("reset_core: no outcome taken in the first cycle");
-        if (!(pins.ld_valid && pins.ld_ready)) bench_fail("reset_core: no load taken in the first cycle");
-        force_valid = 0;
-        hold_inputs = 0;
-      end
+      release_core(16);
     join
 
     // the snapshot registers read zero after the core reset
     for (int r = 3; r < 12; r++) apb_read(12'(4*r), data);
-    cycles(600);
+    cycles(300);
+
+    // both resets again with the synchronizers bypassed, so that each domain leaves reset at the first edge
+    test_mode = 1;
+    hold_every_valid();
+    #(period_ps / 4) rst_n = 0;
+    fork
+      begin
+        @(posedge pclk);
+        #2000 presetn = 0;
+        repeat (2) @(posedge pclk);
+        #3000 presetn = 1;
+        apb_read(ADDR_SCRATCH, data);
+      end
+      release_core(5);
+    join
+    test_mode = 0;
+    cycles(300);
   endtask
 
   task automatic test_reset_apb();
