@@ -14,14 +14,14 @@ and will be replaced by figures of the routed block.
 Outline and pins
 ----------------
 
-The block is a rectangle with its long edges north and south. The four
-slices stand in a row along the south edge, west to east, with channels of
-11 um between them. A west column of 45 um holds dispatch, the
-reconvergence stack, the APB registers and the synchronizers, a north band
-of 40 um holds the load and writeback registers, and a south strip of
-6.5 um holds the operand port buffers. With the current slice outline of
-123.984 x 292.95 um (*estimate*), the die is 577.152 x 339.66 um
-(*estimate*), and it follows the slice until the slice is routed.
+The block is a 2:1 rectangle of 639.36 x 319.68 um with its long edges
+north and south. The four slices (139.86 x 259.47 um each) stand in a row
+along the south edge, west to east, with channels of 10.476 um between
+them. A west column of 46.656 um holds dispatch, the reconvergence stack,
+the APB registers and the synchronizers, a north band of 53.73 um holds the
+load and writeback registers, and a south strip of 6.48 um holds the
+operand port buffers. The outline follows the slice until the slice is
+routed (*estimate*).
 
 ==========  ==============================================================
 edge        ports
@@ -79,7 +79,7 @@ The rails are ``VDD`` and ``VSS``. The block takes them from the compute
 unit's bumps: for each rail a 50 um square grid of 16 um pads on M9, with
 ``VSS`` offset from ``VDD`` by 25 um in x and in y. The first ``VDD`` pad is
 centred 25 um from the block's south-west corner in x and y, and every pad
-lies wholly inside the die (77 ``VDD`` and 66 ``VSS`` pads on the current
+lies wholly inside the die (78 ``VDD`` and 72 ``VSS`` pads on the current
 outline). Each pad must have an M9 strap of its own rail centred under it.
 The sign-off feeds each rail on that strap at the pad's centre and 6 um
 either side of it along the strap.

@@ -123,40 +123,51 @@ Floorplan
 ---------
 
 The block is a 2:1 rectangle, long edges north and south, first estimated at
-600 x 300 um and fixed at RTL freeze.
+600 x 300 um and fixed by the placed slice at 639.36 x 319.68 um.
 
-* Four slices stand in a row along the south edge, west to east, with plain
-  channels of 10 to 12 um between them for straps and routing only.
-* A west column about 45 um wide holds dispatch, the reconvergence stack
+* Four slices of 139.86 x 259.47 um stand in a row along the south edge,
+  west to east, with plain channels of 10.476 um between them for straps
+  and routing only.
+* A west column 46.656 um wide holds dispatch, the reconvergence stack
   with its two macros, APB and the synchronizers, next to the ``op_``,
   ``br_`` and ``apb_`` pins.
-* A north band about 40 um tall carries the ``ld_`` register under the
+* A north band 53.73 um tall carries the ``ld_`` register under the
   load-return pins at the centre, the load broadcast and the four dispatch
   buses, and above each slice its write multiplexer. The ``wb_`` pins of a
-  slice sit directly above it.
-* A south strip about 6 um tall holds the ``opnd_`` port buffers, each pin
-  in line with the slice pin that drives it.
+  slice sit directly above it, each on the track of the slice pin that it
+  feeds.
+* A south strip 6.48 um tall holds the ``opnd_`` port buffers, each pin in
+  line with the slice pin that drives it.
 
-The width closes as 45 + 4 x 130 + 3 x 12 = 601 um, and the height as
-40 + 255 + 6 = 301 um, against the first slice estimate of 130 x 255 um.
+The height closes as 6.48 + 259.47 + 53.73 = 319.68 um, and the width as
+twice that, 46.656 + 4 x 139.86 + 3 x 10.476 + 1.836 = 639.36 um, the last
+term being the east margin. The north band is taller than the first
+estimate of 40 um because its horizontal routes (the load broadcast, the
+dispatch buses and the band's own logic, about 2,000 at the channels
+between the first three slices) fill 72% of the M4 tracks at this height
+already, and would fill about 97% at 40 um.
+The slices keep their core at 56% utilization of cells and macros, so they
+became wider and shorter than first estimated. The derivation is in the
+runs record.
 
-Inside a slice the data flows north to south. A north band of about 45 um
+Inside a slice the data flows north to south. A north band of about 62.5 um
 holds the ``op_`` and ``wr_`` input registers, the write crossbar and the
-regroup scheduler, placed clear of the write crossbar's central crossing.
-The 32 macros (8.36 x 33.6 um) stand in eight stacks of four, as four
-facing pairs: an MY stack with its pins east, a 14 um channel, and an R0
-stack with its pins west. Each channel serves four columns, the even macros
-on one side and the odd on the other, with their address, write-enable and
-hold logic. Back-to-back stacks of neighbouring pairs abut, so the macro
-row is 4 x (2 x 8.36 + 14) = 123 um wide. A south band of about 65 um holds
-the parity swaps, both read crossbars, the collector and the output
-registers, with the ``opnd_`` pins ordered by lane pair from west to east.
+regroup scheduler, which takes a 38 um strip under the north edge, clear of
+the write crossbar's central crossing. The 32 macros (8.36 x 33.6 um) stand
+in eight stacks of four, as four facing pairs: an MY stack with its pins
+east, a 17.97 um channel, and an R0 stack with its pins west. Each channel
+serves four columns, the even macros on one side and the odd on the other,
+with their address, write-enable and hold logic. Back-to-back stacks of
+neighbouring pairs abut, so the macro row is 4 x (2 x 8.36 + 17.97) =
+138.76 um wide. A south band of about 61.5 um holds the parity swaps, both
+read crossbars, the collector and the output registers, with the ``opnd_``
+pins ordered by lane pair from west to east.
 
 A full crossbar moves up to half its bits across the slice's centre line,
 which the M4 and M6 tracks of one band cannot carry alone, so M6 over the
 macro stacks is kept for horizontal distribution of column data beyond the
-slice's own supply straps. Channels narrower than 14 um get no taps from the
-stock command, so the floorplan script places them.
+slice's own supply straps. Row pieces beside a macro get no taps from the
+stock command where they are short, so the floorplan script places them.
 
 Layers and power
 ----------------
