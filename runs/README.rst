@@ -13,7 +13,10 @@ Cells and cell area are counted after placement, taps excluded, macros
 (8,989 um2 in a slice) and slices apart.
 
 Runs s1 to s3 used the slice RTL of the working tree before commit 71b274e.
-From s4 on, the netlist is the first synthesis of that commit.
+From s4 to s11 and from t3 to t6 the RTL is that of commit b8b5522 or its
+equal, and from s12 and t7 on that of commit 2956303, with the lane map
+split over two cycles and the dispatch registering the active mask with the
+op. Runs s10 on have the 2:1 outline.
 
 =====  ============  =================  ==================  ========  ===============  ======  ==========
 run    stage         WNS (ps)           TNS (ns)            hold      overflow         cells   area (um2)
@@ -27,13 +30,41 @@ s6     global route  -27.9 / -192.0     -1.9 / -150.5       -11.4     42%, 0 edg
 s7     global route  +3.3 / -72.6       0 / -15.9           -11.4     45%, 0 edges     81,205  12,212
 s8     global route  +8.5 / -77.9       0 / -17.0           -11.4     47%, 3 edges     80,626  12,193
 s9     global route  -55.2 / -88.3      -8.3 / -42.9        -11.3     38%, 0 edges     81,420  12,212
+s10    global route  -10.5 / -96.2      -0.01 / -34.2       -11.4     41%, 28          81,851  12,276
+s11    global route  -47.0 / -106.5     -0.05 / -35.6       -11.4     43%, 10          82,160  12,313
+s12    global route  +17.2 / -47.8      0 / -3.7            -11.4     35%, 5,657       77,107  11,829
+s13    global route  +17.0 / -105.5     0 / -22.7           -11.4     38%, 7,613       77,769  11,861
+s14    global route  +11.0 / -40.9      0 / -6.6            -11.3     32%, 19,911      76,798  11,810
 t1     placement     -227.5             -44.6               -8.3      not routed       57,704  9,956
 t2     global route  -227.5 / -312.6    -44.6 / -88.5       -8.2      6%, 18,278       57,704  9,956
+t3     placement     -740.4             -809.0              8.8       16%, 194,329     84,257  12,084
+t4     global route  -368.2 / -288.4    -67.1 / -93.1       10.9      7%, 50,876       75,024  11,169
+t5     global route  -419.9 / -387.3    -80.9 / -96.1       7.3       3%, 2,294        74,203  11,051
+t6     global route  -488.2 / -368.9    -81.7 / -79.7       9.7       0 edges          73,777  10,987
+t7     global route  -120.7 / -130.5    -19.1 / -20.5       10.8      0 edges          79,250  12,007
+t8     global route  -143.9 / -149.5    -18.3 / -18.2       10.9      0 edges          79,396  12,312
 =====  ============  =================  ==================  ========  ===============  ======  ==========
+
+Run t3's overflow is that of its first global route pass; the run was
+stopped there. Where no share of the die is given, the router found no
+gcell edge short of free tracks and gave none.
 
 Records: `s1 <s1.rst>`_, `s2 <s2.rst>`_, `s3 <s3.rst>`_, `s4 <s4.rst>`_,
 `s5 <s5.rst>`_, `s6 <s6.rst>`_, `s7 <s7.rst>`_, `s8 <s8.rst>`_,
-`s9 <s9.rst>`_, `t1 <t1.rst>`_, `t2 <t2.rst>`_.
+`s9 <s9.rst>`_, `s10 <s10.rst>`_ (with s11), `s12 <s12.rst>`_ (with s13
+and s14), `t1 <t1.rst>`_, `t2 <t2.rst>`_, `t3 <t3.rst>`_, `t4 <t4.rst>`_,
+`t5 <t5.rst>`_, `t6 <t6.rst>`_, `t7 <t7.rst>`_, `t8 <t8.rst>`_.
+
+The placements of runs s12 and t8 are drawn below, macros and slices in
+dark grey and cells by unit. In the slice the scheduler is red, the write
+path green, the lane map yellow, the operand output blue, the collector
+orange and the bank array purple. In the top the stack is red, dispatch
+green, the load scatter blue and the registers orange. Cells of neither,
+such as the crossbars and the write multiplexers, are light grey.
+
+.. image:: ../doc/images/vrf_slice_place.png
+
+.. image:: ../doc/images/vrf_top_place.png
 
 First synthesis
 ---------------
@@ -61,14 +92,23 @@ borders kept as walls the same RTL gives 70,403 cells: read crossbars
 10,372 and 10,459, write crossbar 10,075, operand output 11,701, collector
 3,087, lane map 7,031, scheduler 12,517, write path 4,654, bank array 326.
 
-Slice outline
--------------
+Outline
+-------
 
-The width is set by the macro row: four facing pairs of 2 x 8.36 um stacks
-and a 14 um channel, 122.88 um, on a core of 2,276 sites (122.904 um) with
-0.54 um to the die edge on each side, 123.984 um in all. The core area is
-that of cells and macros at 56% utilization, with each flop counted as the
-scan flop that the layout puts in its place:
+The block is a 2:1 rectangle of 639.36 x 319.68 um: a west column of
+46.656 um, four slices of 139.86 x 259.47 um with channels of 10.476 um and
+an east margin of 1.836 um, and a south strip of 6.48 um under the slices
+and a north band of 53.73 um over them. The slice keeps the core of run s9
+(35,858.4 um2, cells and macros at 56% with the scan flops counted) in
+957 rows of 2,570 sites, and its macro channels are 17.97 um wide. Run s10
+gives the derivation and the choice of the north band.
+
+Run s9's outline and its derivation, for reference: the width was set by
+the macro row, four facing pairs of 2 x 8.36 um stacks and a 14 um channel,
+122.88 um, on a core of 2,276 sites (122.904 um) with 0.54 um to the die
+edge on each side, 123.984 um in all. The core area is that of cells and
+macros at 56% utilization, with each flop counted as the scan flop that the
+layout puts in its place:
 
 ============================================  ===========
 term                                          um2
@@ -80,9 +120,5 @@ sum                                           20,080.7
 core at 56%                                   35,858.4
 ============================================  ===========
 
-That is 291.76 um of core height, rounded up to 1,081 rows (291.87 um), and
-a die of 123.984 x 292.95 um. Without the scan flops the core came to 1,029
-rows (278.91 um die), where placement reached 62.3% (run s8). Of the core
-height, the macro row takes 134.4 um and the south band 75.6 um up to it,
-sized for the lane-pair logic (about 315 um2 a pair). The north band takes
-the remaining 81.8 um, the scheduler's 44 um strip among it.
+That was 291.76 um of core height, rounded up to 1,081 rows (291.87 um),
+and a die of 123.984 x 292.95 um.
