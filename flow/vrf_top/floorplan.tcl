@@ -18,11 +18,11 @@ puts [format "die %.3f x %.3f um, slice %.3f x %.3f um, east margin %.3f um" \
   $die_width $die_height $slice_width $slice_height $east_margin]
 
 # slices step on the grid common to the sites, the M3 and M5 pin tracks and the M7 tracks kept in threes, so that
-# every slice sees the same strap pattern; rows and that grid also fix the height
+# every slice sees the same strap pattern, and the height is whole rows
 proc on_grid {value step} {
   expr {abs($value / $step - round($value / $step)) < 1e-6}
 }
-foreach {name value step} [list "die height" $die_height 4.32 "west column" $west_column $slice_grid \
+foreach {name value step} [list "die height" $die_height 0.27 "west column" $west_column $slice_grid \
                              "slice pitch" [expr {$slice_width + $slice_channel}] $slice_grid] {
   if {![on_grid $value $step]} { error [format "%s %.4f um is off the %.3f um grid" $name $value $step] }
 }
