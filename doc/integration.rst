@@ -206,7 +206,7 @@ SDC                    ``constraints/vrf_slice.func.sdc`` and      slice
                        ``constraints/vrf_slice.shift.sdc``
 =====================  ==========================================  ========
 
-The constraints source the sign-off helper for port budgets. Before the
+The constraints source the sign-off command's SDC procedures for port budgets. Before the
 clock tree exists they time against the ideal clock, and after it they take
 the register nearest the mean arrival as the reference pin. They are read
 once before the tree and once after it (with ``clock_tree_built`` set), and
