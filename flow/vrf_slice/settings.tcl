@@ -51,7 +51,7 @@ set south_groups [concat [lrange $pair_ports 0 7] \
   [list {opnd_valid opnd_ready opnd_dst* opnd_pc* opnd_ctrl* opnd_beat}] [lrange $pair_ports 8 15]]
 
 # cells that feed one lane pair's outputs alone stay over its pins
-set pair_region_exclude {u_regroup.* u_lane_map.* u_write_path.* u_bank_array.*}
+set pair_region_exclude {u_regroup.* u_write_path.* u_bank_array.*}
 
 # power
 set pdn_m5_pitch 5.4
