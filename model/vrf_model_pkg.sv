@@ -478,7 +478,10 @@ package vrf_model_pkg;
         int members;
         members = 0;
         foreach (member[w]) members += member[w];
-        if (members > 1) reached["group"]++;
+        if (members > 1) begin
+          reached["group"]++;
+          foreach (member[w]) if (member[w]) reached[$sformatf("group with warp %0d", w)]++;
+        end
         for (int column = 0; column < COLUMNS; column++)
           if (chosen_warp[column] >= 0 && lane_of[column] != chosen_pair[column]) begin
             reached["displaced"]++;

@@ -338,6 +338,7 @@ package vrf_tb_pkg;
     int last_pick[SLICES];
     int policy;
     int unready_percent;
+    int idle_percent;
     int presented[SLICES];
     bit generate_on[GLOBAL_WARPS];
     vrf_mix mix;
@@ -349,6 +350,7 @@ package vrf_tb_pkg;
       branch = b;
       policy = 0;
       unready_percent = 0;
+      idle_percent = 0;
       mix = new;
       next_rpc = 0;
       foreach (waiting[g]) begin
@@ -428,6 +430,11 @@ package vrf_tb_pkg;
 
     function bit busy();
       foreach (steps[g]) if (steps[g].size() > 0 || waiting[g]) return 1;
+      return 0;
+    endfunction
+
+    function bit slice_busy(int s);
+      for (int g = s*WARPS; g < (s + 1)*WARPS; g++) if (steps[g].size() > 0 || waiting[g]) return 1;
       return 0;
     endfunction
 
@@ -599,6 +606,7 @@ package vrf_tb_pkg;
         chosen = options[vrf_random::below(options.size())];
       end
       if (unready >= 0 && vrf_random::chance(unready_percent)) chosen = unready;
+      if (vrf_random::chance(idle_percent)) chosen = -1;
       presented[s] = chosen;
       return chosen;
     endfunction

@@ -155,12 +155,67 @@
       end
       settle();
     end
+    sched.policy = 2;
+    fork
+      group_of_eight(0);
+      group_of_eight(1);
+      group_of_eight(2);
+      group_of_eight(3);
+    join
     begin
       bit [31:0] status;
       drain();
       snapshot(1, status);
       if (status != 0) bench_fail($sformatf("split: STATUS %h after outcomes that covered the mask", status));
     end
+  endtask
+
+  // Warp w of slice s runs threads 2w to 2w+3, which sit in columns 2w and 2w+1, so that every warp wins
+  // columns when the warps meet at one pc. Each round the slice is held while the warps from a random lead
+  // up write four such ops in random order behind a random number of fillers, so that heads meet in every
+  // window slot and each warp's pc matches are used.
+  task automatic group_of_eight(int s);
+    int limit;
+    int lead;
+    for (int w = 0; w < WARPS; w++) begin
+      int g;
+      g = s*WARPS + w;
+      sched.branch_op(g, 32'hc000, 32'hf << (2*w), 32'hc900, 32'hc004, 32'hc800, 0);
+      sched.expect_state(g, 32'hf << (2*w), 1);
+    end
+    while (sched.slice_busy(s) || !model.slice_idle(s)) @(tick);
+    for (int round = 0; round < 12; round++) begin
+      for (int w = 0; w < WARPS; w++)
+        repeat (vrf_random::below(4)) sched.op(s*WARPS + w, 32'hc100 + 4*w, 1, 2, 0, 3, 2);
+      while (sched.slice_busy(s) || !model.slice_idle(s)) @(tick);
+      stall_force[s] = 1;
+      sched.op(s*WARPS, 32'hc200, 1, 2, 4, 5, 3);
+      limit = 0;
+      while (model.hyp[s][0].go || model.warp_ops(s*WARPS) != 0) begin
+        @(tick);
+        if (++limit > 100) bench_fail($sformatf("split: slice %0d did not stall", s));
+      end
+      lead = vrf_random::below(WARPS - 1);
+      for (int w = lead; w < WARPS; w++)
+        for (int k = 0; k < WINDOW_DEPTH; k++) sched.op(s*WARPS + w, 32'hc400 + 4*k, 2*k, 2*k + 3, 0, k, 2);
+      limit = 0;
+      while (sched.slice_busy(s)) begin
+        @(tick);
+        if (++limit > 200) bench_fail($sformatf("split: slice %0d did not take the group's ops", s));
+      end
+      stall_force[s] = 0;
+      while (!model.slice_idle(s)) @(tick);
+    end
+    for (int w = 0; w < WARPS; w++) begin
+      int g;
+      g = s*WARPS + w;
+      sched.op(g, 32'hc900, 1, 2, 0, 3, 2);
+      sched.expect_state(g, ~(32'hf << (2*w)), 1);
+      sched.op(g, 32'hc800, 1, 2, 0, 3, 2);
+      sched.op(g, 32'hc900, 1, 2, 0, 3, 2);
+      sched.expect_state(g, ALL_THREADS, 0);
+    end
+    while (sched.slice_busy(s) || !model.slice_idle(s)) @(tick);
   endtask
 
   task automatic eligible_warps(int count);
@@ -456,6 +511,32 @@
       $display("FIGURE reconverge_pop_latency_max %0d", longest);
       if (longest > 5) bench_fail($sformatf("reconverge: a popping op took %0d cycles to its first beat", longest));
     end
+
+    // every warp nests three divergences and leaves them, so that each warp's row below is pushed and refilled
+    for (g = 0; g < GLOBAL_WARPS; g++) begin
+      bit [31:0] split[3];
+      split = '{32'h0f0f_0f0f, 32'h00ff_00ff, 32'h5555_5555};
+      mask = ALL_THREADS;
+      for (int k = 0; k < 3; k++) begin
+        rows[k] = mask;
+        mask = mask & split[k];
+        sched.branch_op(g, 32'ha000 + 32'h10*k, mask, 32'hb000 + 32'h100*k, 32'ha004 + 32'h10*k, 32'ha800 + 32'h10*k,
+                        (g + k) % 2);
+        sched.expect_state(g, mask, k + 1);
+        sched.op(g, 32'ha004 + 32'h10*k, 9, 10, 11, 5, 3);
+      end
+      for (int k = 2; k >= 0; k--) begin
+        sched.op(g, 32'hb000 + 32'h100*k, 9, 10, 0, 5, 2);
+        mask = rows[k] & ~mask;
+        sched.expect_state(g, mask, k + 1);
+        sched.op(g, 32'ha800 + 32'h10*k, 12, 10, 0, 5, 2);
+        sched.op(g, 32'hb000 + 32'h100*k, 9, 10, 0, 5, 2);
+        mask = rows[k];
+        sched.expect_state(g, mask, k);
+      end
+    end
+    settle();
+    while (!model.idle()) @(tick);
     snapshot(1, status);
     if (status != 0) bench_fail($sformatf("reconverge: STATUS %h ahead of the nine nested divergences", status));
 
@@ -706,7 +787,13 @@
     stalls(8, 8);
     generate_all(1);
     fork
-      cycles(4000);
+      // saturated and sparse phases, so that the high warps also lead and join groups
+      repeat (4) begin
+        sched.idle_percent = 0;
+        cycles(500);
+        sched.idle_percent = 50;
+        cycles(500);
+      end
       repeat (5) begin
         repeat (vrf_random::range(20, 60)) @(posedge pclk);
         snapshot(vrf_random::chance(50), status);
@@ -717,5 +804,6 @@
                   "stall in issue", "first arrival", "pop of one row", "pops of two or more rows", "divergence",
                   "arrival at once with a push", "arrival at once in its row", "uniform outcome", "outcome in pieces",
                   "stray report", "op at the edge after its outcome", "op at the edge of an outcome", "pop then first arrival",
-                  "overflow"});
+                  "overflow", "group with warp 0", "group with warp 1", "group with warp 2", "group with warp 3",
+                  "group with warp 4", "group with warp 5", "group with warp 6", "group with warp 7"});
   endtask
