@@ -16,7 +16,8 @@ Runs s1 to s3 used the slice RTL of the working tree before commit 71b274e.
 From s4 to s11 and from t3 to t6 the RTL is that of commit b8b5522 or its
 equal, and from s12 and t7 on that of commit 2956303, with the lane map
 split over two cycles and the dispatch registering the active mask with the
-op. Runs s10 on have the 2:1 outline.
+op. Runs s10 on have the 2:1 outline. Runs s15 and t9 are the flow as
+committed.
 
 =====  ============  =================  ==================  ========  ===============  ======  ==========
 run    stage         WNS (ps)           TNS (ns)            hold      overflow         cells   area (um2)
@@ -35,6 +36,7 @@ s11    global route  -47.0 / -106.5     -0.05 / -35.6       -11.4     43%, 10   
 s12    global route  +17.2 / -47.8      0 / -3.7            -11.4     35%, 5,657       77,107  11,829
 s13    global route  +17.0 / -105.5     0 / -22.7           -11.4     38%, 7,613       77,769  11,861
 s14    global route  +11.0 / -40.9      0 / -6.6            -11.3     32%, 19,911      76,798  11,810
+s15    global route  +16.4 / -33.2      0 / -10.8           -11.3     35%, 2,977       77,442  11,865
 t1     placement     -227.5             -44.6               -8.3      not routed       57,704  9,956
 t2     global route  -227.5 / -312.6    -44.6 / -88.5       -8.2      6%, 18,278       57,704  9,956
 t3     placement     -740.4             -809.0              8.8       16%, 194,329     84,257  12,084
@@ -43,6 +45,7 @@ t5     global route  -419.9 / -387.3    -80.9 / -96.1       7.3       3%, 2,294 
 t6     global route  -488.2 / -368.9    -81.7 / -79.7       9.7       0 edges          73,777  10,987
 t7     global route  -120.7 / -130.5    -19.1 / -20.5       10.8      0 edges          79,250  12,007
 t8     global route  -143.9 / -149.5    -18.3 / -18.2       10.9      0 edges          79,396  12,312
+t9     global route  -114.1 / -269.8    -14.9 / -18.3       10.9      0 edges          79,291  12,344
 =====  ============  =================  ==================  ========  ===============  ======  ==========
 
 Run t3's overflow is that of its first global route pass; the run was
@@ -52,10 +55,11 @@ gcell edge short of free tracks and gave none.
 Records: `s1 <s1.rst>`_, `s2 <s2.rst>`_, `s3 <s3.rst>`_, `s4 <s4.rst>`_,
 `s5 <s5.rst>`_, `s6 <s6.rst>`_, `s7 <s7.rst>`_, `s8 <s8.rst>`_,
 `s9 <s9.rst>`_, `s10 <s10.rst>`_ (with s11), `s12 <s12.rst>`_ (with s13
-and s14), `t1 <t1.rst>`_, `t2 <t2.rst>`_, `t3 <t3.rst>`_, `t4 <t4.rst>`_,
-`t5 <t5.rst>`_, `t6 <t6.rst>`_, `t7 <t7.rst>`_, `t8 <t8.rst>`_.
+and s14), `s15 <s15.rst>`_, `t1 <t1.rst>`_, `t2 <t2.rst>`_, `t3 <t3.rst>`_,
+`t4 <t4.rst>`_, `t5 <t5.rst>`_, `t6 <t6.rst>`_, `t7 <t7.rst>`_,
+`t8 <t8.rst>`_, `t9 <t9.rst>`_.
 
-The placements of runs s12 and t8 are drawn below, macros and slices in
+The placements of runs s15 and t9 are drawn below, macros and slices in
 dark grey and cells by unit. In the slice the scheduler is red, the write
 path green, the lane map yellow, the operand output blue, the collector
 orange and the bank array purple. In the top the stack is red, dispatch
@@ -122,3 +126,37 @@ core at 56%                                   35,858.4
 
 That was 291.76 um of core height, rounded up to 1,081 rows (291.87 um),
 and a die of 123.984 x 292.95 um.
+
+Test target
+-----------
+
+``make ci`` runs the parts below in order, from an empty ``build/``, and
+ends with a line that counts the passes and failures. A part whose case
+must fail passes only if it exits non-zero and its log shows the expected
+miss (``macros in a wrong orientation``, ``FOURSTATE FAIL``). The times are
+those of one run on a fresh clone of commit 7126492, with other work on the
+machine, 43 min 47 s in all.
+
+====================  ================================================  ========
+part                  what runs                                         time (s)
+====================  ================================================  ========
+``signoff_slice``     sign-off of the slice: lock, design, bench        172
+``signoff_top``       sign-off of the top: lock, design, bench          163
+``flow_slice``        slice synthesis to global route, abstract and     361
+                      views at SS, TT and FF
+``flow_top``          top synthesis to global route                     256
+``early_slice``       early sign-off on the placed slice                476
+``early_top``         early sign-off on the placed top                  989
+``floorplan_slice``   floorplan and scan check of the placed slice      80
+``floorplan_top``     floorplan and scan check of the placed top        38
+``floorplan_broken``  the check on a slice copy with one bank macro     92
+                      turned R180, which must fail
+``fourstate_good``    four-state reset run                              under 1
+``fourstate_bad``     the same on a copy with ungated ``op_ready``,     under 1
+                      which must fail
+====================  ================================================  ========
+
+In that run ``early_top`` failed only on three pending rows that had
+nothing left under them (the slice's TT and FF views, which the flow now
+writes). With the rows removed, the next run on a fresh clone (commit
+fa6c7e5) passed all eleven parts in 48 min 42 s, ``early_top`` in 1,031 s.

@@ -59,7 +59,7 @@ density around u_regroup    57.7%         58.7%         60.7%         57.2%
 cells (placed)              81,851        77,107        77,769        76,798
 ==========================  ============  ============  ============  ============
 
-The slice's settings stay those of s10. The south band's traffic over the
-centre line is now the slice's open item: neither the band heights nor the
-density move it, and the crossbars' wiring or the macro row's share of it
-has to change.
+Neither the band heights nor the density move the south band's traffic
+over the centre line. Run s15 takes part of it off: the lane map's route
+logic, which now feeds the crossbar selects of one lane pair each, joins
+that pair's region.

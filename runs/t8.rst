@@ -17,9 +17,9 @@ Run t7 on the same RTL (commit 2956303), with two changes to placement:
       RSZ-9945 The repair goes by the worst end, so some of the 382 ends that
       miss may be within reach. set_opt_config -close_reachable 1 ...
 
-This is the flow as committed, run by ``make ci``. The top routes with no
-gcell edge short of tracks, and the north band's busiest cuts use 72% of
-their M4 tracks::
+This was the flow of commit 7126492, run by ``make ci``. The top routes
+with no gcell edge short of tracks, and the north band's busiest cuts use
+72% of their M4 tracks::
 
     151 gcell edges exceed the adjusted capacity by 153 tracks; all have
     free tracks.
