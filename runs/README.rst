@@ -160,3 +160,6 @@ In that run ``early_top`` failed only on three pending rows that had
 nothing left under them (the slice's TT and FF views, which the flow now
 writes). With the rows removed, the next run on a fresh clone (commit
 fa6c7e5) passed all eleven parts in 48 min 42 s, ``early_top`` in 1,031 s.
+From commit c311aae the two sign-off parts also run the mutants. A run of
+commit 95f1483, partly beside another, passed all eleven parts in
+59 min 1 s, with ``signoff_slice`` at 368 s and ``signoff_top`` at 881 s.
