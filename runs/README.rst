@@ -46,6 +46,7 @@ t6     global route  -488.2 / -368.9    -81.7 / -79.7       9.7       0 edges   
 t7     global route  -120.7 / -130.5    -19.1 / -20.5       10.8      0 edges          79,250  12,007
 t8     global route  -143.9 / -149.5    -18.3 / -18.2       10.9      0 edges          79,396  12,312
 t9     global route  -114.1 / -269.8    -14.9 / -18.3       10.9      0 edges          79,291  12,344
+t10    global route  -106.4 / -172.7    -13.9 / -261.9      10.9      9%, 95,949       81,241  12,466
 =====  ============  =================  ==================  ========  ===============  ======  ==========
 
 Run t3's overflow is that of its first global route pass; the run was
@@ -57,7 +58,7 @@ Records: `s1 <s1.rst>`_, `s2 <s2.rst>`_, `s3 <s3.rst>`_, `s4 <s4.rst>`_,
 `s9 <s9.rst>`_, `s10 <s10.rst>`_ (with s11), `s12 <s12.rst>`_ (with s13
 and s14), `s15 <s15.rst>`_, `t1 <t1.rst>`_, `t2 <t2.rst>`_, `t3 <t3.rst>`_,
 `t4 <t4.rst>`_, `t5 <t5.rst>`_, `t6 <t6.rst>`_, `t7 <t7.rst>`_,
-`t8 <t8.rst>`_, `t9 <t9.rst>`_.
+`t8 <t8.rst>`_, `t9 <t9.rst>`_ (with t10).
 
 The placements of runs s15 and t9 are drawn below, macros and slices in
 dark grey and cells by unit. In the slice the scheduler is red, the write

@@ -18,7 +18,14 @@ routed round it::
     u_slice1/op_mask[27] (vrf_slice)      518.66  788.50 -269.84 (VIOLATED)
 
 Freeing the repeaters for the repair on routed wires was tried on this run
-and made it worse (-375.6 ps), so they stay held.
+and made it worse (-375.6 ps), so they stay held. Run t10 gave dispatch a
+region of its own at the top of the west column, over the stack's, so that
+the buses would leave the column without crossing the stack. The boundary
+between the two became the worst place on the die, with the stack's masks
+and the probe crossing it in a 45 um wide column, and the run was dropped::
+
+    9% of the die asks for more than detailed routing can fill, up to 1386%
+    near (46.7, 251.9) um ... and 95949 gcell edges short of free tracks
 
 =====================================  =====  ==========
 endpoints (placement, worst 60)        count  worst (ps)
