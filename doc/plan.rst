@@ -220,8 +220,9 @@ Test
 
 Full scan: every register but the reset synchronizers' is a scan flop, in
 chains of at most 512 flops of one clock domain, stitched by location after
-the first global placement. Each slice has 32 chains and the top 16 of its
-own. The block has 144 scan inputs and outputs. Clock gates take their test
+the first global placement. Each slice has 32 chains and the top 32 of its
+own, the last of them for the ``pclk`` registers. The block has 160 scan
+inputs and outputs. Clock gates take their test
 enable from ``scan_en``.
 
 Size
