@@ -58,7 +58,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 14,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=split",
