@@ -53,6 +53,14 @@ Run t3's overflow is that of its first global route pass; the run was
 stopped there. Where no share of the die is given, the router found no
 gcell edge short of free tracks and gave none.
 
+Rebuild on a new machine: ``make -j2 flow`` on commit b66ccd7, from an
+empty build folder and the committed files alone, ran synthesis to global
+route at both levels in 6 min 29 s of wall time (30 min 15 s of user time,
+eight router threads a run) and gave the figures of runs s15 and t9 again:
+slice placed +16.4 ps, select loop 275.8 ps in hand, global route -33.2 ps
+with 2,977 gcell edges short; top placed -114.1 ps, global route -269.8 ps,
+no gcell edge short.
+
 Records: `s1 <s1.rst>`_, `s2 <s2.rst>`_, `s3 <s3.rst>`_, `s4 <s4.rst>`_,
 `s5 <s5.rst>`_, `s6 <s6.rst>`_, `s7 <s7.rst>`_, `s8 <s8.rst>`_,
 `s9 <s9.rst>`_, `s10 <s10.rst>`_ (with s11), `s12 <s12.rst>`_ (with s13
