@@ -19,6 +19,9 @@ CHECK = openroad -threads 1 -no_splash -no_init -exit
 # simulation: $(SIM) -f FILES.f --top TB --seed N
 SIM = poppy sim
 
+# gate-level simulation under the kit's cell models: $(GATE_SIM) FILES.f TOP WORKDIR
+GATE_SIM = tools/scan_sim.sh
+
 # equivalence: $(EQUIV) JOB.yaml
 EQUIV = eqcheck --config
 
