@@ -17,13 +17,15 @@ module vrf_dispatch
   // arrival probe and mask from the stack
   output logic [SLICES*PC_BITS-1:0] probe_pc,
   output logic [SLICES*WARP_BITS-1:0] probe_warp,
+  output logic [SLICES-1:0] probe_held,
+  output logic [SLICES*PC_BITS-1:0] probe_held_pc,
   input  logic [SLICES-1:0] probe_hit_top,
   input  logic [SLICES-1:0] probe_path_top,
   input  logic [SLICES-1:0] probe_hit_below,
   input  logic [SLICES-1:0] probe_path_below,
   input  logic [SLICES-1:0] probe_stable,
   input  logic [GLOBAL_WARPS-1:0] probe_arrives,
-  input  logic [SLICES-1:0] probe_waits,
+  input  logic [GLOBAL_WARPS-1:0] probe_waits,
   input  logic [SLICES*LANES-1:0] probe_top_mask,
   input  logic [SLICES*LANES-1:0] probe_active_mask,
 
@@ -50,6 +52,8 @@ module vrf_dispatch
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     logic [OP_BITS-1:0] incoming;
     logic [WARP_BITS-1:0] incoming_warp;
+    logic [WARPS-1:0] incoming_named;
+    logic [WARPS-1:0] take;
     logic transfer;
     logic will_wait;
     logic act_next;
@@ -59,7 +63,6 @@ module vrf_dispatch
     logic [OP_BITS-1:0] held_op;
     logic [LANES-1:0] held_top_mask;
     logic [LANES-1:0] held_active_mask;
-    logic [WARP_BITS-1:0] held_warp;
     logic [WARPS-1:0] held_named;
     logic waiting;
     logic act;
@@ -80,14 +83,19 @@ module vrf_dispatch
 
     assign incoming = op_data[s*OP_BITS +: OP_BITS];
     assign incoming_warp = incoming[OP_WARP_LSB +: WARP_BITS];
-    assign transfer = op_valid[s] & op_ready[s*WARPS + int'(incoming_warp)];
+    assign incoming_named = WARPS'(1) << incoming_warp;
 
-    // the waiting op owns the probe; no op of its slice transfers meanwhile
-    assign probe_pc[s*PC_BITS +: PC_BITS] = waiting ? held_op[OP_PC_LSB +: PC_BITS]
-                                                    : incoming[OP_PC_LSB +: PC_BITS];
-    assign probe_warp[s*WARP_BITS +: WARP_BITS] = waiting ? held_warp : incoming_warp;
+    // one-hot by warp, so that the ready bits need no select by the port's warp field
+    assign take = {WARPS{op_valid[s]}} & incoming_named & op_ready[s*WARPS +: WARPS];
+    assign transfer = |take;
 
-    assign will_wait = transfer & probe_waits[s];
+    // the input's probe comes straight from the port; the waiting op has a probe of its own
+    assign probe_pc[s*PC_BITS +: PC_BITS] = incoming[OP_PC_LSB +: PC_BITS];
+    assign probe_warp[s*WARP_BITS +: WARP_BITS] = incoming_warp;
+    assign probe_held[s] = waiting;
+    assign probe_held_pc[s*PC_BITS +: PC_BITS] = held_op[OP_PC_LSB +: PC_BITS];
+
+    assign will_wait = |(take & probe_waits[s*WARPS +: WARPS]);
 
     // dispatch register (E0)
     vrf_clock_gate u_op_gate (
@@ -101,7 +109,7 @@ module vrf_dispatch
     // the warp is also kept one-hot, for the selects behind the register
     always_ff @(posedge op_clk) begin
       held_op <= incoming;
-      held_named <= WARPS'(1) << incoming_warp;
+      held_named <= incoming_named;
     end
 
     // both masks of the warp are taken ahead of the register, and the registered
@@ -119,7 +127,6 @@ module vrf_dispatch
       held_active_mask <= probe_active_mask[s*LANES +: LANES];
     end
 
-    assign held_warp = held_op[OP_WARP_LSB +: WARP_BITS];
 
     always_ff @(posedge clk) begin
       hit_top <= probe_hit_top[s];
@@ -172,22 +179,22 @@ module vrf_dispatch
       logic [CREDIT_BITS-1:0] credit;
       logic [CREDIT_BITS-1:0] credit_kept;
       logic [CREDIT_BITS-1:0] credit_next;
-      logic take;
+      logic taken;
       logic give_done;
       logic give_discard;
       logic empty_next;
       logic ready;
 
-      assign take = transfer & (incoming_warp == WARP_BITS'(w));
+      assign taken = take[w];
       assign give_done = slice_op_done[GLOBAL];
       assign give_discard = discard & held_named[w];
       // the transfer of this edge comes late, so it only selects between two sums
       assign credit_kept = credit + CREDIT_BITS'(give_done) + CREDIT_BITS'(give_discard);
-      assign credit_next = take ? credit_kept - CREDIT_BITS'(1) : credit_kept;
+      assign credit_next = taken ? credit_kept - CREDIT_BITS'(1) : credit_kept;
 
       // no free credit after this edge, without waiting for the sum
       assign empty_next = ~give_done & ~give_discard
-                          & ((credit == '0) | ((credit == CREDIT_BITS'(1)) & take));
+                          & ((credit == '0) | ((credit == CREDIT_BITS'(1)) & taken));
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -196,7 +203,7 @@ module vrf_dispatch
         end else begin
           credit <= credit_next;
           ready <= ~empty_next & ~busy_next[GLOBAL] & ~block_next
-                   & ~(transfer & (incoming_warp == WARP_BITS'(w)) & probe_arrives[GLOBAL]);
+                   & ~(taken & probe_arrives[GLOBAL]);
         end
       end
 

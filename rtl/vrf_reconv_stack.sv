@@ -20,16 +20,18 @@ module vrf_reconv_stack
   input  logic [BYTE_PC_BITS-1:0] br_taken_pc,
   input  logic [BYTE_PC_BITS-1:0] br_fall_pc,
 
-  // arrival probe and mask of the op in front of each dispatch register
+  // arrival probe of the op at each dispatch input, and of the op waiting in each dispatch register
   input  logic [SLICES*PC_BITS-1:0] probe_pc,
   input  logic [SLICES*WARP_BITS-1:0] probe_warp,
+  input  logic [SLICES-1:0] probe_held,
+  input  logic [SLICES*PC_BITS-1:0] probe_held_pc,
   output logic [SLICES-1:0] probe_hit_top,
   output logic [SLICES-1:0] probe_path_top,
   output logic [SLICES-1:0] probe_hit_below,
   output logic [SLICES-1:0] probe_path_below,
   output logic [SLICES-1:0] probe_stable,
   output logic [GLOBAL_WARPS-1:0] probe_arrives,
-  output logic [SLICES-1:0] probe_waits,
+  output logic [GLOBAL_WARPS-1:0] probe_waits,
   output logic [SLICES*LANES-1:0] probe_top_mask,
   output logic [SLICES*LANES-1:0] probe_active_mask,
 
@@ -539,12 +541,16 @@ module vrf_reconv_stack
     end
   end
 
-  // probes: the view after this edge, with a push of this edge already in;
-  // every warp is compared at once while the masks are selected by the warp
-  // field, so the compare only picks one of two masks at the end
+  // probes: the view after this edge, with a push of this edge already in. The op at the input is
+  // compared with every warp at once, straight from the port, and the warp field picks a result at
+  // the end; the op waiting in the dispatch register takes its own warp's rows through a one-hot
+  // select, off the port's path. No op transfers while one waits, so each result has one user.
   for (genvar s = 0; s < SLICES; s++) begin : g_probe
     logic [PC_BITS-1:0] pc;
     logic [WARP_BITS-1:0] warp;
+    logic [PC_BITS-1:0] held_pc;
+    logic [WARPS-1:0] held_named;
+    logic [WARPS-1:0] incoming_named;
     logic [WARPS-1:0] selected;
     logic [WARPS-1:0] warp_hit_top;
     logic [WARPS-1:0] warp_path_top;
@@ -552,21 +558,40 @@ module vrf_reconv_stack
     logic [WARPS-1:0] warp_path_below;
     logic [WARPS-1:0] warp_pops;
     logic [WARPS-1:0] warp_waits;
-    logic [WARPS-1:0] warp_pending;
     logic [WARPS-1:0] warp_pushed;
     logic [LANES-1:0] warp_active;
     logic [LANES-1:0] warp_top_mask;
     logic [LANES-1:0] top_choice;
     logic [LANES-1:0] active_choice;
+    logic push_match;
+    logic incoming_pushed;
+    logic incoming_hit_top;
+    logic incoming_path_top;
+    logic incoming_hit_below;
+    logic incoming_path_below;
+    row_t held_top;
+    row_t held_below;
+    logic [DEPTH_BITS-1:0] held_depth;
+    logic held_pending;
+    logic held_pushed;
+    logic held_push_match;
+    logic held_row_hit_top;
+    logic held_row_hit_below;
+    logic held_hit_top;
+    logic held_path_top;
+    logic held_hit_below;
+    logic held_path_below;
     logic decided;
     logic pushed;
-    logic push_match;
 
     assign pc = probe_pc[s*PC_BITS +: PC_BITS];
     assign warp = probe_warp[s*WARP_BITS +: WARP_BITS];
-    assign selected = WARPS'(1) << warp;
+    assign held_pc = probe_held_pc[s*PC_BITS +: PC_BITS];
+    assign held_named = step_named[s*WARPS +: WARPS];
+    assign incoming_named = WARPS'(1) << warp;
     assign push_match = pc == main.rpc;
 
+    // incoming op, every warp
     for (genvar w = 0; w < WARPS; w++) begin : g_compare
       localparam int GLOBAL = s * WARPS + w;
 
@@ -576,12 +601,51 @@ module vrf_reconv_stack
       assign warp_path_below[w] = below[GLOBAL].path;
       assign warp_pops[w] = warp_hit_top[w] & warp_path_top[w];
       assign warp_waits[w] = warp_pops[w] & warp_hit_below[w] & warp_path_below[w];
-      assign warp_pending[w] = pending[GLOBAL];
       assign warp_pushed[w] = push & named[GLOBAL];
 
-      // an op of each warp with this pc, for the warp's own ready
+      // an op of each warp with this pc, for the warp's own ready; a transfer waits when the op pops
+      // and then finds the row below also at its pc on its second path
       assign probe_arrives[GLOBAL] = warp_pushed[w] ? push_match : warp_hit_top[w];
+      assign probe_waits[GLOBAL] = warp_pushed[w] ? push_match & arrived & warp_pops[w] : warp_waits[w];
     end
+
+    assign incoming_pushed = warp_pushed[warp];
+    assign incoming_hit_top = incoming_pushed ? push_match : warp_hit_top[warp];
+    assign incoming_path_top = incoming_pushed ? arrived : warp_path_top[warp];
+    assign incoming_hit_below = incoming_pushed ? warp_hit_top[warp] : warp_hit_below[warp];
+    assign incoming_path_below = incoming_pushed ? warp_path_top[warp] : warp_path_below[warp];
+
+    // waiting op, its own warp
+    always_comb begin
+      held_top = '0;
+      held_below = '0;
+      held_depth = '0;
+      held_pending = 1'b0;
+      for (int w = 0; w < WARPS; w++) begin
+        held_top = held_top | (top[s*WARPS + w] & {$bits(row_t){held_named[w]}});
+        held_below = held_below | (below[s*WARPS + w] & {$bits(row_t){held_named[w]}});
+        held_depth = held_depth | (depth[s*WARPS + w] & {DEPTH_BITS{held_named[w]}});
+        held_pending = held_pending | (pending[s*WARPS + w] & held_named[w]);
+      end
+    end
+
+    assign held_pushed = push & |(held_named & named[s*WARPS +: WARPS]);
+    assign held_push_match = held_pc == main.rpc;
+    assign held_row_hit_top = (held_depth != '0) & (held_pc == held_top.rpc);
+    assign held_row_hit_below = (held_depth > DEPTH_BITS'(1)) & (held_pc == held_below.rpc);
+    assign held_hit_top = held_pushed ? held_push_match : held_row_hit_top;
+    assign held_path_top = held_pushed ? arrived : held_top.path;
+    assign held_hit_below = held_pushed ? held_row_hit_top : held_row_hit_below;
+    assign held_path_below = held_pushed ? held_top.path : held_below.path;
+
+    assign probe_hit_top[s] = probe_held[s] ? held_hit_top : incoming_hit_top;
+    assign probe_path_top[s] = probe_held[s] ? held_path_top : incoming_path_top;
+    assign probe_hit_below[s] = probe_held[s] ? held_hit_below : incoming_hit_below;
+    assign probe_path_below[s] = probe_held[s] ? held_path_below : incoming_path_below;
+    assign probe_stable[s] = ~held_pending & ~held_pushed;
+
+    // masks of the probed warp
+    assign selected = probe_held[s] ? held_named : incoming_named;
 
     always_comb begin
       warp_active = '0;
@@ -594,14 +658,6 @@ module vrf_reconv_stack
 
     assign decided = decide & |(selected & named[s*WARPS +: WARPS]);
     assign pushed = decided & push;
-
-    // compare results by the warp bits, not the decoded warp
-    assign probe_hit_top[s] = pushed ? push_match : warp_hit_top[warp];
-    assign probe_path_top[s] = pushed ? arrived : warp_path_top[warp];
-    assign probe_hit_below[s] = pushed ? warp_hit_top[warp] : warp_hit_below[warp];
-    assign probe_path_below[s] = pushed ? warp_path_top[warp] : warp_path_below[warp];
-    assign probe_waits[s] = pushed ? push_match & arrived & warp_pops[warp] : warp_waits[warp];
-    assign probe_stable[s] = ~warp_pending[warp] & ~pushed;
 
     // a pop issues with the popped row, which a push of this edge may have written; a
     // decision of this edge reaches the mask, as its outcome transferred two edges before

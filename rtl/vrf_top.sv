@@ -110,13 +110,15 @@ module vrf_top
   // issue side
   logic [SLICES*PC_BITS-1:0] probe_pc;
   logic [SLICES*WARP_BITS-1:0] probe_warp;
+  logic [SLICES-1:0] probe_held;
+  logic [SLICES*PC_BITS-1:0] probe_held_pc;
   logic [SLICES-1:0] probe_hit_top;
   logic [SLICES-1:0] probe_path_top;
   logic [SLICES-1:0] probe_hit_below;
   logic [SLICES-1:0] probe_path_below;
   logic [SLICES-1:0] probe_stable;
   logic [GLOBAL_WARPS-1:0] probe_arrives;
-  logic [SLICES-1:0] probe_waits;
+  logic [GLOBAL_WARPS-1:0] probe_waits;
   logic [SLICES*LANES-1:0] probe_top_mask;
   logic [SLICES*LANES-1:0] probe_active_mask;
   logic [SLICES-1:0] step_transfer;
@@ -143,6 +145,8 @@ module vrf_top
     .op_ready         (op_ready),
     .probe_pc         (probe_pc),
     .probe_warp       (probe_warp),
+    .probe_held       (probe_held),
+    .probe_held_pc    (probe_held_pc),
     .probe_hit_top    (probe_hit_top),
     .probe_path_top   (probe_path_top),
     .probe_hit_below  (probe_hit_below),
@@ -179,6 +183,8 @@ module vrf_top
     .br_fall_pc       (br_fall_pc),
     .probe_pc         (probe_pc),
     .probe_warp       (probe_warp),
+    .probe_held       (probe_held),
+    .probe_held_pc    (probe_held_pc),
     .probe_hit_top    (probe_hit_top),
     .probe_path_top   (probe_path_top),
     .probe_hit_below  (probe_hit_below),
