@@ -559,8 +559,8 @@ module vrf_reconv_stack
     logic [WARPS-1:0] warp_pops;
     logic [WARPS-1:0] warp_waits;
     logic [WARPS-1:0] warp_pushed;
-    logic [LANES-1:0] warp_active;
-    logic [LANES-1:0] warp_top_mask;
+    logic [WARPS-1:0][LANES-1:0] top_view;
+    logic [WARPS-1:0][LANES-1:0] active_view;
     logic [LANES-1:0] top_choice;
     logic [LANES-1:0] active_choice;
     logic push_match;
@@ -581,8 +581,6 @@ module vrf_reconv_stack
     logic held_path_top;
     logic held_hit_below;
     logic held_path_below;
-    logic decided;
-    logic pushed;
 
     assign pc = probe_pc[s*PC_BITS +: PC_BITS];
     assign warp = probe_warp[s*WARP_BITS +: WARP_BITS];
@@ -644,25 +642,27 @@ module vrf_reconv_stack
     assign probe_path_below[s] = probe_held[s] ? held_path_below : incoming_path_below;
     assign probe_stable[s] = ~held_pending & ~held_pushed;
 
-    // masks of the probed warp
+    // masks of the probed warp. A pop issues with the popped row, which a push of this edge may
+    // have written, and a decision of this edge reaches the mask, as its outcome transferred two
+    // edges before; both are taken per warp, so the port's warp field only selects at the end.
     assign selected = probe_held[s] ? held_named : incoming_named;
 
+    for (genvar w = 0; w < WARPS; w++) begin : g_mask
+      localparam int GLOBAL = s * WARPS + w;
+
+      assign top_view[w] = warp_pushed[w] ? push_row.mask : top[GLOBAL].mask;
+      assign active_view[w] = (decide & named[GLOBAL]) ? outcome_active : active[GLOBAL];
+    end
+
     always_comb begin
-      warp_active = '0;
-      warp_top_mask = '0;
+      active_choice = '0;
+      top_choice = '0;
       for (int w = 0; w < WARPS; w++) begin
-        warp_active = warp_active | (active[s*WARPS + w] & {LANES{selected[w]}});
-        warp_top_mask = warp_top_mask | (top[s*WARPS + w].mask & {LANES{selected[w]}});
+        active_choice = active_choice | (active_view[w] & {LANES{selected[w]}});
+        top_choice = top_choice | (top_view[w] & {LANES{selected[w]}});
       end
     end
 
-    assign decided = decide & |(selected & named[s*WARPS +: WARPS]);
-    assign pushed = decided & push;
-
-    // a pop issues with the popped row, which a push of this edge may have written; a
-    // decision of this edge reaches the mask, as its outcome transferred two edges before
-    assign top_choice = pushed ? push_row.mask : warp_top_mask;
-    assign active_choice = decided ? outcome_active : warp_active;
     assign probe_top_mask[s*LANES +: LANES] = top_choice;
     assign probe_active_mask[s*LANES +: LANES] = active_choice;
   end
