@@ -1,0 +1,83 @@
+# equivalence of each level's last layout netlist with its RTL, included after the level variables of the Makefile
+.PHONY: equiv-slice equiv-top equiv-case-slice equiv-case-top
+
+EQUIV_DIR ?= build/equiv
+EQUIV_SLICE_DB ?= $(SLICE)/4_grt.odb
+EQUIV_TOP_DB ?= $(TOP)/4_grt.odb
+EQUIV_CASE ?= tests/cases/equiv_xor_inverted.sed
+EQUIV_BUDGET ?= 1800
+EQUIV_THREADS := 4
+
+EQUIV_SYNTH = gatesyn tools/equiv/stages.tcl threads=$(EQUIV_THREADS)
+EQUIV_REF = gatesyn ref --threads $(EQUIV_THREADS)
+EQUIV_PNR = laypnr -threads $(EQUIV_THREADS) -no_splash -exit
+
+# the libraries of synthesis, macros last
+EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS := $(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
+  OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib) \
+  $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib
+
+# the layout stitches the scan chains to scan_out, which the RTL ties low, so both sides drop that port
+EQUIV_SCAN_OUT := scan_out
+
+EQUIV_BLOCK_NAMES := $(foreach block,$(TOP_BLOCKS),$(word 1,$(subst :, ,$(block))))
+EQUIV_BLOCK_FILES := $(foreach block,$(TOP_BLOCKS),$(wordlist 2,3,$(subst :, ,$(block))))
+
+# equiv_check LEVEL DB NAME SED: netlist of DB (edited by SED if given) against the reference, in $(EQUIV_DIR)/LEVEL
+define equiv_check
+	@test -f $(2) || { echo "equivalence: no layout database $(2)"; exit 1; }
+	DB=$(2) NETLIST=$(EQUIV_DIR)/$(1)/$(3)_layout.v $(EQUIV_PNR) tools/equiv/netlist.tcl \
+	  > $(EQUIV_DIR)/$(1)/$(3)_netlist.log 2>&1
+	$(if $(4),sed -f $(4) $(EQUIV_DIR)/$(1)/$(3)_layout.v > $(EQUIV_DIR)/$(1)/$(3)_edited.v && \
+	  ! cmp -s $(EQUIV_DIR)/$(1)/$(3)_layout.v $(EQUIV_DIR)/$(1)/$(3)_edited.v || \
+	  { echo "equivalence: $(4) changes nothing in the netlist"; exit 1; })
+	python3 tools/equiv/generate.py --template tools/equiv/$(1).yaml --job $(EQUIV_DIR)/$(1)/$(3).yaml \
+	  --netlist $(EQUIV_DIR)/$(1)/$(3)_$(if $(4),edited,layout).v --netlist-out $(EQUIV_DIR)/$(1)/in/$(3).v \
+	  --remove-port $(EQUIV_SCAN_OUT) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  --set name=$(3) --set threads=$(EQUIV_THREADS) --set budget=$(EQUIV_BUDGET)
+	@cmp -s $(EQUIV_DIR)/$(1)/synth/1_synth.v $(dir $(2))1_synth.v || \
+	  echo "equivalence: note that the stages come from a netlist other than $(dir $(2))1_synth.v"
+	@cd "$$(realpath $(EQUIV_DIR)/$(1))" && start=$$(date +%s) && \
+	  timeout $$(($(EQUIV_BUDGET) + 300)) $(EQUIV) $(3).yaml > $(3).out 2>&1; status=$$?; \
+	  seconds=$$(($$(date +%s) - start)); \
+	  grep -h "Verdict:" $(3).out || tail -n 5 $(3).out; \
+	  case $$status in \
+	    0) echo "equivalence: $(1) netlist matches the RTL, $$seconds s" ;; \
+	    1) echo "equivalence: $(1) netlist differs from the RTL, $$seconds s" ;; \
+	    2) echo "equivalence: $(1) check gave no answer, $$seconds s" ;; \
+	    *) echo "equivalence: $(1) check could not run, exit $$status, $$seconds s" ;; \
+	  esac; \
+	  exit $$status
+endef
+
+# equiv_level LEVEL SHORT DESIGN SDC MACROS BLOCKS RTL BLOCK_FILES BOXES DB: stages, reference and the checks
+define equiv_level
+$(EQUIV_DIR)/$(1)/synth.inputs: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(3) $(4) $(7) $(8) tools/synth.tcl tools/equiv/stages.tcl > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+# synthesis again, with its inner stages as hints for the checker. The stages instantiate the hardened blocks
+# without defining them, and the checker skips such stages, so the reference's boxes are added to each.
+$(EQUIV_DIR)/$(1)/synth/1_synth.v: $(EQUIV_DIR)/$(1)/synth.inputs $(EQUIV_DIR)/$(1)/in/ref.v
+	rm -rf $(EQUIV_DIR)/$(1)/in/stages
+	$(EQUIV_SYNTH) design=$(3) sdc=$(4) out=$(EQUIV_DIR)/$(1)/synth macros=$(5) blocks=$(6) \
+	  stages=$(EQUIV_DIR)/$(1)/in/stages > $(EQUIV_DIR)/$(1)/synth.log 2>&1
+	for stage in $(EQUIV_DIR)/$(1)/in/stages/*.v; do cat $(EQUIV_DIR)/$(1)/in/ref.v.boxes >> $$$$stage; done
+
+$(EQUIV_DIR)/$(1)/in/ref.v: $(EQUIV_DIR)/$(1)/synth.inputs
+	mkdir -p $$(@D)
+	$(EQUIV_REF) --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(9)) \
+	  --remove-port $(EQUIV_SCAN_OUT) --findings $(EQUIV_DIR)/$(1)/ref.findings -o $$@ $(7) \
+	  > $(EQUIV_DIR)/$(1)/ref.log 2>&1
+
+equiv-$(2): $(EQUIV_DIR)/$(1)/synth/1_synth.v $(EQUIV_DIR)/$(1)/in/ref.v
+	$$(call equiv_check,$(1),$(10),equiv,)
+
+equiv-case-$(2): $(EQUIV_DIR)/$(1)/synth/1_synth.v $(EQUIV_DIR)/$(1)/in/ref.v
+	$$(call equiv_check,$(1),$(10),equiv_case,$$(EQUIV_CASE))
+endef
+$(eval $(call equiv_level,vrf_slice,slice,$(SLICE_DESIGN),$(SLICE_SDC),$(SLICE_MACROS),,$(SLICE_RTL),,,$$(EQUIV_SLICE_DB)))
+$(eval $(call equiv_level,vrf_top,top,$(TOP_DESIGN),$(TOP_SDC),fakeregfile_128x64,$(TOP_BLOCKS),$(TOP_RTL),\
+  $(EQUIV_BLOCK_FILES),$(EQUIV_BLOCK_NAMES),$$(EQUIV_TOP_DB)))
