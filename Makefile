@@ -1,8 +1,8 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: flow synth-slice floorplan-slice place-slice grt-slice abstract-slice early-slice synth-top floorplan-top place-top \
-  grt-top ci FORCE
+.PHONY: flow synth-slice floorplan-slice place-slice grt-slice route-slice final-slice abstract-slice early-slice synth-top floorplan-top place-top \
+  grt-top route-top final-top ci FORCE
 
 SLICE := build/vrf_slice
 SLICE_DESIGN ?= designs/vrf_slice.json
@@ -28,12 +28,16 @@ synth-slice: $(SLICE)/1_synth.v
 floorplan-slice: $(SLICE)/2_3_scan.odb
 place-slice: $(SLICE)/3_2_place.odb $(SLICE)/3_2_place.png
 grt-slice: place-slice $(SLICE)/4_grt.odb $(SLICE)/4_grt.png
+route-slice: $(SLICE)/5_2_route.odb
+final-slice: $(SLICE)/final.odb
 
 abstract-slice: $(SLICE)/vrf_slice.lef $(SLICE)/vrf_slice_TT.lib $(SLICE)/vrf_slice_FF.lib
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_3_scan.odb $(TOP)/2_2_pdn.png
 place-top: $(TOP)/3_2_place.odb $(TOP)/3_2_place.png
 grt-top: place-top $(TOP)/4_grt.odb $(TOP)/4_grt.png
+route-top: $(TOP)/5_2_route.odb
+final-top: $(TOP)/final.odb
 
 # constraints and taps of the floorplan against the slice's limits
 early-slice: $(SLICE)/2_3_scan.odb
@@ -42,7 +46,8 @@ early-slice: $(SLICE)/2_3_scan.odb
 # the project's test: sign-off of the sources, the flow at full size, early sign-off and the floorplan check of
 # each placed level, and the four-state reset run, each with a case that must fail
 ci:
-	SIGNOFF="$(SIGNOFF)" SIM="$(SIM)" CHECK="$(CHECK)" MAKE="$(MAKE)" bash tests/ci.sh
+	SIGNOFF="$(SIGNOFF)" SIM="$(SIM)" CHECK="$(CHECK)" MAKE="$(MAKE)" PNR="$(PNR)" GATE_SIM="$(GATE_SIM)" \
+	  bash tests/ci.sh
 
 # a stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes
 define stamp
@@ -73,6 +78,16 @@ $(eval $(call slice_stage,2_3_scan,scan_swap,2_2_pdn.odb))
 $(eval $(call slice_stage,3_1_stitch,scan_stitch,2_3_scan.odb))
 $(eval $(call slice_stage,3_2_place,place,3_1_stitch.odb))
 $(eval $(call slice_stage,4_grt,grt,3_2_place.odb))
+$(eval $(call slice_stage,5_2_route,route,4_cts.odb))
+$(eval $(call slice_stage,final,finish,5_2_route.odb))
+
+# the tree's skew bound, which the tree builder otherwise trades for slack
+SLICE_CTS_ARGS := -max_skew 20
+$(SLICE)/4_cts.inputs: $(SLICE)/3_2_place.odb FORCE
+	$(call stamp,$(SLICE)/3_2_place.odb flow/vrf_slice/cts.tcl flow/vrf_slice/clock_report.tcl $(SLICE_FLOW) $(SLICE_SDC))
+
+$(SLICE)/4_cts.odb: $(SLICE)/4_cts.inputs
+	CTS_ARGS="$(SLICE_CTS_ARGS)" $(SLICE_ENV) $(PNR) flow/vrf_slice/cts.tcl > $(SLICE)/logs/4_cts.log 2>&1
 
 # abstract and slow timing view of the placed slice, for the top
 $(SLICE)/vrf_slice.inputs: $(SLICE)/3_2_place.odb FORCE
@@ -107,6 +122,19 @@ $(eval $(call top_stage,2_3_scan,scan_swap,2_2_pdn.odb))
 $(eval $(call top_stage,3_1_stitch,scan_stitch,2_3_scan.odb))
 $(eval $(call top_stage,3_2_place,place,3_1_stitch.odb))
 $(eval $(call top_stage,4_grt,grt,3_2_place.odb))
+$(eval $(call top_stage,5_2_route,route,4_cts.odb))
+$(eval $(call top_stage,final,finish,5_2_route.odb))
+
+TOP_CTS_ARGS := -max_skew 20
+$(TOP)/4_cts.inputs: $(TOP)/3_2_place.odb FORCE
+	$(call stamp,$(TOP)/3_2_place.odb flow/vrf_top/cts.tcl flow/vrf_slice/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) \
+	  $(SLICE)/vrf_slice.lef $(SLICE)/vrf_slice_FF.lib)
+
+$(TOP)/4_cts.odb: $(TOP)/4_cts.inputs
+	CTS_ARGS="$(TOP_CTS_ARGS)" $(TOP_ENV) $(PNR) flow/vrf_top/cts.tcl > $(TOP)/logs/4_cts.log 2>&1
+
+# the top's GDS takes the slice's
+$(TOP)/final.inputs: $(SLICE)/final.odb
 
 # pictures: the grid by the router's viewer, placements with cells coloured by unit
 TOP_COLOURS := u_stack=e6194b u_dispatch=3cb44b u_scatter=4363d8 u_regs=f58231 u_core_reset=ffe119
@@ -125,3 +153,5 @@ $(SLICE)/3_2_place.png $(SLICE)/4_grt.png: $(SLICE)/%.png: $(SLICE)/%.odb flow/c
 	$(PICTURE) $(SLICE)/$*.def $@ 240 $(SLICE_COLOURS) $(PICTURE_LEFS)
 
 FORCE:
+
+include tools/equiv.mk

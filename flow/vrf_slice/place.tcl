@@ -5,6 +5,10 @@ set_opt_config -keep_reset_gates 1
 global_placement -timing_driven -density $place_density
 release_regions
 estimate_parasitics -placement
+
+# every port gets its own buffer at the pin; a chain's last flop may also drive logic, and its scan output
+# was left behind that logic's repair buffers
+buffer_ports
 repair_design
 repair_timing -setup
 detailed_placement

@@ -111,7 +111,7 @@ proc port_names {patterns} {
 set_io_pin_constraint -pin_names [port_names $north_centre_ports] \
   -region [format "top:%.3f-%.3f" [expr {$centre - $north_centre_span / 2}] [expr {$centre + $north_centre_span / 2}]]
 
-# west edge in bands from north to south: the slices' chains, ops, outcomes, the top's chains and test, APB
+# west edge in bands from north to south, as the settings list them
 set top [expr {$die_height - $core_margin}]
 foreach {patterns share} $west_groups {
   set names {}
@@ -126,7 +126,8 @@ foreach {patterns share} $west_groups {
   set_io_pin_constraint -pin_names $names -region [format "left:%.3f-%.3f" $bottom $top]
   set top $bottom
 }
-place_pins -hor_layers {M4 M6} -ver_layers $pin_layers
+# no pin on M7, every third track of which the chip keeps for its own buses
+place_pins -hor_layers {M4 M6} -ver_layers [lsearch -all -inline -not -exact $pin_layers $reserved_layer]
 
 # every third M7 track kept free over the whole die
 set layer [[$db getTech] findLayer $reserved_layer]

@@ -25,11 +25,12 @@ set pin_layers {M3 M5 M7}
 set reserved_layer M7
 set reserved_every 3
 
-# pins: west edge bands from north to south, each {patterns share of the edge}
+# pins: west edge bands from north to south, each {patterns share of the edge}; the ops come first, level
+# with the stack rows that their pc is compared with
 set west_groups {
+  {op_*} 0.25
   {scan_in[0:127] scan_out[0:127]} 0.15
   {br_*} 0.10
-  {op_*} 0.25
   {scan_in[128:159] scan_out[128:159] scan_en test_mode} 0.10
   {apb_* pclk presetn} 0.40
 }
