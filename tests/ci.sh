@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # run from make ci, which passes the tool commands in SIGNOFF, SIM, CHECK and MAKE
 set -u
-: "${SIGNOFF:?}" "${SIM:?}" "${CHECK:?}" "${MAKE:?}"
+: "${SIGNOFF:?}" "${SIM:?}" "${CHECK:?}" "${MAKE:?}" "${PNR:?}" "${GATE_SIM:?}"
+export PNR GATE_SIM CHECK
 
 out=build/ci
 mkdir -p "$out"
@@ -42,6 +43,9 @@ part signoff_slice pass $SIGNOFF run signoff/vrf_slice.toml --only lock,design,b
 part signoff_top pass $SIGNOFF run signoff/vrf_top.toml --only lock,design,bench,mutants --out "$out/signoff_top"
 part flow_slice pass $MAKE grt-slice abstract-slice
 part flow_top pass $MAKE grt-top
+part equiv_slice pass $MAKE equiv-slice EQUIV_DIR="$out/equiv"
+part equiv_top pass $MAKE equiv-top EQUIV_DIR="$out/equiv"
+part equiv_broken "fail:netlist differs from the RTL" $MAKE equiv-case-top EQUIV_DIR="$out/equiv"
 part early_slice pass $SIGNOFF run signoff/vrf_slice.toml --early build/vrf_slice/3_2_place.def \
   --out "$out/early_slice"
 part early_top pass $SIGNOFF run signoff/vrf_top.toml --early build/vrf_top/3_2_place.def --out "$out/early_top"
@@ -50,6 +54,12 @@ part floorplan_slice pass env DEF=build/vrf_slice/3_2_place.def TARGETS=checks/t
 part floorplan_top pass env DEF=build/vrf_top/3_2_place.def TARGETS=checks/targets/vrf_top.tcl \
   SETTINGS=flow/vrf_top/settings.tcl LEFS=build/vrf_slice/vrf_slice.lef $CHECK checks/floorplan.tcl
 part floorplan_broken "fail:macros in a wrong orientation" broken_floorplan
+part layout_slice pass tests/layout_checks.sh vrf_slice build/vrf_slice/3_2_place.def
+part layout_top pass tests/layout_checks.sh vrf_top build/vrf_top/3_2_place.def
+part layout_broken pass tests/layout_checks.sh cases
+part scan_slice pass tests/scan/run.sh vrf_slice "$out/scan_slice"
+part scan_top pass tests/scan/run.sh vrf_top "$out/scan_top"
+part scan_broken "fail:SCAN FAIL chain 5" tests/scan/run.sh vrf_slice "$out/scan_broken" tests/cases/scan_swap_inputs.sed
 part fourstate_good pass tests/fourstate/run.sh build/fourstate/good
 part fourstate_bad "fail:FOURSTATE FAIL" tests/fourstate/run.sh build/fourstate/bad tests/cases/fourstate_ungated_ready.sed
 

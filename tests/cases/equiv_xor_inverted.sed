@@ -1,0 +1,1 @@
+0,/^ XOR2x2_ASAP7_75t_L /s// XNOR2x2_ASAP7_75t_L /

@@ -1,0 +1,1 @@
+0,/^\( *\)NEW M7 32 + SHAPE STRIPE .*$/s//\1NEW M7 32 + SHAPE STRIPE ( 400 7140 ) ( 400 261861 )\n&/
