@@ -15,8 +15,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.16 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch \
-  -offset [expr {$bump_origin - 0.8 - [lindex $core_margin 0]}]
+# one M9 command a rail, as one command for both put VSS first; the offset is to the strap's centre line
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $bump_pitch -nets VDD \
+  -offset [expr {$bump_origin - [lindex $core_margin 0]}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $bump_pitch -nets VSS \
+  -offset [expr {$bump_origin + $bump_pitch / 2 - [lindex $core_margin 0]}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
