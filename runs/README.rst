@@ -37,6 +37,7 @@ s12    global route  +17.2 / -47.8      0 / -3.7            -11.4     35%, 5,657
 s13    global route  +17.0 / -105.5     0 / -22.7           -11.4     38%, 7,613       77,769  11,861
 s14    global route  +11.0 / -40.9      0 / -6.6            -11.3     32%, 19,911      76,798  11,810
 s15    global route  +16.4 / -33.2      0 / -10.8           -11.3     35%, 2,977       77,442  11,865
+s16    global route  +13.1 / -38.8      0 / -5.1            7.2       35%, 2,615       80,869  12,112
 t1     placement     -227.5             -44.6               -8.3      not routed       57,704  9,956
 t2     global route  -227.5 / -312.6    -44.6 / -88.5       -8.2      6%, 18,278       57,704  9,956
 t3     placement     -740.4             -809.0              8.8       16%, 194,329     84,257  12,084
@@ -47,6 +48,11 @@ t7     global route  -120.7 / -130.5    -19.1 / -20.5       10.8      0 edges   
 t8     global route  -143.9 / -149.5    -18.3 / -18.2       10.9      0 edges          79,396  12,312
 t9     global route  -114.1 / -269.8    -14.9 / -18.3       10.9      0 edges          79,291  12,344
 t10    global route  -106.4 / -172.7    -13.9 / -261.9      10.9      9%, 95,949       81,241  12,466
+t11    placement     -104.4             -11.5               n/a       not routed       80,138  12,461
+t12    global route  -234.3 / -171.5    -21.7 / n/a         n/a       not kept         n/a     n/a
+t13    placement     -126.6             -13.8               n/a       not routed       77,917  12,211
+t14    global route  -174.8 / -185.6    -19.4 / -17.7       n/a       not kept         n/a     n/a
+t15    global route  -159.8 / -201.1    -15.2 / -22.8       n/a       not kept         77,655  12,189
 =====  ============  =================  ==================  ========  ===============  ======  ==========
 
 Run t3's overflow is that of its first global route pass; the run was
