@@ -2,7 +2,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: flow synth-slice floorplan-slice place-slice grt-slice route-slice final-slice abstract-slice early-slice synth-top floorplan-top place-top \
-  grt-top route-top final-top ci FORCE
+  grt-top route-top final-top flat-timing ci FORCE
 
 SLICE := build/vrf_slice
 SLICE_DESIGN ?= designs/vrf_slice.json
@@ -29,7 +29,7 @@ floorplan-slice: $(SLICE)/2_3_scan.odb
 place-slice: $(SLICE)/3_2_place.odb $(SLICE)/3_2_place.png
 grt-slice: place-slice $(SLICE)/4_grt.odb $(SLICE)/4_grt.png
 route-slice: $(SLICE)/5_2_route.odb
-final-slice: $(SLICE)/final.odb
+final-slice: $(SLICE)/final.odb $(SLICE)/final.png
 
 abstract-slice: $(SLICE)/vrf_slice.lef $(SLICE)/vrf_slice_TT.lib $(SLICE)/vrf_slice_FF.lib
 synth-top: $(TOP)/1_synth.v
@@ -37,7 +37,7 @@ floorplan-top: $(TOP)/2_3_scan.odb $(TOP)/2_2_pdn.png
 place-top: $(TOP)/3_2_place.odb $(TOP)/3_2_place.png
 grt-top: place-top $(TOP)/4_grt.odb $(TOP)/4_grt.png
 route-top: $(TOP)/5_2_route.odb
-final-top: $(TOP)/final.odb
+final-top: $(TOP)/final.odb $(TOP)/final.png
 
 # constraints and taps of the floorplan against the slice's limits
 early-slice: $(SLICE)/2_3_scan.odb
@@ -136,12 +136,35 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.inputs
 # the top's GDS takes the slice's
 $(TOP)/final.inputs: $(SLICE)/final.odb
 
+# extracted parasitics of each routed level, and timing across the hierarchy with each slice by its own netlist
+# and parasitics, in both modes at SS and FF
+$(SLICE)/final.spef: $(SLICE)/final.odb flow/common/extract.tcl
+	$(SLICE_ENV) $(PNR) flow/common/extract.tcl > $(SLICE)/logs/extract.log 2>&1
+
+$(TOP)/final.spef: $(TOP)/final.odb flow/common/extract.tcl
+	$(TOP_ENV) $(PNR) flow/common/extract.tcl > $(TOP)/logs/extract.log 2>&1
+
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+flat-timing: $(SLICE)/final.spef $(TOP)/final.spef checks/flat_timing.tcl
+	@mkdir -p build/flat
+	@status=0; for run in $(FLAT_RUNS); do \
+	  MODE=$${run%_*} CORNER=$${run#*_} TOP=$(TOP) SLICE=$(SLICE) $(PNR) checks/flat_timing.tcl \
+	    > build/flat/$$run.log 2>&1 || status=1; \
+	  grep -h "^FLAT TIMING" build/flat/$$run.log || { echo "flat timing $$run gave no result"; status=1; }; \
+	done; exit $$status
+
 # pictures: the grid by the router's viewer, placements with cells coloured by unit
 TOP_COLOURS := u_stack=e6194b u_dispatch=3cb44b u_scatter=4363d8 u_regs=f58231 u_core_reset=ffe119
 SLICE_COLOURS := u_regroup=e6194b u_write_path=3cb44b u_lane_map=ffe119 u_operand_out=4363d8 u_collector=f58231 \
   u_bank_array=911eb4
 PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+$(SLICE)/final.png: $(SLICE)/final.odb flow/common/picture.tcl
+	LEVEL=vrf_slice DEF=$(SLICE)/final.def IMAGE=$@ $(VIEW) flow/common/picture.tcl > $(SLICE)/logs/final.picture.log 2>&1
+
+$(TOP)/final.png: $(TOP)/final.odb flow/common/picture.tcl
+	LEVEL=vrf_top DEF=$(TOP)/final.def IMAGE=$@ $(VIEW) flow/common/picture.tcl > $(TOP)/logs/final.picture.log 2>&1
 
 $(TOP)/2_2_pdn.png: $(TOP)/2_2_pdn.odb flow/common/picture.tcl
 	LEVEL=vrf_top DEF=$(TOP)/2_2_pdn.def IMAGE=$@ $(VIEW) flow/common/picture.tcl > $(TOP)/logs/2_2_pdn.picture.log 2>&1
