@@ -77,3 +77,14 @@ load_ff = 10.0
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# inputs that the slice does not read
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's reset comes registered from the top, so there is no synchronizer for test_mode to bypass; the port is kept so that both levels have the same test ports"
+
+[[allow]]
+what = "unread_input"
+names = ["wr_map[8]", "wr_map[17]", "wr_map[26]", "wr_map[35]", "wr_map[44]", "wr_map[53]", "wr_map[62]", "wr_map[71]", "wr_map[80]", "wr_map[89]", "wr_map[98]", "wr_map[107]", "wr_map[116]", "wr_map[125]", "wr_map[134]", "wr_map[143]"]
+reason = "the write map has the operand map's format, and its done bit (bit 8 of each lane pair's field) has no meaning for a write"

@@ -109,3 +109,9 @@ sources.VSS = [
   ["M9", 550.0, 250.0], ["M9", 550.0, 300.0], ["M9", 600.0, 50.0], ["M9", 600.0, 100.0],
   ["M9", 600.0, 150.0], ["M9", 600.0, 200.0], ["M9", 600.0, 250.0], ["M9", 600.0, 300.0],
 ]
+
+# byte address bits that word-aligned registers and 4-byte aligned PCs never use
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "br_rpc[0]", "br_rpc[1]", "br_taken_pc[0]", "br_taken_pc[1]", "br_fall_pc[0]", "br_fall_pc[1]"]
+reason = "APB registers are 32-bit words and PCs are 4-byte aligned, so the two low address bits carry nothing"
