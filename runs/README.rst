@@ -53,6 +53,9 @@ t12    global route  -234.3 / -171.5    -21.7 / n/a         n/a       not kept  
 t13    placement     -126.6             -13.8               n/a       not routed       77,917  12,211
 t14    global route  -174.8 / -185.6    -19.4 / -17.7       n/a       not kept         n/a     n/a
 t15    global route  -159.8 / -201.1    -15.2 / -22.8       n/a       not kept         77,655  12,189
+t16    global route  -159.8 / -201.1    -15.2 / -22.8       n/a       0 edges          77,655  12,189
+r2     route, GDS    -39.4 / -49.4      -12.4 / -16.9       0.6       33%, 231 edges   92,259  13,768
+r3     route, GDS    -238.1 / -309.4    -46.4 / -59.5       -111.7    0 edges          94,758  14,452
 =====  ============  =================  ==================  ========  ===============  ======  ==========
 
 Run t3's overflow is that of its first global route pass; the run was
@@ -72,7 +75,13 @@ Records: `s1 <s1.rst>`_, `s2 <s2.rst>`_, `s3 <s3.rst>`_, `s4 <s4.rst>`_,
 `s9 <s9.rst>`_, `s10 <s10.rst>`_ (with s11), `s12 <s12.rst>`_ (with s13
 and s14), `s15 <s15.rst>`_, `t1 <t1.rst>`_, `t2 <t2.rst>`_, `t3 <t3.rst>`_,
 `t4 <t4.rst>`_, `t5 <t5.rst>`_, `t6 <t6.rst>`_, `t7 <t7.rst>`_,
-`t8 <t8.rst>`_, `t9 <t9.rst>`_ (with t10).
+`t8 <t8.rst>`_, `t9 <t9.rst>`_ (with t10), `s16 <s16.rst>`_, `t11 <t11.rst>`_,
+`t12 <t12.rst>`_ (with t13 to t15), `r1 <r1.rst>`_, `r2 <r2.rst>`_ and
+`r3 <r3.rst>`_ (with t16).
+
+For runs r2 and r3 the slack is given after the clock tree and after
+global route with repair, and hold is the worst after routing repair at
+the fast corner. Run r2 left 223,432 router markers and run r3 1,175.
 
 The placements of runs s15 and t9 are drawn below, macros and slices in
 dark grey and cells by unit. In the slice the scheduler is red, the write
