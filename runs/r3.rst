@@ -63,7 +63,7 @@ Sign-off
 
 ``signoff run signoff/vrf_top.toml`` on this layout had run for 2 h 15 min
 when this record was written, with the IR, routing and timing-audit checks
-still at work. What it had reported:
+still at work. What it had reported by then:
 
 ==============  ===========================================================
 check           finding
@@ -98,12 +98,16 @@ drc             route spacing (2,791 M4.S.2, 1,022 M5.S.2), 5,990 V6
                 than the 2 um that M9 allows
 ==============  ===========================================================
 
-The IR solver's log for VDD, read before the check reported::
+The IR check then reported, with the 78 VDD and 72 VSS feed points under
+the bumps::
 
-    Worstcase IR drop: 2.82e-01 V
-    Percentage drop  : 40.22 %
+    fail drop/VDD: 40.222 % (at most 2.4), 282 mV at load_slew35030 (328.428, 317.79)
+    fail drop/VSS: 43.679 % (at most 2.4), 306 mV at clkbuf_leaf_5_u_scatter__00015_ (376.92, 316.98)
 
-The slices draw their current through the top's M7 straps, one track wide
-each, between the reserved tracks. R10's split needs a far stronger path
+The worst points lie in the north band above the last row of bumps
+(y = 275 um), among the top's own cells, and the slices draw their current
+through the top's M7 straps, one track wide each, between the reserved
+tracks. The clocks, sdc, constrained and exceptions checks did not run: the
+timing audit did not finish within its time-out (60 minutes at patience 3). R10's split needs a far stronger path
 from M8 to the slices' M6 pins, and the bump pads should stay out of the
 block's own M9 (the feed points can sit on the straps under them).

@@ -27,8 +27,8 @@ slew on 92 pins, and the shorts, opens and spacing faults of the unfinished
 route; its routed netlist passes the gate-level bench and is proven equal
 to the RTL. The top (run r3) routes with 1,175 markers, nearly all at the crowded
 pins of the west edge; its sign-off run finds setup -239.2 ps and hold
--72.0 ps at SS, a static drop of 40.2% on VDD where the slices draw their
-current through one-track M7 straps, bump pads wider than M9 allows, and
+-72.0 ps at SS, a static drop of 40.2% on VDD and 43.7% on VSS, worst in the north
+band above the last row of bumps, bump pads wider than M9 allows, and
 the reset synchronizers' first stages feeding more than their second
 (runs/r3.rst). Flat
 timing across the hierarchy (`make flat-timing`, each slice by its own
@@ -67,7 +67,7 @@ figures are those of the whole sign-off runs r2 and r3.
 | density around the scheduler, slice | under 60% | 59.0% | s16 |
 | slice routed setup at SS (sign-off) | 0 or better | -49.6 ps, 595 of 31,408 ends | r2 |
 | slice static IR drop | at most 0.6% | 0.93% (VDD), 0.90% (VSS) | r2 |
-| top static IR drop, bump sources | at most 2.4% | 40.2% (VDD, from the check's solver log; VSS not read) | r3 |
+| top static IR drop, bump sources | at most 2.4% | 40.2% (VDD), 43.7% (VSS) | r3 |
 | flat setup, func, SS / FF | 0 or better | -287.3 / -70.9 ps | `make flat-timing`, r2 and r3 |
 | flat hold, func, SS / FF | 0 or better | -26.4 / -33.2 ps | `make flat-timing`, r2 and r3 |
 | scan chains, shift run | every chain returns its pattern | 32 of 32 (slice), 160 of 160 (top) | `tests/scan/run.sh` on s16 and t15 |
