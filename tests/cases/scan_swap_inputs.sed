@@ -1,3 +1,3 @@
-s/\.SI(scan_in\[5\])/.SI(scan_in_six)/
-s/\.SI(scan_in\[6\])/.SI(scan_in[5])/
-s/\.SI(scan_in_six)/.SI(scan_in[6])/
+s/(scan_in\[5\])/(scan_in_six)/
+s/(scan_in\[6\])/(scan_in[5])/
+s/(scan_in_six)/(scan_in[6])/
