@@ -62,8 +62,9 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are active low. Each asserts at once and is
-released on the second rising edge of its own clock after the pin rises,
-through a synchronizer of two asynchronous-reset flops. The pins therefore
+released on the third rising edge of its own clock after the pin rises,
+through a two-flop synchronizer of asynchronous-reset flops and a third
+stage of copies. The pins therefore
 need no timing against the clocks, and the constraints bound the pin to the
 synchronizer to one period of the clock it serves (847 ps for ``rst_n``,
 10,000 ps for ``presetn``). Either domain can be reset alone.

@@ -427,7 +427,7 @@ takes the mask from before the outcome.
 Resets
 ------
 
-``rst_n`` and ``presetn`` each assert at once and release on the second
+``rst_n`` and ``presetn`` each assert at once and release on the third
 rising edge of their clock after the pin rises. ``test_mode`` bypasses both
 synchronizers.
 

@@ -209,7 +209,9 @@ insertion delay.
 Resets are ``rst_n`` for the core and ``presetn`` for APB, both active low.
 Each is synchronized by ``vrf_reset_sync``, two stages of the kit's
 asynchronous-reset flop, so it asserts at once and releases on a clock edge;
-``test_mode`` bypasses it. Scan flops in ASAP7 have no asynchronous reset,
+``test_mode`` bypasses it. The first stage feeds the second alone, and a
+third stage of copies, one for the domain's registers and one beside each
+group of reset-gated outputs, samples the second. Scan flops in ASAP7 have no asynchronous reset,
 so every other register takes a synchronous reset from that output. The
 core reset reaches the top's registers and every slice's ``rst_n`` through
 the same stages, so the whole core domain leaves reset on one edge. A clock

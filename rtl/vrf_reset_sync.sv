@@ -10,6 +10,7 @@ module vrf_reset_sync #(
 
   logic first_qn;
   logic second_qn;
+  logic third_qn;
   logic [COPIES-1:0] copy_qn;
   logic bypass_n;
 
@@ -35,19 +36,28 @@ module vrf_reset_sync #(
     .QN     (second_qn)
   );
 
-  // copies of the second stage, one per group of gated outputs, to stand next
-  // to the group; all sample the one first stage, so they release together
+  // a third stage for the domain's registers and one copy of it per group of
+  // gated outputs, to stand next to the group; all sample the one second stage,
+  // so the first stage feeds nothing else and every output releases together
+  DFFASRHQNx1_ASAP7_75t_L u_third (
+    .CLK    (clk),
+    .D      (~second_qn),
+    .RESETN (bypass_n),
+    .SETN   (reset_pin_n),
+    .QN     (third_qn)
+  );
+
   for (genvar i = 0; i < COPIES; i++) begin : g_copy
     DFFASRHQNx1_ASAP7_75t_L u_copy (
       .CLK    (clk),
-      .D      (first_qn),
+      .D      (~second_qn),
       .RESETN (bypass_n),
       .SETN   (reset_pin_n),
       .QN     (copy_qn[i])
     );
   end
 
-  assign reset_n = second_qn;
+  assign reset_n = third_qn;
   assign port_reset_n = copy_qn;
 
 endmodule

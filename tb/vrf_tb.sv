@@ -216,7 +216,7 @@ module vrf_tb;
     leaving = 0;
     if (core_in_reset && rst_n === 1'b1) begin
       release_edges++;
-      if (release_edges == 2) leaving = 1;
+      if (release_edges == 3) leaving = 1;
     end
     sample();
     if (trace) show();
@@ -517,7 +517,7 @@ module vrf_tb;
       if (judge && apb_pready !== 1'b0) bench_fail("apb_pready is 1 in reset");
       if (presetn === 1'b1) begin
         apb_release_edges++;
-        if (apb_release_edges == 2) apb_in_reset = 0;
+        if (apb_release_edges == 3) apb_in_reset = 0;
       end
     end else if (judge && apb_psel && apb_penable && apb_pready !== 1'b1) begin
       bench_fail("apb_pready is 0 outside reset");
