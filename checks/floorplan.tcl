@@ -259,7 +259,7 @@ proc next_stops {net} {
   set stops {}
   set frontier [list $net]
   set depth 0
-  while {[llength $frontier] && $depth < 16} {
+  while {[llength $frontier] && $depth < 64} {
     set next {}
     foreach n $frontier {
       if {$n eq "NULL"} { continue }

@@ -163,9 +163,10 @@ shift mode
 The ``rst_n`` budget holds only if the core reset synchronizer is placed
 near the north centre, where ``rst_n`` enters, and not in the west column.
 The scan budget holds only if the scan pins of each slice's chains stand on
-the north edge above that slice. From the west edge, about 560 um from the
-far slice, the functional mode leaves that slice's ``scan_out`` path a few
-picoseconds at the top.
+the north edge above that slice. The top's ``scan_out`` pins of the slice
+chains are on the west edge, about 560 um from the far slice, so each slice
+chain ends on a top flop beside its pin and the slice's ``scan_out`` is a
+full-cycle path to that flop.
 
 The slice gates ``opnd_valid`` with ``rst_n`` directly, which makes a path
 from the north edge to the south edge. Its timed sum (300 ps in, 400 ps
@@ -181,7 +182,9 @@ Test
 
 The block has 160 scan chains: 32 in each slice (``scan_in`` bits
 ``32*s +: 32`` for slice ``s``) and 32 of the top's own registers (bits 128
-to 159). Each chain holds at most 512 flops of one clock domain. The last
+to 159). A slice chain through the top is one flop longer than in the
+slice, as it ends on a top flop. Each chain holds at most 512 flops of one
+clock domain. The last
 chain (159) carries the APB registers and is timed against ``pclk``, every
 other chain against ``clk``. ``scan_en`` high shifts every chain and opens every clock
 gate. Shift runs at 10,000 ps on both clocks with ``test_mode`` high.

@@ -224,7 +224,13 @@ Full scan: every register but the reset synchronizers' is a scan flop, in
 chains of at most 512 flops of one clock domain, stitched by location after
 the first global placement. Each slice has 32 chains and the top 32 of its
 own, the last of them for the ``pclk`` registers. The block has 160 scan
-inputs and outputs. Clock gates take their test
+inputs and outputs. The scan budget of 40% holds in the functional mode
+too, and the far slice lies about 550 um from the west edge, so each slice
+chain ends on the top's ``clk`` flop nearest its ``scan_out`` pin, and each
+of the top's own chains starts and ends on the flops of its domain nearest
+its two pins. A slice's ``scan_out`` then reaches a scan input within the
+full cycle. The slices' ``scan_in`` pins stay on the top's ports, which the
+equivalence check of the top needs. Clock gates take their test
 enable from ``scan_en``.
 
 Size

@@ -31,6 +31,77 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   lappend flops [list $inst $x $y [clock_root [$inst findITerm CLK]]]
 }
+# chain ends at the pins: a chain of this level starts and ends on a flop of its domain next to its scan_in and
+# scan_out pins, and a chain through a block ends on one, because the scan budget holds in the functional mode too
+# and the far end of the die is out of its reach. A block's scan inputs stay on their ports, so that the
+# equivalence check sees them unchanged
+set heads {}
+set tails {}
+set through 0
+set dbu [$block getDbUnitsPerMicron]
+proc take_nearest {port domain excluded} {
+  upvar flops flops
+  set box [$port getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best -1
+  set nearest 0
+  for {set position 0} {$position < [llength $flops]} {incr position} {
+    lassign [lindex $flops $position] inst x y flop_domain
+    if {$flop_domain ne $domain} { continue }
+    set skip 0
+    foreach pattern $excluded {
+      if {[string match $pattern [$inst getName]]} { set skip 1 }
+    }
+    if {$skip} { continue }
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best < 0 || $distance < $nearest} {
+      set best $position
+      set nearest $distance
+    }
+  }
+  if {$best < 0} { error "no $domain flop left for [$port getName]" }
+  set inst [lindex $flops $best 0]
+  set flops [lreplace $flops $best $best]
+  return [list $inst [format %.1f [expr {$nearest / double([$::block getDbUnitsPerMicron])}]]]
+}
+if {[info exists scan_end_ports]} {
+  lassign $scan_end_ports first last
+  for {set index $first} {$index <= $last} {incr index} {
+    set domain $scan_end_domain
+    dict for {name indices} $scan_domain_ports {
+      if {$index in $indices} { set domain $name }
+    }
+    set out_port [$block findBTerm "$scan_out\[$index\]"]
+    if {$out_port eq "NULL"} { error "no port $scan_out\[$index\]" }
+    lassign [take_nearest $out_port $domain $scan_no_chain_end] tail tail_um
+    dict set tails $index $tail
+    if {$index >= $scan_first} {
+      set in_port [$block findBTerm "$scan_in\[$index\]"]
+      if {$in_port eq "NULL"} { error "no port $scan_in\[$index\]" }
+      lassign [take_nearest $in_port $domain {}] head head_um
+      dict set heads $index $head
+      puts "  ends $index: [$head getName] $head_um um from scan_in, [$tail getName] $tail_um um from scan_out"
+      continue
+    }
+
+    # a chain through a block: its scan_out -> tail -> scan_out
+    set block_out [$out_port getNet]
+    if {$block_out eq "NULL"} { error "$scan_out\[$index\] has no net" }
+    [$tail findITerm SI] connect $block_out
+    $out_port disconnect
+    set tail_out [[$tail findITerm QN] getNet]
+    if {$tail_out eq "NULL"} {
+      set tail_out [odb::dbNet_create $block [$tail getName]_scan]
+      [$tail findITerm QN] connect $tail_out
+    }
+    $out_port connect $tail_out
+    incr through
+    puts "  through $index: 1 flop added, [$tail getName] $tail_um um from scan_out"
+  }
+  puts "scan chains through blocks: $through"
+}
+
 set count [llength $flops]
 if {$count > $scan_chains * $scan_chain_limit} {
   error "$count flops need more than $scan_chains chains of $scan_chain_limit"
@@ -128,8 +199,14 @@ proc port_net {block name} {
 
 # stitch: scan_in[k] -> SI .. QN -> SI .. QN -> scan_out[k]
 set longest 0
+set stitched 0
 foreach item $numbered {
   lassign $item index domain chain
+  if {[dict exists $heads $index]} {
+    set chain [concat [list [list [dict get $heads $index]]] $chain [list [list [dict get $tails $index]]]]
+  } elseif {[dict exists $tails $index]} {
+    error "chain $index of this level has a tail flop but no head"
+  }
   set in [$block findBTerm "$scan_in\[$index\]"]
   if {$in eq "NULL"} { error "no port $scan_in\[$index\]" }
   set old_in [$in getNet]
@@ -160,7 +237,8 @@ foreach item $numbered {
     if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
   }
   set longest [expr {max($longest, [llength $chain])}]
+  incr stitched [llength $chain]
   puts "  chain $index: $domain, [llength $chain] flops"
 }
-puts "scan chains: [llength $numbered], flops: $count, longest chain: $longest"
+puts "scan chains: [llength $numbered], flops: $stitched, longest chain: $longest"
 dict for {domain share} $chain_plan { puts "  clock $domain: $share chains" }

@@ -75,6 +75,9 @@ set area_per_period 10
 set repeated_pins {scan_in* scan_out* op_valid op_data* op_mask*}
 set repeater BUFx12f_ASAP7_75t_L
 set repeater_pitch 120.0
+# every chain starts and ends on a flop beside its pins, those through the slices on core flops
+set scan_end_ports {0 159}
+set scan_end_domain clk
 
 # reports
 set density_unit {}

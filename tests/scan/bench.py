@@ -47,15 +47,27 @@ def read_shift_sdc(path):
     return clocks, constants
 
 
-# "  chain K: DOMAIN, N flops" lines and the "scan chains: C, flops: F" summary of the stitch step
+# "  chain K: DOMAIN, N flops" lines and the "scan chains: C, flops: F" summary of the stitch step, and
+# "  through K: N flop(s) added" lines with their "scan chains through blocks: T" summary where a chain through a
+# block gains flops of this level at its ends
 def read_stitch_log(path, offset):
     lengths = {}
+    added = {}
     summary = None
+    through = None
     with open(path) as log:
         for line in log:
             match = re.match(r"\s+chain (\d+): (\S+), (\d+) flops$", line.rstrip())
             if match:
                 lengths[int(match.group(1)) + offset] = int(match.group(3))
+                continue
+            match = re.match(r"\s+through (\d+): (\d+) flops? added, .*$", line.rstrip())
+            if match:
+                added[int(match.group(1))] = int(match.group(2))
+                continue
+            match = re.match(r"scan chains through blocks: (\d+)$", line.rstrip())
+            if match:
+                through = int(match.group(1))
                 continue
             match = re.match(r"scan chains: (\d+), flops: (\d+), longest chain: (\d+)$", line.rstrip())
             if match:
@@ -66,7 +78,9 @@ def read_stitch_log(path, offset):
     if len(lengths) != chains or sum(lengths.values()) != flops or max(lengths.values()) != longest:
         fail(f"{path}: {len(lengths)} chain lines of {sum(lengths.values())} flops do not add up to the summary "
              f"of {chains} chains and {flops} flops")
-    return lengths
+    if added and through != len(added):
+        fail(f"{path}: {len(added)} chains through blocks, but the summary gives {through}")
+    return lengths, added
 
 
 def main():
@@ -87,12 +101,19 @@ def main():
         fail(f"shift clocks of different periods: {clocks}")
 
     lengths = {}
+    added = {}
     for item in args.chains:
         path, offset = item.rsplit(":", 1)
-        for chain, length in read_stitch_log(path, int(offset)).items():
+        chain_lengths, chain_added = read_stitch_log(path, int(offset))
+        added.update(chain_added)
+        for chain, length in chain_lengths.items():
             if chain in lengths:
                 fail(f"chain {chain} is given twice")
             lengths[chain] = length
+    for chain, flops in added.items():
+        if chain not in lengths:
+            fail(f"flops are added to chain {chain}, which no stitch log gives")
+        lengths[chain] += flops
 
     for name in ("scan_in", "scan_out"):
         if name not in ports:
