@@ -114,3 +114,8 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 847 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # clk and pclk are asynchronous, so no hold relation holds between them
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# core reset through the slices
+# the slices' clocked reset edges are releases, and a release finds out_valid low (vrf_operand_out asserts it), so
+# opnd_valid never rises with it; assertions arrive asynchronously from the synchronizers
+set_false_path -through [get_pins u_slice*/rst_n] -through [get_pins u_slice*/opnd_valid]

@@ -154,6 +154,31 @@ incr grouped [fence_cells column [list $core_margin $core_margin $column_right $
   [owners_with_neighbours $column_cells $column_exclude 2 4 64] 2 {}]
 puts "cells in placement regions: $grouped"
 
+# each slice's issue flag with its gate stands over that slice's opnd_ready pin, where both its inputs arrive;
+# the counters in the west column take it a cycle later
+set dbu [$block getDbUnitsPerMicron]
+for {set index 0} {$index < [llength $slice_names]} {incr index} {
+  set flop NULL
+  foreach inst [$block getInsts] {
+    if {[string first "$south_flag\\\[$index\\\]" [$inst getName]] == 0} { set flop $inst }
+  }
+  if {$flop eq "NULL"} { error "no flop $south_flag\[$index\]" }
+  set box [[$block findBTerm "opnd_ready\[$index\]"] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set owners {}
+  foreach {cell key} [exclusive_fanin [list [list [[$flop findITerm D] getNet] 1]]] {
+    if {[string match $south_flag_unit $cell]} { lappend owners $cell $key }
+  }
+  lappend owners [$flop getName] 1
+  foreach {cell key} $owners {
+    set group [[$block findInst $cell] getGroup]
+    if {$group ne "NULL"} { $group removeInst [$block findInst $cell] }
+  }
+  incr grouped [fence_cells flag$index [list [expr {$x - $south_flag_span / 2}] $core_margin \
+    [expr {$x + $south_flag_span / 2}] $south_strip] $owners 1 {}]
+}
+puts "cells in placement regions with the issue flags: $grouped"
+
 tapcell -tapcell_master $tap_cell -distance $tap_distance -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # channels between slices carry straps and routes only: their rows and taps go

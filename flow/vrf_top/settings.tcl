@@ -50,6 +50,9 @@ set column_exclude {u_regs.issue_seen*}
 # power: bumps of the compute unit on M9
 set bump_pitch 50.0
 set bump_size 16.0
+set south_flag u_regs.issue_seen
+set south_flag_unit u_regs.*
+set south_flag_span 12.0
 set bump_origin 25.0
 
 # M7 straps one track wide, each just east of a reserved track (M7 tracks at 0.016 + 0.064 k, every
