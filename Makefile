@@ -9,8 +9,8 @@ SLICE_DESIGN ?= designs/vrf_slice.json
 SLICE_SDC ?= constraints/vrf_slice.func.sdc
 SLICE_MACROS := fakeregfile_128x64
 SLICE_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN))
-SLICE_FLOW := flow/common/stage.tcl flow/common/platform.tcl flow/common/regions.tcl flow/common/reports.tcl \
-  flow/common/scan_chains.tcl flow/vrf_slice/settings.tcl
+# every stage reads the common set-up; a stage's own script and what it sources come with its rule
+SLICE_FLOW := flow/common/stage.tcl flow/common/platform.tcl flow/vrf_slice/settings.tcl
 SLICE_ENV = LEVEL=vrf_slice BUILD_DIR=$(SLICE) SDC=$(SLICE_SDC) NETLIST=$(SLICE)/1_synth.v
 
 TOP := build/vrf_top
@@ -18,8 +18,7 @@ TOP_DESIGN ?= design.json
 TOP_SDC ?= constraints/vrf_top.func.sdc
 TOP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 TOP_BLOCKS := vrf_slice:$(SLICE)/vrf_slice_SS.lib:$(SLICE)/vrf_slice.lef
-TOP_FLOW := flow/common/stage.tcl flow/common/platform.tcl flow/common/regions.tcl flow/common/reports.tcl \
-  flow/common/scan_chains.tcl flow/vrf_top/settings.tcl
+TOP_FLOW := flow/common/stage.tcl flow/common/platform.tcl flow/vrf_top/settings.tcl
 TOP_ENV = LEVEL=vrf_top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) NETLIST=$(TOP)/1_synth.v
 
 flow: grt-slice grt-top
@@ -67,18 +66,18 @@ $(SLICE)/1_synth.v: $(SLICE)/1_synth.inputs
 # slice layout: each stage reads the database of the one before
 define slice_stage
 $(SLICE)/$(1).inputs: $(SLICE)/$(3) FORCE
-	$$(call stamp,$(SLICE)/$(3) flow/vrf_slice/$(2).tcl $(SLICE_FLOW) $(SLICE_SDC))
+	$$(call stamp,$(SLICE)/$(3) flow/vrf_slice/$(2).tcl $(4) $(SLICE_FLOW) $(SLICE_SDC))
 
 $(SLICE)/$(1).odb: $(SLICE)/$(1).inputs
 	$(SLICE_ENV) $$(PNR) flow/vrf_slice/$(2).tcl > $(SLICE)/logs/$(1).log 2>&1
 endef
-$(eval $(call slice_stage,2_1_floorplan,floorplan,1_synth.v))
+$(eval $(call slice_stage,2_1_floorplan,floorplan,1_synth.v,flow/common/regions.tcl))
 $(eval $(call slice_stage,2_2_pdn,pdn,2_1_floorplan.odb))
 $(eval $(call slice_stage,2_3_scan,scan_swap,2_2_pdn.odb))
-$(eval $(call slice_stage,3_1_stitch,scan_stitch,2_3_scan.odb))
-$(eval $(call slice_stage,3_2_place,place,3_1_stitch.odb))
-$(eval $(call slice_stage,4_grt,grt,3_2_place.odb))
-$(eval $(call slice_stage,5_2_route,route,4_cts.odb))
+$(eval $(call slice_stage,3_1_stitch,scan_stitch,2_3_scan.odb,flow/common/scan_chains.tcl))
+$(eval $(call slice_stage,3_2_place,place,3_1_stitch.odb,flow/common/reports.tcl))
+$(eval $(call slice_stage,4_grt,grt,3_2_place.odb,flow/common/reports.tcl))
+$(eval $(call slice_stage,5_2_route,route,4_cts.odb,flow/vrf_slice/clock_report.tcl))
 $(eval $(call slice_stage,final,finish,5_2_route.odb))
 
 # the tree's skew bound, which the tree builder otherwise trades for slack
@@ -99,6 +98,20 @@ $(SLICE)/vrf_slice.lef: $(SLICE)/vrf_slice.inputs
 $(SLICE)/vrf_slice_%.lib: $(SLICE)/vrf_slice.lef
 	CORNER=$* $(SLICE_ENV) $(PNR) flow/vrf_slice/abstract.tcl > $(SLICE)/logs/abstract_$*.log 2>&1
 
+# views of the routed slice with its tree and extracted wires, each corner in a session of its own, for the top's
+# tree and later stages and for sign-off
+SLICE_ROUTED := $(SLICE)/routed
+SLICE_ROUTED_VIEWS := $(SLICE_ROUTED)/vrf_slice.lef $(SLICE_ROUTED)/vrf_slice_SS.lib $(SLICE_ROUTED)/vrf_slice_TT.lib \
+  $(SLICE_ROUTED)/vrf_slice_FF.lib
+$(SLICE_ROUTED)/vrf_slice.inputs: $(SLICE)/final.spef FORCE
+	$(call stamp,$(SLICE)/final.odb $(SLICE)/final.spef flow/vrf_slice/abstract.tcl $(SLICE_FLOW) $(SLICE_SDC))
+
+$(SLICE_ROUTED)/vrf_slice.lef: $(SLICE_ROUTED)/vrf_slice.inputs
+	VIEW_STAGE=final $(SLICE_ENV) $(PNR) flow/vrf_slice/abstract.tcl > $(SLICE)/logs/abstract_routed.log 2>&1
+
+$(SLICE_ROUTED)/vrf_slice_%.lib: $(SLICE_ROUTED)/vrf_slice.lef
+	CORNER=$* VIEW_STAGE=final $(SLICE_ENV) $(PNR) flow/vrf_slice/abstract.tcl > $(SLICE)/logs/abstract_routed_$*.log 2>&1
+
 # top synthesis, with the slice by its abstract and timing view
 $(TOP)/1_synth.inputs: $(SLICE)/vrf_slice.lef FORCE
 	$(call stamp,$(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(SLICE)/vrf_slice.lef $(SLICE)/vrf_slice_SS.lib \
@@ -111,27 +124,37 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
 # top layout
 define top_stage
 $(TOP)/$(1).inputs: $(TOP)/$(3) FORCE
-	$$(call stamp,$(TOP)/$(3) flow/vrf_top/$(2).tcl $(TOP_FLOW) $(TOP_SDC) $(SLICE)/vrf_slice.lef)
+	$$(call stamp,$(TOP)/$(3) flow/vrf_top/$(2).tcl $(4) $(TOP_FLOW) $(TOP_SDC) $(SLICE)/vrf_slice.lef)
 
 $(TOP)/$(1).odb: $(TOP)/$(1).inputs
 	$(TOP_ENV) $$(PNR) flow/vrf_top/$(2).tcl > $(TOP)/logs/$(1).log 2>&1
 endef
-$(eval $(call top_stage,2_1_floorplan,floorplan,1_synth.v))
+$(eval $(call top_stage,2_1_floorplan,floorplan,1_synth.v,flow/common/regions.tcl))
 $(eval $(call top_stage,2_2_pdn,pdn,2_1_floorplan.odb))
 $(eval $(call top_stage,2_3_scan,scan_swap,2_2_pdn.odb))
-$(eval $(call top_stage,3_1_stitch,scan_stitch,2_3_scan.odb))
-$(eval $(call top_stage,3_2_place,place,3_1_stitch.odb))
-$(eval $(call top_stage,4_grt,grt,3_2_place.odb))
-$(eval $(call top_stage,5_2_route,route,4_cts.odb))
-$(eval $(call top_stage,final,finish,5_2_route.odb))
+$(eval $(call top_stage,3_1_stitch,scan_stitch,2_3_scan.odb,flow/common/scan_chains.tcl))
+$(eval $(call top_stage,3_2_place,place,3_1_stitch.odb,flow/common/reports.tcl))
+$(eval $(call top_stage,4_grt,grt,3_2_place.odb,flow/common/reports.tcl))
+
+# from the tree on, the top sees each slice by the views of its routed layout
+TOP_LATE_ENV = $(TOP_ENV) SLICE_VIEWS=$(SLICE_ROUTED)
+define top_late_stage
+$(TOP)/$(1).inputs: $(TOP)/$(3) $(SLICE_ROUTED_VIEWS) FORCE
+	$$(call stamp,$(TOP)/$(3) flow/vrf_top/$(2).tcl $(4) $(TOP_FLOW) $(TOP_SDC) $(SLICE)/vrf_slice.lef $(SLICE_ROUTED_VIEWS))
+
+$(TOP)/$(1).odb: $(TOP)/$(1).inputs
+	$$(TOP_LATE_ENV) $$(PNR) flow/vrf_top/$(2).tcl > $(TOP)/logs/$(1).log 2>&1
+endef
+$(eval $(call top_late_stage,5_2_route,route,4_cts.odb,flow/vrf_slice/clock_report.tcl))
+$(eval $(call top_late_stage,final,finish,5_2_route.odb))
 
 TOP_CTS_ARGS := -max_skew 20
-$(TOP)/4_cts.inputs: $(TOP)/3_2_place.odb FORCE
+$(TOP)/4_cts.inputs: $(TOP)/3_2_place.odb $(SLICE_ROUTED_VIEWS) FORCE
 	$(call stamp,$(TOP)/3_2_place.odb flow/vrf_top/cts.tcl flow/vrf_slice/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) \
-	  $(SLICE)/vrf_slice.lef $(SLICE)/vrf_slice_FF.lib)
+	  $(SLICE)/vrf_slice.lef $(SLICE_ROUTED_VIEWS))
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.inputs
-	CTS_ARGS="$(TOP_CTS_ARGS)" $(TOP_ENV) $(PNR) flow/vrf_top/cts.tcl > $(TOP)/logs/4_cts.log 2>&1
+	CTS_ARGS="$(TOP_CTS_ARGS)" $(TOP_LATE_ENV) $(PNR) flow/vrf_top/cts.tcl > $(TOP)/logs/4_cts.log 2>&1
 
 # the top's GDS takes the slice's
 $(TOP)/final.inputs: $(SLICE)/final.odb

@@ -1,9 +1,9 @@
 include = "signoff/vrf_top.limits.toml"
 design = "design.json"
 
-# the slice's views; an early run of the top may point at views of a synthesized slice
+# the routed slice's views; an early run of the placed top points at those of the placed slice
 [vars]
-slice_views = "build/vrf_slice"
+slice_views = "build/vrf_slice/routed"
 
 [files]
 synth = "build/vrf_top/1_synth.v"

@@ -48,7 +48,8 @@ part equiv_top pass $MAKE equiv-top EQUIV_DIR="$out/equiv"
 part equiv_broken "fail:netlist differs from the RTL" $MAKE equiv-case-top EQUIV_DIR="$out/equiv"
 part early_slice pass $SIGNOFF run signoff/vrf_slice.toml --early build/vrf_slice/3_2_place.def \
   --out "$out/early_slice"
-part early_top pass $SIGNOFF run signoff/vrf_top.toml --early build/vrf_top/3_2_place.def --out "$out/early_top"
+part early_top pass $SIGNOFF run signoff/vrf_top.toml -D slice_views=build/vrf_slice --early build/vrf_top/3_2_place.def \
+  --out "$out/early_top"
 part floorplan_slice pass env DEF=build/vrf_slice/3_2_place.def TARGETS=checks/targets/vrf_slice.tcl \
   SETTINGS=flow/vrf_slice/settings.tcl $CHECK checks/floorplan.tcl
 part floorplan_top pass env DEF=build/vrf_top/3_2_place.def TARGETS=checks/targets/vrf_top.tcl \

@@ -11,7 +11,7 @@ foreach group {AO_LVT_%s_nldm_211120.lib.gz INVBUF_LVT_%s_nldm_220122.lib.gz OA_
   lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_[format $group SS]
   lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_[format $group FF]
 }
-set slice_view_dir [file dirname [lindex $blocks 1]]
+set slice_view_dir [file dirname [lindex $blocks 2]]
 foreach lib $fast_libs { read_liberty $lib }
 read_liberty $slice_view_dir/vrf_slice_FF.lib
 set macro_libs [lmap macro $macros { string cat $platform/lib/NLDM/$macro.lib }]

@@ -1,5 +1,9 @@
 set macros {fakeregfile_128x64}
-set blocks {vrf_slice build/vrf_slice/vrf_slice.lef build/vrf_slice/vrf_slice_SS.lib}
+# the slice by the timing views of its placement up to the top's placement, and by those of its routed layout,
+# with the tree's insertion delay, from the top's tree on
+set slice_views build/vrf_slice
+if {[info exists ::env(SLICE_VIEWS)]} { set slice_views $::env(SLICE_VIEWS) }
+set blocks [list vrf_slice build/vrf_slice/vrf_slice.lef $slice_views/vrf_slice_SS.lib]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL*}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -46,13 +50,13 @@ set stack_cells {u_stack.* u_dispatch.*}
 set stack_bottom 110.0
 set column_cells {u_regs.* u_request_sync.* u_ack_sync.* u_apb_reset.*}
 set column_exclude {u_regs.issue_seen*}
+set south_flag u_regs.issue_seen
+set south_flag_unit u_regs.*
+set south_flag_span 12.0
 
 # power: bumps of the compute unit on M9
 set bump_pitch 50.0
 set bump_size 16.0
-set south_flag u_regs.issue_seen
-set south_flag_unit u_regs.*
-set south_flag_span 12.0
 set bump_origin 25.0
 
 # M7 straps one track wide, each just east of a reserved track (M7 tracks at 0.016 + 0.064 k, every
@@ -71,6 +75,9 @@ set scan_first 128
 # the constraints time the last chain against pclk
 set scan_domain_ports {pclk 159}
 set scan_no_chain_end {u_request_sync.meta* u_ack_sync.meta*}
+# every chain starts and ends on a flop beside its pins, those through the slices on core flops
+set scan_end_ports {0 159}
+set scan_end_domain clk
 
 # placement
 set place_density 0.60
@@ -78,9 +85,6 @@ set area_per_period 10
 set repeated_pins {scan_in* scan_out* op_valid op_data* op_mask*}
 set repeater BUFx12f_ASAP7_75t_L
 set repeater_pitch 120.0
-# every chain starts and ends on a flop beside its pins, those through the slices on core flops
-set scan_end_ports {0 159}
-set scan_end_domain clk
 
 # reports
 set density_unit {}
