@@ -1,5 +1,7 @@
 include = "signoff/vrf_slice.limits.toml"
 design = "designs/vrf_slice.json"
+# the timing audit traces every port of this size of block one at a time, which took over an hour on the slice
+patience = 6
 
 [files]
 synth = "build/vrf_slice/1_synth.v"

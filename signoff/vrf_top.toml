@@ -1,5 +1,7 @@
 include = "signoff/vrf_top.limits.toml"
 design = "design.json"
+# the timing audit traces every port of this size of block one at a time, which took over an hour on the slice
+patience = 6
 
 # the routed slice's views; an early run of the placed top points at those of the placed slice
 [vars]

@@ -39,8 +39,8 @@ broken_floorplan() {
       $CHECK checks/floorplan.tcl
 }
 
-part signoff_slice pass $SIGNOFF run signoff/vrf_slice.toml --only lock,design,bench,mutants --out "$out/signoff_slice"
-part signoff_top pass $SIGNOFF run signoff/vrf_top.toml --only lock,design,bench,mutants --out "$out/signoff_top"
+part signoff_slice pass $SIGNOFF run signoff/vrf_slice.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_slice"
+part signoff_top pass $SIGNOFF run signoff/vrf_top.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_top"
 part flow_slice pass $MAKE grt-slice abstract-slice
 part flow_top pass $MAKE grt-top
 part equiv_slice pass $MAKE equiv-slice EQUIV_DIR="$out/equiv"
