@@ -38,3 +38,8 @@ set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 # half the period, the block's 40% and the top's port buffers and wire from the slice pins
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# core reset
+# the tester holds rst_n steady through shift, and a release never raises opnd_valid, as out_valid is cleared
+# while rst_n is low (vrf_operand_out asserts it)
+set_false_path -from [get_ports rst_n] -to [get_ports opnd_valid]

@@ -68,3 +68,8 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 847 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # clk and pclk are asynchronous, so no hold relation holds between them
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# resets
+# the tester holds rst_n and presetn steady while it shifts, and test_mode takes both past their synchronizers,
+# so neither has an edge to time against the shift clocks
+set_false_path -from [get_ports {rst_n presetn}]

@@ -174,8 +174,8 @@ out) leaves about 120 ps for some 290 um of wire, which cannot close. The
 path is false in the functional mode, because the output register is
 cleared while ``rst_n`` is low, so a release never raises ``opnd_valid``,
 and an assertion comes unclocked from the top's synchronizer. The slice's
-functional constraints cut it, and the shift mode keeps it timed at
-10,000 ps.
+functional constraints cut it. In the shift mode the path is cut too,
+because the tester holds ``rst_n`` and ``presetn`` steady while it shifts.
 
 Test
 ----
@@ -187,7 +187,8 @@ slice, as it ends on a top flop. Each chain holds at most 512 flops of one
 clock domain. The last
 chain (159) carries the APB registers and is timed against ``pclk``, every
 other chain against ``clk``. ``scan_en`` high shifts every chain and opens every clock
-gate. Shift runs at 10,000 ps on both clocks with ``test_mode`` high.
+gate. Shift runs at 10,000 ps on both clocks with ``test_mode`` high and
+both resets held steady (high).
 
 Views
 -----
