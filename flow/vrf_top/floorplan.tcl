@@ -154,28 +154,29 @@ incr grouped [fence_cells column [list $core_margin $core_margin $column_right $
   [owners_with_neighbours $column_cells $column_exclude 2 4 64] 2 {}]
 puts "cells in placement regions: $grouped"
 
-# each slice's issue flag with its gate stands over that slice's opnd_ready pin, where both its inputs arrive;
-# the counters in the west column take it a cycle later
+# each slice's issue flag with its gate stands in the north band above the middle of that slice, half way from
+# its inputs at the south edge to the counters in the west column, and among other core flops, as its scan
+# neighbours are timed in the functional mode too (from the south strip, a scan hop crossed the slice)
 set dbu [$block getDbUnitsPerMicron]
 for {set index 0} {$index < [llength $slice_names]} {incr index} {
   set flop NULL
   foreach inst [$block getInsts] {
-    if {[string first "$south_flag\\\[$index\\\]" [$inst getName]] == 0} { set flop $inst }
+    if {[string first "$issue_flag\\\[$index\\\]" [$inst getName]] == 0} { set flop $inst }
   }
-  if {$flop eq "NULL"} { error "no flop $south_flag\[$index\]" }
+  if {$flop eq "NULL"} { error "no flop $issue_flag\[$index\]" }
   set box [[$block findBTerm "opnd_ready\[$index\]"] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set owners {}
   foreach {cell key} [exclusive_fanin [list [list [[$flop findITerm D] getNet] 1]]] {
-    if {[string match $south_flag_unit $cell]} { lappend owners $cell $key }
+    if {[string match $issue_flag_unit $cell]} { lappend owners $cell $key }
   }
   lappend owners [$flop getName] 1
   foreach {cell key} $owners {
     set group [[$block findInst $cell] getGroup]
     if {$group ne "NULL"} { $group removeInst [$block findInst $cell] }
   }
-  incr grouped [fence_cells flag$index [list [expr {$x - $south_flag_span / 2}] $core_margin \
-    [expr {$x + $south_flag_span / 2}] $south_strip] $owners 1 {}]
+  incr grouped [fence_cells flag$index [list [expr {$x - $issue_flag_span / 2}] $slice_top \
+    [expr {$x + $issue_flag_span / 2}] [expr {$slice_top + $issue_flag_span}]] $owners 1 {}]
 }
 puts "cells in placement regions with the issue flags: $grouped"
 

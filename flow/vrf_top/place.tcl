@@ -122,8 +122,17 @@ foreach {iterm end} $ends {
 }
 puts "repeaters on slice pin nets: $repeaters for [expr {[llength $ends] / 2}] nets, in place of [llength $removed] buffers"
 
+# the test inputs stand under case analysis, which buffer_ports and repair pass over: each gets its port buffer
+# here, and repair sees them free, so that their nets to the four slices are buffered too
 buffer_ports
+foreach port $test_ports {
+  lassign [centre [$block findBTerm $port]] x y
+  insert_buffer -net [get_nets $port] -buffer_cell $test_port_buffer -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name test_port -net_name test_port
+}
+unset_case_analysis [get_ports $test_ports]
 repair_design
+set_case_analysis 0 [get_ports $test_ports]
 repair_timing -setup
 detailed_placement
 check_placement

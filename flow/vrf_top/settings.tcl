@@ -30,13 +30,15 @@ set reserved_layer M7
 set reserved_every 3
 
 # pins: west edge bands from north to south, each {patterns share of the edge}; the ops come first, level
-# with the stack rows that their pc is compared with
+# with the stack rows that their pc is compared with. The bands below them have about 0.3 um of edge a pin, as
+# the router left its faults where the scan and branch bands had 0.19 um (run r3); a longer op band lengthened
+# the dispatch paths
 set west_groups {
   {op_*} 0.25
-  {scan_in[0:127] scan_out[0:127]} 0.15
-  {br_*} 0.10
-  {scan_in[128:159] scan_out[128:159] scan_en test_mode} 0.10
-  {apb_* pclk presetn} 0.40
+  {scan_in[0:127] scan_out[0:127]} 0.25
+  {br_*} 0.17
+  {scan_in[128:159] scan_out[128:159] scan_en test_mode} 0.08
+  {apb_* pclk presetn} 0.25
 }
 set north_centre_ports {ld_*}
 set north_centre_span 120.0
@@ -50,9 +52,9 @@ set stack_cells {u_stack.* u_dispatch.*}
 set stack_bottom 110.0
 set column_cells {u_regs.* u_request_sync.* u_ack_sync.* u_apb_reset.*}
 set column_exclude {u_regs.issue_seen*}
-set south_flag u_regs.issue_seen
-set south_flag_unit u_regs.*
-set south_flag_span 12.0
+set issue_flag u_regs.issue_seen
+set issue_flag_unit u_regs.*
+set issue_flag_span 12.0
 
 # power: bumps of the compute unit on M9
 set bump_pitch 50.0
@@ -84,6 +86,8 @@ set place_density 0.60
 set area_per_period 10
 set repeated_pins {scan_in* scan_out* op_valid op_data* op_mask*}
 set repeater BUFx12f_ASAP7_75t_L
+set test_ports {scan_en test_mode}
+set test_port_buffer BUFx4f_ASAP7_75t_L
 set repeater_pitch 120.0
 
 # reports
