@@ -17,8 +17,9 @@ From s4 to s11 and from t3 to t6 the RTL is that of commit b8b5522 or its
 equal, and from s12 and t7 on that of commit 2956303, with the lane map
 split over two cycles and the dispatch registering the active mask with the
 op. Runs s10 on have the 2:1 outline. Runs s15 and t9 are the flow as
-committed. Runs t18 and t19 have the reset synchronizer's third stage
-(commit 710928f).
+committed. Runs t18, t19, t21 and t22 have the reset synchronizer's third
+stage (commit 710928f). Run t20 is an RTL experiment on run t16's RTL that
+was not taken.
 
 =====  ============  =================  ==================  ========  ===============  ======  ==========
 run    stage         WNS (ps)           TNS (ns)            hold      overflow         cells   area (um2)
@@ -58,6 +59,9 @@ t16    global route  -159.8 / -201.1    -15.2 / -22.8       n/a       0 edges   
 t17    placement     -132.4             -12.8               n/a       not routed       78,086  12,144
 t18    placement     -283.3             -18.0               7.4       not routed       n/a     n/a
 t19    global route  -148.8 / -412.9    -17.2 / -19.8       7.8       0 edges          78,414  12,191
+t20    placement     -146.8             -4.3                n/a       not routed       79,108  n/a
+t21    placement     -235.6             -16.4               7.6       not routed       n/a     n/a
+t22    placement     -142.4             -9.0                8.0       not routed       78,041  12,201
 r2     route, GDS    -39.4 / -49.4      -12.4 / -16.9       0.6       33%, 231 edges   92,259  13,768
 r3     route, GDS    -238.1 / -309.4    -46.4 / -59.5       -111.7    0 edges          94,758  14,452
 =====  ============  =================  ==================  ========  ===============  ======  ==========
@@ -81,7 +85,8 @@ and s14), `s15 <s15.rst>`_, `t1 <t1.rst>`_, `t2 <t2.rst>`_, `t3 <t3.rst>`_,
 `t4 <t4.rst>`_, `t5 <t5.rst>`_, `t6 <t6.rst>`_, `t7 <t7.rst>`_,
 `t8 <t8.rst>`_, `t9 <t9.rst>`_ (with t10), `s16 <s16.rst>`_, `t11 <t11.rst>`_,
 `t12 <t12.rst>`_ (with t13 to t15), `r1 <r1.rst>`_, `r2 <r2.rst>`_ and
-`r3 <r3.rst>`_ (with t16) and `t17 <t17.rst>`_ (with t18 and t19).
+`r3 <r3.rst>`_ (with t16), `t17 <t17.rst>`_ (with t18 and t19), `t20 <t20.rst>`_
+and `t21 <t21.rst>`_ (with t22).
 
 For runs r2 and r3 the slack is given after the clock tree and after
 global route with repair, and hold is the worst after routing repair at
