@@ -64,6 +64,7 @@ t21    placement     -235.6             -16.4               7.6       not routed
 t22    placement     -142.4             -9.0                8.0       not routed       78,041  12,201
 r2     route, GDS    -39.4 / -49.4      -12.4 / -16.9       0.6       33%, 231 edges   92,259  13,768
 r3     route, GDS    -238.1 / -309.4    -46.4 / -59.5       -111.7    0 edges          94,758  14,452
+r4     global route  -292.3 / -1,412.1  -48.1 / -385.2      -98.9     38,647 edges     98,385  14,824
 =====  ============  =================  ==================  ========  ===============  ======  ==========
 
 Run t3's overflow is that of its first global route pass; the run was
@@ -85,12 +86,14 @@ and s14), `s15 <s15.rst>`_, `t1 <t1.rst>`_, `t2 <t2.rst>`_, `t3 <t3.rst>`_,
 `t4 <t4.rst>`_, `t5 <t5.rst>`_, `t6 <t6.rst>`_, `t7 <t7.rst>`_,
 `t8 <t8.rst>`_, `t9 <t9.rst>`_ (with t10), `s16 <s16.rst>`_, `t11 <t11.rst>`_,
 `t12 <t12.rst>`_ (with t13 to t15), `r1 <r1.rst>`_, `r2 <r2.rst>`_ and
-`r3 <r3.rst>`_ (with t16), `t17 <t17.rst>`_ (with t18 and t19), `t20 <t20.rst>`_
-and `t21 <t21.rst>`_ (with t22).
+`r3 <r3.rst>`_ (with t16), `t17 <t17.rst>`_ (with t18 and t19), `t20 <t20.rst>`_,
+`t21 <t21.rst>`_ (with t22) and `r4 <r4.rst>`_.
 
 For runs r2 and r3 the slack is given after the clock tree and after
 global route with repair, and hold is the worst after routing repair at
-the fast corner. Run r2 left 223,432 router markers and run r3 1,175.
+the fast corner. Run r2 left 223,432 router markers and run r3 1,175. Run
+r4 was stopped in detailed routing; its figures are after the tree and
+after global route with repair.
 
 The placements of runs s15 and t9 are drawn below, macros and slices in
 dark grey and cells by unit. In the slice the scheduler is red, the write
