@@ -39,8 +39,12 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_false_path -from [get_ports rst_n] -to [get_ports opnd_valid]
 
 # ops from dispatch, north edge
-# dispatch register, mask select and about 550 um of wire from the west column
-set_input_delay {*}$outside -max 470 [get_ports {op_valid op_data op_mask}]
+# dispatch register and about 550 um of wire from the west column
+set_input_delay {*}$outside -max 470 [get_ports op_data]
+# the top decides the issue from its compare registers in the cycle after the transfer, about 130 ps more
+# ahead of the same wire, and the mask select behind that decision adds its fanout and mux
+set_input_delay {*}$outside -max 600 [get_ports op_valid]
+set_input_delay {*}$outside -max 640 [get_ports op_mask]
 set_input_delay {*}$outside -min 0 [get_ports {op_valid op_data op_mask}]
 # back over about 450 um to the credit counters in the west column
 set_output_delay {*}$outside -max 450 [get_ports op_done]

@@ -137,9 +137,14 @@ is placed.
 ===============  =====  ======  ===========================================
 slice port       dir    delay   derivation
 ===============  =====  ======  ===========================================
-``op_*``         in     470 ps  dispatch register clock to output (60),
-                                mask select (50) and about 550 um from the
-                                west column to the far slice (360)
+``op_data``      in     470 ps  dispatch register clock to output (60) and
+                                about 550 um from the west column to the
+                                far slice (360), with 50 ps in hand
+``op_valid``     in     600 ps  compare register clock to output (60), the
+                                arrival decision (180) and the same 550 um
+                                (360)
+``op_mask``      in     640 ps  as ``op_valid``, and the mask select with
+                                its fanout to 32 bits (40)
 ``op_done``      out    450 ps  about 450 um back to the credit counters
                                 in the west column (290), counter and ready
                                 logic (130), setup (30)

@@ -10,8 +10,9 @@ given at the end.
 
 All ports of the core domain are sampled and driven on the rising edge of
 ``clk``. The APB port is on ``pclk``. A transfer on a valid/ready port happens
-at an edge where both are 1 at that edge. Every ``ready`` is a register
-output and never depends on the same cycle's ``valid`` or data.
+at an edge where both are 1 at that edge. Every ``ready`` is decoded from
+registers alone, so it changes only at an edge and never depends on the
+same cycle's ``valid`` or data.
 
 Sizes and numbering
 -------------------

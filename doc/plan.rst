@@ -76,7 +76,8 @@ Pipeline
 =====  ======  ==================================================================
 edge   where   action
 =====  ======  ==================================================================
-E0     top     op taken into the dispatch register
+E0     top     op taken into the dispatch register, its PC compared with the stack
+               rows of every warp of its slice and the results registered
 E1     slice   op and its active mask written into the warp's window
 E2     slice   select-and-clear result registered
 E3     slice   bank addresses captured by the macros, lane map registered
@@ -88,6 +89,20 @@ requirements allow. The E0 to E1 path runs from the west column to the
 window of the far slice, about 550 um, and closes in one cycle with no
 repeater register, because the fifth cycle is kept for ops with two read
 cycles.
+
+The op's PC reaches the top 380 ps into the cycle, which leaves time for
+the compare with the stack rows but not for the arrival decision behind
+it. The compare results are therefore registered at E0, together with
+one-hot selects that are known earlier in the cycle: the warp taken,
+whether a push at E0 put a row over that warp's top, and the path bit of
+the top. Between E0 and E1 the decision whether the op issues, and with
+which mask, takes the compare registers at its first gates. ``op_data``
+leaves the dispatch register directly, while ``op_valid`` and ``op_mask``
+follow the decision and reach the slice later. The slice writes the op
+into the free tail entry of its warp whatever ``op_valid`` is, and keeps
+the ready bit and pending pairs of a head loaded from ``op_`` in
+registers of their own, so that ``op_valid`` and ``op_mask`` reach a
+register through a few gates.
 
 Timing budgets
 --------------
@@ -109,8 +124,10 @@ paths to and from the slice pins get the rest of the period.
 ===============  ========  =====================================================
 slice port       delay     derived from
 ===============  ========  =====================================================
-``op_`` in       470 ps    dispatch register, mask select and about 550 um to the
-                           far slice
+``op_data`` in   470 ps    dispatch register and about 550 um to the far slice
+``op_valid`` in  600 ps    compare registers, arrival decision and about 550 um to
+                           the far slice
+``op_mask`` in   640 ps    as ``op_valid``, and the mask select behind the decision
 ``op_done`` out  450 ps    credit counters in the west column
 ``wr_`` in       420 ps    writeback or load register and the write multiplexer
 ``opnd_`` out    400 ps    block budget of 340 ps plus about 60 ps of south port

@@ -19,18 +19,19 @@ module vrf_dispatch
   output logic [SLICES*WARP_BITS-1:0] probe_warp,
   output logic [SLICES-1:0] probe_held,
   output logic [SLICES*PC_BITS-1:0] probe_held_pc,
-  input  logic [SLICES-1:0] probe_hit_top,
-  input  logic [SLICES-1:0] probe_path_top,
-  input  logic [SLICES-1:0] probe_hit_below,
-  input  logic [SLICES-1:0] probe_path_below,
+  input  logic [SLICES-1:0] probe_hit,
+  input  logic [SLICES-1:0] probe_pop,
+  input  logic [SLICES-1:0] probe_first_below,
+  input  logic [SLICES-1:0] probe_waits,
+  input  logic [SLICES-1:0] probe_issue,
+  input  logic [GLOBAL_WARPS-1:0] probe_arrived,
   input  logic [SLICES-1:0] probe_stable,
-  input  logic [GLOBAL_WARPS-1:0] probe_arrives,
-  input  logic [GLOBAL_WARPS-1:0] probe_waits,
   input  logic [SLICES*LANES-1:0] probe_top_mask,
   input  logic [SLICES*LANES-1:0] probe_active_mask,
 
   // stack actions of the dispatch registers
   output logic [SLICES-1:0] step_transfer,
+  output logic [SLICES-1:0] step_resumed,
   output logic [GLOBAL_WARPS-1:0] step_named,
   output logic [SLICES-1:0] step_pop,
   output logic [SLICES-1:0] step_first_top,
@@ -55,31 +56,23 @@ module vrf_dispatch
     logic [WARPS-1:0] incoming_named;
     logic [WARPS-1:0] take;
     logic transfer;
-    logic will_wait;
     logic act_next;
 
     logic op_clk;
-    logic mask_clk;
     logic [OP_BITS-1:0] held_op;
-    logic [LANES-1:0] held_top_mask;
-    logic [LANES-1:0] held_active_mask;
+    logic [PC_BITS-1:0] held_pc;
     logic [WARPS-1:0] held_named;
     logic waiting;
     logic act;
-    logic hit_top;
-    logic path_top;
-    logic hit_below;
-    logic path_below;
+    logic resumed;
 
     logic pop;
     logic first_top;
     logic first_below;
     logic keep_waiting;
     logic issue;
-    logic issue_q;
     logic discard;
     logic wait_next;
-    logic block_next;
 
     assign incoming = op_data[s*OP_BITS +: OP_BITS];
     assign incoming_warp = incoming[OP_WARP_LSB +: WARP_BITS];
@@ -93,9 +86,7 @@ module vrf_dispatch
     assign probe_pc[s*PC_BITS +: PC_BITS] = incoming[OP_PC_LSB +: PC_BITS];
     assign probe_warp[s*WARP_BITS +: WARP_BITS] = incoming_warp;
     assign probe_held[s] = waiting;
-    assign probe_held_pc[s*PC_BITS +: PC_BITS] = held_op[OP_PC_LSB +: PC_BITS];
-
-    assign will_wait = |(take & probe_waits[s*WARPS +: WARPS]);
+    assign probe_held_pc[s*PC_BITS +: PC_BITS] = held_pc;
 
     // dispatch register (E0)
     vrf_clock_gate u_op_gate (
@@ -106,72 +97,53 @@ module vrf_dispatch
       .gclk    (op_clk)
     );
 
-    // the warp is also kept one-hot, for the selects behind the register
+    // the warp is also kept one-hot, for the selects behind the register, and the pc
+    // has a copy of its own for the stack, so that held_op drives the slice alone
     always_ff @(posedge op_clk) begin
       held_op <= incoming;
+      held_pc <= incoming[OP_PC_LSB +: PC_BITS];
       held_named <= incoming_named;
     end
 
-    // both masks of the warp are taken ahead of the register, and the registered
-    // compare picks one behind it, so the pc compare stays off the mask's path
-    vrf_clock_gate u_mask_gate (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .enable  (transfer | waiting),
-      .scan_en (scan_en),
-      .gclk    (mask_clk)
-    );
-
-    always_ff @(posedge mask_clk) begin
-      held_top_mask <= probe_top_mask[s*LANES +: LANES];
-      held_active_mask <= probe_active_mask[s*LANES +: LANES];
-    end
-
-
-    always_ff @(posedge clk) begin
-      hit_top <= probe_hit_top[s];
-      path_top <= probe_path_top[s];
-      hit_below <= probe_hit_below[s];
-      path_below <= probe_path_below[s];
-    end
-
-    // the held op acts the cycle after its transfer, a waiting op the cycle after
-    // a stable probe; act and the slice's op_valid are flops of their own, as the
-    // stack's decision waits for the action and op_valid travels to the far slice
+    // the held op acts the cycle after its transfer, a waiting op the cycle after a stable probe
     assign act_next = transfer | (waiting & ~act & probe_stable[s]);
 
+    // resumed marks the act of a waiting op, whose outcome the stack registers apart
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         waiting <= 1'b0;
         act <= 1'b0;
-        issue_q <= 1'b0;
+        resumed <= 1'b0;
       end else begin
         waiting <= wait_next;
         act <= act_next;
-        issue_q <= act_next & (~probe_hit_top[s] | (probe_path_top[s] & ~probe_hit_below[s]));
+        resumed <= waiting & ~act & probe_stable[s];
       end
     end
 
-    // action of the held op; a waiting op is compared with the top like a new one
-    assign pop = act & hit_top & path_top;
-    assign first_top = act & hit_top & ~path_top;
-    assign first_below = pop & hit_below & ~path_below;
-    assign keep_waiting = pop & hit_below & path_below;
-    assign issue = (act & ~hit_top) | (pop & ~hit_below);
+    // action of the held op; the stack's outcome is 0 in a cycle without act
+    assign pop = probe_pop[s];
+    assign first_top = probe_hit[s] & ~probe_pop[s];
+    assign first_below = probe_first_below[s];
+    assign keep_waiting = probe_waits[s];
+    assign issue = probe_issue[s];
     assign discard = first_top | first_below;
     assign wait_next = keep_waiting | (waiting & ~act);
-    assign block_next = will_wait | wait_next;
 
     assign step_transfer[s] = transfer;
+    assign step_resumed[s] = resumed;
     assign step_named[s*WARPS +: WARPS] = held_named;
     assign step_pop[s] = pop;
     assign step_first_top[s] = first_top;
     assign step_first_below[s] = first_below;
 
     // send to the slice (E1)
-    assign slice_op_valid[s] = issue_q;
+    // op_valid and op_mask follow the decision, so they reach the slice later than op_data;
+    // an issued op that hit the top has popped it, so the hit alone picks the mask
+    assign slice_op_valid[s] = issue;
     assign slice_op_data[s*OP_BITS +: OP_BITS] = held_op;
-    assign slice_op_mask[s*LANES +: LANES] = (hit_top & path_top) ? held_top_mask : held_active_mask;
+    assign slice_op_mask[s*LANES +: LANES] = probe_hit[s] ? probe_top_mask[s*LANES +: LANES]
+                                                          : probe_active_mask[s*LANES +: LANES];
 
     // credits and ready
     for (genvar w = 0; w < WARPS; w++) begin : g_warp
@@ -202,12 +174,13 @@ module vrf_dispatch
           ready <= 1'b1;
         end else begin
           credit <= credit_next;
-          ready <= ~empty_next & ~busy_next[GLOBAL] & ~block_next
-                   & ~(taken & probe_arrives[GLOBAL]);
+          ready <= ~empty_next & ~busy_next[GLOBAL] & ~wait_next;
         end
       end
 
-      assign ready_q[GLOBAL] = ready;
+      // an arrival of the op taken at the last edge is known only behind the compare registers, so
+      // it clears the bit here: for its own warp, and for the whole slice when the op must wait
+      assign ready_q[GLOBAL] = ready & ~keep_waiting & ~probe_arrived[GLOBAL];
 
       always_ff @(posedge clk) begin
         if (rst_n) begin
@@ -220,7 +193,7 @@ module vrf_dispatch
     always_ff @(posedge clk) begin
       if (rst_n) begin
         assert (!(transfer && waiting));
-        assert (issue_q == issue);
+        assert (!(issue || discard || keep_waiting) || act);
       end
     end
   end

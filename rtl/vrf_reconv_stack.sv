@@ -20,23 +20,25 @@ module vrf_reconv_stack
   input  logic [BYTE_PC_BITS-1:0] br_taken_pc,
   input  logic [BYTE_PC_BITS-1:0] br_fall_pc,
 
-  // arrival probe of the op at each dispatch input, and of the op waiting in each dispatch register
+  // arrival probe: the op at each dispatch input is compared at its transfer, and answered for in the
+  // cycle after; the op waiting in each dispatch register is compared from registers
   input  logic [SLICES*PC_BITS-1:0] probe_pc,
   input  logic [SLICES*WARP_BITS-1:0] probe_warp,
   input  logic [SLICES-1:0] probe_held,
   input  logic [SLICES*PC_BITS-1:0] probe_held_pc,
-  output logic [SLICES-1:0] probe_hit_top,
-  output logic [SLICES-1:0] probe_path_top,
-  output logic [SLICES-1:0] probe_hit_below,
-  output logic [SLICES-1:0] probe_path_below,
+  output logic [SLICES-1:0] probe_hit,
+  output logic [SLICES-1:0] probe_pop,
+  output logic [SLICES-1:0] probe_first_below,
+  output logic [SLICES-1:0] probe_waits,
+  output logic [SLICES-1:0] probe_issue,
+  output logic [GLOBAL_WARPS-1:0] probe_arrived,
   output logic [SLICES-1:0] probe_stable,
-  output logic [GLOBAL_WARPS-1:0] probe_arrives,
-  output logic [GLOBAL_WARPS-1:0] probe_waits,
   output logic [SLICES*LANES-1:0] probe_top_mask,
   output logic [SLICES*LANES-1:0] probe_active_mask,
 
   // actions of the dispatch registers
   input  logic [SLICES-1:0] step_transfer,
+  input  logic [SLICES-1:0] step_resumed,
   input  logic [GLOBAL_WARPS-1:0] step_named,
   input  logic [SLICES-1:0] step_pop,
   input  logic [SLICES-1:0] step_first_top,
@@ -76,14 +78,14 @@ module vrf_reconv_stack
   logic [GLOBAL_WARPS-1:0][DEPTH_BITS-1:0] depth;
   logic [GLOBAL_WARPS-1:0] pending;
   logic [GLOBAL_WARPS-1:0] refill_want;
+  logic [GLOBAL_WARPS-1:0] refill_deep;
   logic [GLOBAL_WARPS-1:0] refill_bank;
   logic [GLOBAL_WARPS-1:0][PAIR_BITS-1:0] refill_pair;
   logic [GLOBAL_WARPS-1:0][LANES-1:0] seen;
   logic [GLOBAL_WARPS-1:0][LANES-1:0] taken;
 
   // refill returns and stack memory
-  logic return_valid;
-  logic [GLOBAL_WARP_BITS-1:0] return_warp;
+  logic [GLOBAL_WARPS-1:0] return_named;
   row_t return_row;
   logic [BANKS-1:0][SRAM_BITS-1:0] read_data;
   logic write_valid;
@@ -217,11 +219,27 @@ module vrf_reconv_stack
     return here;
   endfunction
 
+  // read only in the cycle after an outcome transfers, so it follows br_warp whatever br_valid is;
+  // br_warp comes late, so its warp is compared rather than decoded
+  function automatic logic [SLICES-1:0] held_at(input logic [GLOBAL_WARP_BITS-1:0] warp);
+    logic [SLICES-1:0] here;
+    logic [WARP_BITS-1:0] local_warp;
+    logic [WARPS-1:0] slice_named;
+    local_warp = warp[WARP_BITS-1:0];
+    for (int s = 0; s < SLICES; s++) begin
+      slice_named = step_named[s*WARPS +: WARPS];
+      here[s] = (warp[GLOBAL_WARP_BITS-1:WARP_BITS] == (GLOBAL_WARP_BITS-WARP_BITS)'(s))
+                & (step_transfer[s] ? probe_warp[s*WARP_BITS +: WARP_BITS] == local_warp
+                                    : slice_named[local_warp]);
+    end
+    return here;
+  endfunction
+
   logic [SLICES-1:0] received_here;
   logic [SLICES-1:0] named_here;
 
   always_ff @(posedge clk) begin
-    received_here <= held_in(accept ? arriving_named : received_named);
+    received_here <= held_at(br_warp);
     named_here <= held_in(received_valid ? received_named : named);
   end
 
@@ -257,93 +275,129 @@ module vrf_reconv_stack
     snapshot <= snapshot_d;
   end
 
-  // named warp after an arrival
-  view_t cur;
-  action_t named_action;
-  logic [LANES-1:0] cur_active;
-  logic [LANES-1:0] cur_seen;
-  logic [LANES-1:0] cur_taken;
-  row_t cur_top;
-  logic [DEPTH_BITS-1:0] cur_depth;
+  // decision on the named warp, worked out for each action that an arrival can take on it in this
+  // cycle, so that the act of the dispatch registers only selects the result
+  typedef struct packed {
+    view_t next;
+    logic push;
+    logic overflow;
+    logic report;
+  } decision_t;
 
-  assign named_action = action_on(named_here);
-  assign cur = after_arrival(snapshot, named_action.pop, named_action.first_top, named_action.first_below);
-  assign cur_active = cur.active;
-  assign cur_seen = cur.seen;
-  assign cur_taken = cur.taken;
-  assign cur_top = cur.top;
-  assign cur_depth = cur.depth;
-
-  // decision on the named warp
   logic decide;
-  logic [LANES-1:0] reported;
-  logic [LANES-1:0] seen_next;
-  logic [LANES-1:0] seen_d;
-  logic [LANES-1:0] taken_next;
-  logic [LANES-1:0] taken_d;
-  logic covered;
-  logic [LANES-1:0] taken_set;
-  logic [LANES-1:0] other_set;
-  logic split;
   logic arrived;
-  logic [LANES-1:0] running;
-  logic same_row;
-  logic full;
-  logic diverge;
-  logic rejoin;
-  logic wants_push;
-  logic push;
-  logic set_active;
-  logic [LANES-1:0] new_active;
-  row_t push_row;
 
   assign decide = main_valid;
-  assign reported = main.report & cur_active;
-  assign seen_next = cur_seen | reported;
-  assign covered = &(seen_next | ~cur_active);
-  assign taken_next = cur_taken | (reported & main.taken);
-  assign seen_d = covered ? '0 : seen_next;
-  assign taken_d = covered ? '0 : taken_next;
-  assign taken_set = cur_active & taken_next;
-  assign other_set = cur_active & ~taken_set;
-  assign split = (|taken_set) & (|other_set);
   assign arrived = main.taken_at_rpc ^ main.fall_at_rpc;
-  assign running = main.fall_at_rpc ? taken_set : other_set;
-  assign same_row = (cur_depth != '0) & cur_top.path & (cur_top.rpc == main.rpc);
-  assign full = cur_depth == DEPTH_BITS'(STACK_ROWS);
 
-  assign diverge = decide & covered & split & ~(main.taken_at_rpc & main.fall_at_rpc);
-  assign rejoin = diverge & arrived & same_row;
-  assign wants_push = diverge & ~rejoin;
-  assign push = wants_push & ~full;
-  assign set_active = rejoin | push;
-  assign new_active = arrived ? running : taken_set;
+  function automatic decision_t decision_on(input view_t view);
+    decision_t result;
+    logic [LANES-1:0] reported;
+    logic [LANES-1:0] seen_next;
+    logic [LANES-1:0] taken_next;
+    logic covered;
+    logic [LANES-1:0] taken_set;
+    logic [LANES-1:0] other_set;
+    logic [LANES-1:0] running;
+    logic split;
+    logic same_row;
+    logic full;
+    logic diverge;
+    logic rejoin;
+    logic wants_push;
 
-  assign push_row.rpc = main.rpc;
-  assign push_row.path = arrived;
-  assign push_row.mask = cur_active;
+    reported = main.report & view.active;
+    seen_next = view.seen | reported;
+    covered = &(seen_next | ~view.active);
+    taken_next = view.taken | (reported & main.taken);
+    taken_set = view.active & taken_next;
+    other_set = view.active & ~taken_set;
+    split = (|taken_set) & (|other_set);
+    running = main.fall_at_rpc ? taken_set : other_set;
+    same_row = (view.depth != '0) & view.top.path & (view.top.rpc == main.rpc);
+    full = view.depth == DEPTH_BITS'(STACK_ROWS);
+
+    diverge = decide & covered & split & ~(main.taken_at_rpc & main.fall_at_rpc);
+    rejoin = diverge & arrived & same_row;
+    wants_push = diverge & ~rejoin;
+
+    result.next = view;
+    result.push = wants_push & ~full;
+    if (rejoin | result.push) begin
+      result.next.active = arrived ? running : taken_set;
+    end
+    if (result.push) begin
+      result.next.top.rpc = main.rpc;
+      result.next.top.path = arrived;
+      result.next.top.mask = view.active;
+      result.next.below = view.top;
+      result.next.depth = view.depth + DEPTH_BITS'(1);
+    end
+    result.next.seen = covered ? '0 : seen_next;
+    result.next.taken = covered ? '0 : taken_next;
+    result.overflow = wants_push & full;
+    result.report = decide & |(main.report & ~view.active);
+    return result;
+  endfunction
+
+  action_t named_action;
+  decision_t decision_still;
+  decision_t decision_first_top;
+  decision_t decision_pop;
+  decision_t decision_pop_first;
+  decision_t decision;
+
+  assign decision_still = decision_on(snapshot);
+  assign decision_first_top = decision_on(after_arrival(snapshot, 1'b0, 1'b1, 1'b0));
+  assign decision_pop = decision_on(after_arrival(snapshot, 1'b1, 1'b0, 1'b0));
+  assign decision_pop_first = decision_on(after_arrival(snapshot, 1'b1, 1'b0, 1'b1));
+
+  assign named_action = action_on(named_here);
+
+  always_comb begin
+    if (named_action.first_top) begin
+      decision = decision_first_top;
+    end else if (named_action.pop & named_action.first_below) begin
+      decision = decision_pop_first;
+    end else if (named_action.pop) begin
+      decision = decision_pop;
+    end else begin
+      decision = decision_still;
+    end
+  end
 
   // state of the named warp after the decision, on one bus for all warps,
   // so that the warps' enables need not wait for the decision
+  logic push;
   logic [LANES-1:0] outcome_active;
   row_t outcome_top;
   logic [DEPTH_BITS-1:0] outcome_depth;
+  logic [LANES-1:0] seen_d;
+  logic [LANES-1:0] taken_d;
 
-  assign outcome_active = set_active ? new_active : cur_active;
-  assign outcome_top = push ? push_row : cur_top;
-  assign outcome_depth = push ? cur_depth + DEPTH_BITS'(1) : cur_depth;
-
-  assign decided_view.active = outcome_active;
-  assign decided_view.top = outcome_top;
-  assign decided_view.below = push ? cur_top : cur.below;
-  assign decided_view.depth = outcome_depth;
-  assign decided_view.seen = seen_d;
-  assign decided_view.taken = taken_d;
+  assign decided_view = decision.next;
+  assign push = decision.push;
+  assign outcome_active = decision.next.active;
+  assign outcome_top = decision.next.top;
+  assign outcome_depth = decision.next.depth;
+  assign seen_d = decision.next.seen;
+  assign taken_d = decision.next.taken;
 
   // status events are not registered here, so the status register takes them
   // two edges after the transfer
-  assign overflow_event = wants_push & full;
-  assign report_event = decide & |(main.report & ~cur_active);
+  assign overflow_event = decision.overflow;
+  assign report_event = decision.report;
+
+  // the decision as the probes see it. A held op is never on the named warp when that warp also
+  // takes an arrival, so the probes take the result without one, which keeps act off their paths.
+  logic probe_push;
+  logic [LANES-1:0] decided_active_q;
+
+  assign probe_push = decision_still.push;
+
+  always_ff @(posedge clk) begin
+    decided_active_q <= decision_still.next.active;
+  end
 
   // rows of the warp in each dispatch register, for its arrival
   logic [SLICES-1:0][LANES-1:0] step_active;
@@ -389,9 +443,7 @@ module vrf_reconv_stack
     logic returning;
     logic refill_here;
     logic refill_wanted;
-    logic early;
     logic [DEPTH_BITS-1:0] pending_level;
-    logic [DEPTH_BITS-1:0] early_level;
 
     logic row_clk;
     logic below_clk;
@@ -414,17 +466,16 @@ module vrf_reconv_stack
     assign push_here = push & named[g];
     assign outcome_here = decide & named[g];
 
-    assign returning = return_valid & (return_warp == GLOBAL_WARP_BITS'(g));
+    assign returning = return_named[g];
     assign refill_here = pending_q & returning & ~push_here;
     assign refill_wanted = depth_q > DEPTH_BITS'(2);
 
-    // a pop asks for its refill in its own cycle; later the pending flag asks
+    // a pop may read in its own cycle (below); later the pending flag asks
     assign pending_level = depth_q - DEPTH_BITS'(2);
-    assign early_level = depth_q - DEPTH_BITS'(3);
-    assign early = pop_here & refill_wanted;
-    assign refill_want[g] = early | (pending_q & ~returning);
-    assign refill_bank[g] = pop_here ? early_level[0] : pending_level[0];
-    assign refill_pair[g] = pair_of(pop_here ? early_level : pending_level);
+    assign refill_want[g] = pending_q & ~returning;
+    assign refill_bank[g] = pending_level[0];
+    assign refill_pair[g] = pair_of(pending_level);
+    assign refill_deep[g] = refill_wanted;
 
     // top row: an outcome writes what it leaves, a pop alone moves the row below up
     vrf_clock_gate u_row_gate (
@@ -460,7 +511,7 @@ module vrf_reconv_stack
     );
 
     always_ff @(posedge below_clk) begin
-      below_q <= push_here ? cur_top : return_row;
+      below_q <= push_here ? decided_view.below : return_row;
     end
 
     // active mask
@@ -541,10 +592,12 @@ module vrf_reconv_stack
     end
   end
 
-  // probes: the view after this edge, with a push of this edge already in. The op at the input is
-  // compared with every warp at once, straight from the port, and the warp field picks a result at
-  // the end; the op waiting in the dispatch register takes its own warp's rows through a one-hot
-  // select, off the port's path. No op transfers while one waits, so each result has one user.
+  // probes. The op at each input is compared with every warp's rows straight from the port, and the
+  // results are registered. What else the outcome needs is known earlier in the cycle, and is
+  // registered beside them as one-hot selects by warp: the op taken, whether a push of that edge
+  // put a row over its warp's top, and the top's path bit. The outcome then takes the compare
+  // registers at its first gates. The waiting op's outcome is registered whole, as its warp's rows
+  // stay as they are at the edge where it acts.
   for (genvar s = 0; s < SLICES; s++) begin : g_probe
     logic [PC_BITS-1:0] pc;
     logic [WARP_BITS-1:0] warp;
@@ -552,66 +605,70 @@ module vrf_reconv_stack
     logic [WARPS-1:0] held_named;
     logic [WARPS-1:0] incoming_named;
     logic [WARPS-1:0] selected;
+    logic [WARPS-1:0] taking;
+    logic [WARPS-1:0] pushed;
+    logic [WARPS-1:0] closed;
     logic [WARPS-1:0] warp_hit_top;
-    logic [WARPS-1:0] warp_path_top;
     logic [WARPS-1:0] warp_hit_below;
-    logic [WARPS-1:0] warp_path_below;
-    logic [WARPS-1:0] warp_pops;
-    logic [WARPS-1:0] warp_waits;
-    logic [WARPS-1:0] warp_pushed;
     logic [WARPS-1:0][LANES-1:0] top_view;
     logic [WARPS-1:0][LANES-1:0] active_view;
+    logic [LANES-1:0] top_held;
+    logic [LANES-1:0] active_held;
     logic [LANES-1:0] top_choice;
     logic [LANES-1:0] active_choice;
-    logic push_match;
-    logic incoming_pushed;
-    logic incoming_hit_top;
-    logic incoming_path_top;
-    logic incoming_hit_below;
-    logic incoming_path_below;
     row_t held_top;
     row_t held_below;
     logic [DEPTH_BITS-1:0] held_depth;
     logic held_pending;
     logic held_pushed;
-    logic held_push_match;
-    logic held_row_hit_top;
-    logic held_row_hit_below;
-    logic held_hit_top;
-    logic held_path_top;
-    logic held_hit_below;
-    logic held_path_below;
+    logic held_hit;
+    logic held_hit_next;
+    logic mask_clk;
+
+    // registered at the edge
+    logic [WARPS-1:0] top_hit_q;
+    logic [WARPS-1:0] below_hit_q;
+    logic [WARPS-1:0] push_hit_q;
+    logic [WARPS-1:0] plain_q;
+    logic [WARPS-1:0] plain_closed_q;
+    logic [WARPS-1:0] pushed_q;
+    logic [WARPS-1:0] top_issue_q;
+    logic pushed_any_q;
+    logic pushed_closed_q;
+    logic decided_any_q;
+    logic held_hit_q;
+    logic held_pops_q;
+    logic held_first_next_q;
+    logic held_waits_q;
+    logic held_issue_q;
+    logic [LANES-1:0] top_mask_q;
+    logic [LANES-1:0] active_mask_q;
+
+    // outcome of the op taken at the last edge
+    logic [WARPS-1:0] hit;
+    logic [WARPS-1:0] hit_next;
+    logic [WARPS-1:0] path;
+    logic [WARPS-1:0] path_next;
+    logic [WARPS-1:0] first_next;
+    logic [WARPS-1:0] waits;
 
     assign pc = probe_pc[s*PC_BITS +: PC_BITS];
     assign warp = probe_warp[s*WARP_BITS +: WARP_BITS];
     assign held_pc = probe_held_pc[s*PC_BITS +: PC_BITS];
     assign held_named = step_named[s*WARPS +: WARPS];
     assign incoming_named = WARPS'(1) << warp;
-    assign push_match = pc == main.rpc;
+    assign selected = probe_held[s] ? held_named : incoming_named;
 
     // incoming op, every warp
     for (genvar w = 0; w < WARPS; w++) begin : g_compare
       localparam int GLOBAL = s * WARPS + w;
 
       assign warp_hit_top[w] = (depth[GLOBAL] != '0) & (pc == top[GLOBAL].rpc);
-      assign warp_path_top[w] = top[GLOBAL].path;
       assign warp_hit_below[w] = (depth[GLOBAL] > DEPTH_BITS'(1)) & (pc == below[GLOBAL].rpc);
-      assign warp_path_below[w] = below[GLOBAL].path;
-      assign warp_pops[w] = warp_hit_top[w] & warp_path_top[w];
-      assign warp_waits[w] = warp_pops[w] & warp_hit_below[w] & warp_path_below[w];
-      assign warp_pushed[w] = push & named[GLOBAL];
-
-      // an op of each warp with this pc, for the warp's own ready; a transfer waits when the op pops
-      // and then finds the row below also at its pc on its second path
-      assign probe_arrives[GLOBAL] = warp_pushed[w] ? push_match : warp_hit_top[w];
-      assign probe_waits[GLOBAL] = warp_pushed[w] ? push_match & arrived & warp_pops[w] : warp_waits[w];
+      assign taking[w] = step_transfer[s] & incoming_named[w];
+      assign pushed[w] = probe_push & named[GLOBAL];
+      assign closed[w] = (depth[GLOBAL] != '0) & top[GLOBAL].path;
     end
-
-    assign incoming_pushed = warp_pushed[warp];
-    assign incoming_hit_top = incoming_pushed ? push_match : warp_hit_top[warp];
-    assign incoming_path_top = incoming_pushed ? arrived : warp_path_top[warp];
-    assign incoming_hit_below = incoming_pushed ? warp_hit_top[warp] : warp_hit_below[warp];
-    assign incoming_path_below = incoming_pushed ? warp_path_top[warp] : warp_path_below[warp];
 
     // waiting op, its own warp
     always_comb begin
@@ -627,44 +684,93 @@ module vrf_reconv_stack
       end
     end
 
-    assign held_pushed = push & |(held_named & named[s*WARPS +: WARPS]);
-    assign held_push_match = held_pc == main.rpc;
-    assign held_row_hit_top = (held_depth != '0) & (held_pc == held_top.rpc);
-    assign held_row_hit_below = (held_depth > DEPTH_BITS'(1)) & (held_pc == held_below.rpc);
-    assign held_hit_top = held_pushed ? held_push_match : held_row_hit_top;
-    assign held_path_top = held_pushed ? arrived : held_top.path;
-    assign held_hit_below = held_pushed ? held_row_hit_top : held_row_hit_below;
-    assign held_path_below = held_pushed ? held_top.path : held_below.path;
-
-    assign probe_hit_top[s] = probe_held[s] ? held_hit_top : incoming_hit_top;
-    assign probe_path_top[s] = probe_held[s] ? held_path_top : incoming_path_top;
-    assign probe_hit_below[s] = probe_held[s] ? held_hit_below : incoming_hit_below;
-    assign probe_path_below[s] = probe_held[s] ? held_path_below : incoming_path_below;
+    assign held_pushed = probe_push & |(held_named & named[s*WARPS +: WARPS]);
     assign probe_stable[s] = ~held_pending & ~held_pushed;
 
-    // masks of the probed warp. A pop issues with the popped row, which a push of this edge may
-    // have written, and a decision of this edge reaches the mask, as its outcome transferred two
-    // edges before; both are taken per warp, so the port's warp field only selects at the end.
-    assign selected = probe_held[s] ? held_named : incoming_named;
+    assign held_hit = (held_depth != '0) & (held_pc == held_top.rpc);
+    assign held_hit_next = (held_depth > DEPTH_BITS'(1)) & (held_pc == held_below.rpc);
 
-    for (genvar w = 0; w < WARPS; w++) begin : g_mask
-      localparam int GLOBAL = s * WARPS + w;
-
-      assign top_view[w] = warp_pushed[w] ? push_row.mask : top[GLOBAL].mask;
-      assign active_view[w] = (decide & named[GLOBAL]) ? outcome_active : active[GLOBAL];
+    always_ff @(posedge clk) begin
+      top_hit_q <= warp_hit_top;
+      below_hit_q <= warp_hit_below;
+      // one copy a warp, beside that warp's own compare results
+      push_hit_q <= {WARPS{pc == main.rpc}};
+      plain_q <= taking & ~pushed;
+      plain_closed_q <= taking & ~pushed & closed;
+      pushed_q <= taking & pushed;
+      // a miss on the warp's old top lets the op issue, as its top or below a pushed row with path 1
+      top_issue_q <= taking & (~pushed | {WARPS{arrived}});
+      pushed_any_q <= |(taking & pushed);
+      pushed_closed_q <= arrived & |(taking & pushed);
+      decided_any_q <= decide & |(selected & named[s*WARPS +: WARPS]);
+      held_hit_q <= held_hit;
+      held_pops_q <= held_hit & held_top.path;
+      held_first_next_q <= held_hit & held_top.path & held_hit_next & ~held_below.path;
+      held_waits_q <= held_hit & held_top.path & held_hit_next & held_below.path;
+      held_issue_q <= ~held_hit | (held_top.path & ~held_hit_next);
     end
 
+    // masks of the probed warp before the edge; a push or decision of the edge is put in after it.
+    // The port's warp field indexes the masks directly, as it comes late.
     always_comb begin
-      active_choice = '0;
-      top_choice = '0;
+      active_held = '0;
+      top_held = '0;
       for (int w = 0; w < WARPS; w++) begin
-        active_choice = active_choice | (active_view[w] & {LANES{selected[w]}});
-        top_choice = top_choice | (top_view[w] & {LANES{selected[w]}});
+        active_held = active_held | (active[s*WARPS + w] & {LANES{held_named[w]}});
+        top_held = top_held | (top[s*WARPS + w].mask & {LANES{held_named[w]}});
+        active_view[w] = active[s*WARPS + w];
+        top_view[w] = top[s*WARPS + w].mask;
       end
     end
 
-    assign probe_top_mask[s*LANES +: LANES] = top_choice;
-    assign probe_active_mask[s*LANES +: LANES] = active_choice;
+    assign active_choice = probe_held[s] ? active_held : active_view[warp];
+    assign top_choice = probe_held[s] ? top_held : top_view[warp];
+
+    vrf_clock_gate u_mask_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (step_transfer[s] | probe_held[s]),
+      .scan_en (scan_en),
+      .gclk    (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
+      top_mask_q <= top_choice;
+      active_mask_q <= active_choice;
+    end
+
+    // a push put its row on top and the old top below. The decision takes sums of products of the
+    // registers, in which each compare register meets a select at the first gate.
+    for (genvar w = 0; w < WARPS; w++) begin : g_outcome
+      localparam int GLOBAL = s * WARPS + w;
+
+      assign hit[w] = (plain_q[w] & top_hit_q[w]) | (pushed_q[w] & push_hit_q[w]);
+      assign hit_next[w] = pushed_q[w] ? top_hit_q[w] : below_hit_q[w];
+      assign path[w] = top[GLOBAL].path;
+      assign path_next[w] = below[GLOBAL].path;
+      assign first_next[w] = hit[w] & path[w] & hit_next[w] & ~path_next[w];
+      assign waits[w] = hit[w] & path[w] & hit_next[w] & path_next[w];
+      assign probe_arrived[GLOBAL] = hit[w];
+    end
+
+    assign probe_hit[s] = |(plain_q & top_hit_q) | (pushed_any_q & push_hit_q[0]) | (step_resumed[s] & held_hit_q);
+    assign probe_pop[s] = |(plain_closed_q & top_hit_q) | (pushed_closed_q & push_hit_q[0])
+                          | (step_resumed[s] & held_pops_q);
+    assign probe_first_below[s] = |first_next | (step_resumed[s] & held_first_next_q);
+    assign probe_waits[s] = |waits | (step_resumed[s] & held_waits_q);
+    assign probe_issue[s] = |(top_issue_q & ~top_hit_q) | |(plain_closed_q & ~below_hit_q) | (pushed_any_q & ~push_hit_q[0])
+                            | (step_resumed[s] & held_issue_q);
+    // a pushed row holds the active mask from before the push, which is the one captured
+    assign probe_top_mask[s*LANES +: LANES] = pushed_any_q ? active_mask_q : top_mask_q;
+    assign probe_active_mask[s*LANES +: LANES] = decided_any_q ? decided_active_q : active_mask_q;
+
+    // a transfer meets no arrival on its warp, as that warp's ready bit was 0, so the
+    // probes' view of the decision holds for the warp that they read
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(step_transfer[s] && |(incoming_named & held_named) && (step_pop[s] || step_first_top[s])));
+      end
+    end
   end
 
   // a push writes the old top, which becomes the row below, to the stack memory,
@@ -673,8 +779,8 @@ module vrf_reconv_stack
   logic write_clk;
   logic [DEPTH_BITS-1:0] write_level;
 
-  assign write_next = push & (cur_depth != '0);
-  assign write_level = cur_depth - DEPTH_BITS'(1);
+  assign write_next = push & (decided_view.depth > DEPTH_BITS'(1));
+  assign write_level = decided_view.depth - DEPTH_BITS'(2);
 
   vrf_clock_gate u_write_gate (
     .clk     (clk),
@@ -687,7 +793,7 @@ module vrf_reconv_stack
   always_ff @(posedge write_clk) begin
     write_bank <= write_level[0];
     write_addr <= {main.warp, pair_of(write_level)};
-    write_row <= cur_top;
+    write_row <= decided_view.below;
   end
 
   always_ff @(posedge clk) begin
@@ -701,14 +807,14 @@ module vrf_reconv_stack
   // stored pc word: pc[31:2], a zero, then the path bit
   assign write_data = {write_row.rpc, 1'b0, write_row.path, write_row.mask};
 
-  // background refill: one read a cycle, round robin over the warps, so a
-  // single return bus feeds the rows below; the grant is one-hot to keep the
-  // read address close behind the dispatch registers
+  // background refill: one read a cycle, so a single return bus feeds the rows below. Waiting
+  // refills go first, round robin over the warps, and a pop of this cycle reads at once only when
+  // none waits, so that the act of the dispatch registers passes a four-way choice alone.
   function automatic logic [GLOBAL_WARPS-1:0] lowest(input logic [GLOBAL_WARPS-1:0] bits);
     logic [GLOBAL_WARPS-1:0] lower;
-    lower[0] = 1'b0;
-    for (int i = 1; i < GLOBAL_WARPS; i++) begin
-      lower[i] = lower[i-1] | bits[i-1];
+    lower = bits << 1;
+    for (int step = 1; step < GLOBAL_WARPS; step = step * 2) begin
+      lower = lower | (lower << step);
     end
     return bits & ~lower;
   endfunction
@@ -716,45 +822,109 @@ module vrf_reconv_stack
   logic [GLOBAL_WARPS-1:0] above;
   logic [GLOBAL_WARPS-1:0] want_above;
   logic [GLOBAL_WARPS-1:0] grant;
-  logic [GLOBAL_WARP_BITS-1:0] pointer;
+  logic waited;
+  logic [GLOBAL_WARP_BITS-1:0] waited_pick;
+  logic waited_bank;
+  logic [SRAM_ADDR_BITS-1:0] waited_addr;
+  logic [SLICES-1:0] early;
+  logic [SLICES-1:0] early_first;
+  logic early_before;
+  logic [SLICES-1:0][GLOBAL_WARP_BITS-1:0] early_pick;
+  logic [SLICES-1:0] early_bank;
+  logic [SLICES-1:0][SRAM_ADDR_BITS-1:0] early_addr;
   logic [GLOBAL_WARP_BITS-1:0] pick;
   logic read_any;
   logic read_bank;
   logic [SRAM_ADDR_BITS-1:0] read_addr;
+  logic [GLOBAL_WARPS-1:0] read_named;
   logic return_bank;
   logic [SRAM_BITS-1:0] return_data;
   logic unused_spare;
 
-  assign above = ~((GLOBAL_WARPS'(1) << pointer) - GLOBAL_WARPS'(1));
+  // waiting refills; the warps after the last read are kept as a mask
   assign want_above = refill_want & above;
   assign grant = |want_above ? lowest(want_above) : lowest(refill_want);
-  assign read_any = |refill_want;
+  assign waited = |refill_want;
 
   always_comb begin
-    pick = '0;
-    read_bank = 1'b0;
-    read_addr = '0;
+    waited_pick = '0;
+    waited_bank = 1'b0;
+    waited_addr = '0;
     for (int g = 0; g < GLOBAL_WARPS; g++) begin
-      pick = pick | (GLOBAL_WARP_BITS'(g) & {GLOBAL_WARP_BITS{grant[g]}});
-      read_bank = read_bank | (refill_bank[g] & grant[g]);
-      read_addr = read_addr | ({GLOBAL_WARP_BITS'(g), refill_pair[g]} & {SRAM_ADDR_BITS{grant[g]}});
+      waited_pick = waited_pick | (GLOBAL_WARP_BITS'(g) & {GLOBAL_WARP_BITS{grant[g]}});
+      waited_bank = waited_bank | (refill_bank[g] & grant[g]);
+      waited_addr = waited_addr | ({GLOBAL_WARP_BITS'(g), refill_pair[g]} & {SRAM_ADDR_BITS{grant[g]}});
     end
   end
+
+  // pops of this cycle, one a dispatch register
+  for (genvar s = 0; s < SLICES; s++) begin : g_early
+    logic deep;
+    logic [DEPTH_BITS-1:0] level;
+    logic [GLOBAL_WARP_BITS-1:0] warp;
+    logic [DEPTH_BITS-1:0] early_level;
+
+    always_comb begin
+      deep = 1'b0;
+      level = '0;
+      warp = '0;
+      for (int w = 0; w < WARPS; w++) begin
+        deep = deep | (refill_deep[s*WARPS + w] & step_named[s*WARPS + w]);
+        level = level | (depth[s*WARPS + w] & {DEPTH_BITS{step_named[s*WARPS + w]}});
+        warp = warp | (GLOBAL_WARP_BITS'(s*WARPS + w) & {GLOBAL_WARP_BITS{step_named[s*WARPS + w]}});
+      end
+    end
+
+    assign early_level = level - DEPTH_BITS'(3);
+    assign early[s] = step_pop[s] & deep;
+    assign early_pick[s] = warp;
+    assign early_bank[s] = early_level[0];
+    assign early_addr[s] = {warp, pair_of(early_level)};
+  end
+
+  always_comb begin
+    early_before = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      early_first[s] = early[s] & ~early_before;
+      early_before = early_before | early[s];
+    end
+  end
+
+  always_comb begin
+    pick = waited_pick;
+    read_bank = waited_bank;
+    read_addr = waited_addr;
+    read_named = grant;
+    if (!waited) begin
+      pick = '0;
+      read_bank = 1'b0;
+      read_addr = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        pick = pick | (early_pick[s] & {GLOBAL_WARP_BITS{early_first[s]}});
+        read_bank = read_bank | (early_bank[s] & early_first[s]);
+        read_addr = read_addr | (early_addr[s] & {SRAM_ADDR_BITS{early_first[s]}});
+      end
+      for (int g = 0; g < GLOBAL_WARPS; g++) begin
+        read_named[g] = early_first[g / WARPS] & step_named[g];
+      end
+    end
+  end
+
+  assign read_any = waited | (|early);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= '0;
-      return_valid <= 1'b0;
+      above <= '1;
+      return_named <= '0;
     end else begin
       if (read_any) begin
-        pointer <= pick + GLOBAL_WARP_BITS'(1);
+        above <= ~((GLOBAL_WARPS'(2) << pick) - GLOBAL_WARPS'(1));
       end
-      return_valid <= read_any;
+      return_named <= read_named;
     end
   end
 
   always_ff @(posedge clk) begin
-    return_warp <= pick;
     return_bank <= read_bank;
   end
 

@@ -70,6 +70,7 @@ module vrf_regroup
 
   logic [WARP_BITS-1:0] op_warp;
   logic [PC_BITS-1:0] op_pc;
+  logic [WARPS-1:0] op_named;
   logic [WARPS-1:0] write_warp;
   logic op_nonempty;
 
@@ -79,9 +80,15 @@ module vrf_regroup
   logic [DEPTH-1:0] occupied [WARPS];
   logic [DEPTH-1:0] next_slot [WARPS];
   logic [WARPS-1:0] ready;
+  logic [WARPS-1:0] ready_kept;
+  logic [WARPS-1:0] loaded;
+  logic loaded_nonempty;
+  logic [PAIRS-1:0] loaded_pairs;
+  logic [WARPS-1:0] pending_loaded;
+  logic [COLUMNS-1:0] pending_kept [WARPS];
   logic [COLUMNS-1:0] pending [WARPS];
 
-  logic [ENTRIES-1:0] write_entry;
+  logic [ENTRIES-1:0] store_entry;
   logic [ENTRIES-1:0] entry_clock;
   logic [ENTRIES-1:0] entry_equal;
   logic [FIELD_BITS-1:0] entry_field [ENTRIES];
@@ -94,12 +101,9 @@ module vrf_regroup
   logic [LANES-1:0] next_mask [WARPS];
   logic [WARPS-1:0] head_valid;
   logic [WARPS-1:0] next_stored;
-  logic [COLUMNS-1:0] incoming_pending [WARPS];
-  logic [COLUMNS-1:0] next_pending [WARPS];
-  logic [WARPS-1:0] load_empty;
-  logic [WARPS-1:0] ready_advance;
-  logic [WARPS-1:0] ready_stay;
-  logic [WARPS-1:0] ready_next;
+  logic [WARPS-1:0] load_incoming;
+  logic [WARPS-1:0] load_next;
+  logic [WARPS-1:0] kept_next;
 
   logic [WARPS-1:0] lead;
   logic [WARPS-1:0] in_group;
@@ -129,18 +133,23 @@ module vrf_regroup
   assign op_nonempty = |op_mask;
 
   always_comb
-    for (int w = 0; w < WARPS; w++)
-      write_warp[w] = op_valid & (op_warp == WARP_BITS'(w));
+    for (int w = 0; w < WARPS; w++) begin
+      op_named[w] = op_warp == WARP_BITS'(w);
+      write_warp[w] = op_valid & op_named[w];
+    end
 
   // window entries
+  // the op is stored in the free tail entry of its warp whatever op_valid is,
+  // because op_valid comes late; an entry is read only once occupied, and the
+  // write that occupies it also rewrites its match bits
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    assign write_entry[e] = write_warp[e / DEPTH] & tail[e / DEPTH][e % DEPTH];
+    assign store_entry[e] = op_named[e / DEPTH] & tail[e / DEPTH][e % DEPTH] & ~occupied[e / DEPTH][e % DEPTH];
     assign entry_equal[e] = op_pc == entry_field[e][0 +: PC_BITS];
 
     vrf_clock_gate u_gate (
       .clk     (clk),
       .rst_n   (rst_n),
-      .enable  (write_entry[e]),
+      .enable  (store_entry[e]),
       .scan_en (scan_en),
       .gclk    (entry_clock[e])
     );
@@ -172,9 +181,9 @@ module vrf_regroup
       always_ff @(posedge clk)
         for (int i = 0; i < DEPTH; i++)
           for (int j = 0; j < DEPTH; j++)
-            same[i*DEPTH+j] <= (write_entry[a*DEPTH+i] & entry_equal[b*DEPTH+j])
-                               | (write_entry[b*DEPTH+j] & entry_equal[a*DEPTH+i])
-                               | (~write_entry[a*DEPTH+i] & ~write_entry[b*DEPTH+j] & same[i*DEPTH+j]);
+            same[i*DEPTH+j] <= (store_entry[a*DEPTH+i] & entry_equal[b*DEPTH+j])
+                               | (store_entry[b*DEPTH+j] & entry_equal[a*DEPTH+i])
+                               | (~store_entry[a*DEPTH+i] & ~store_entry[b*DEPTH+j] & same[i*DEPTH+j]);
 
       always_comb begin
         head_pair = 1'b0;
@@ -202,8 +211,6 @@ module vrf_regroup
       end
       head_valid[w] = |(occupied[w] & head[w]);
       next_stored[w] = |(occupied[w] & next_slot[w]);
-      incoming_pending[w] = column_view(op_mask, w);
-      next_pending[w] = next_stored[w] ? column_view(next_mask[w], w) : incoming_pending[w];
     end
 
   // lead and group
@@ -262,37 +269,49 @@ module vrf_regroup
       end
 
   // ready and pending state of the heads
-  // the completion of a head comes last in the select loop and the incoming
-  // mask last from the top, so both enter these registers at the last gates
-  // a head in the group always has a valid entry, so an empty window, a
-  // retiring head and a head in the group exclude each other
+  // a warp whose head is empty or leaves without an op behind it loads the
+  // incoming op; a head in the group always has a valid entry, so an empty
+  // window, a retiring head and a head in the group exclude each other
   always_comb
     for (int w = 0; w < WARPS; w++) begin
-      load_empty[w] = ~head_valid[w] & write_warp[w];
-      ready_advance[w] = rst_n & (next_stored[w] ? |next_mask[w] : write_warp[w] & op_nonempty);
-      if (step & retire[w])
-        ready_stay[w] = ready_advance[w];
-      else if (load_empty[w])
-        ready_stay[w] = rst_n & op_nonempty;
+      load_next[w] = step & (complete[w] | retire[w]);
+      load_incoming[w] = ~head_valid[w] | (load_next[w] & ~next_stored[w]);
+      if (load_incoming[w])
+        kept_next[w] = 1'b0;
+      else if (load_next[w])
+        kept_next[w] = rst_n & |next_mask[w];
       else
-        ready_stay[w] = rst_n & ready[w];
-      ready_next[w] = (step & complete[w]) ? ready_advance[w] : ready_stay[w];
+        kept_next[w] = rst_n & ready[w];
     end
 
-  always_ff @(posedge clk)
-    ready <= ready_next;
+  // a head loaded from the incoming op keeps its ready bit and pending pairs in
+  // parts, joined behind the registers, because op_valid and op_mask come too
+  // late for their muxes
+  always_ff @(posedge clk) begin
+    ready_kept <= kept_next;
+    loaded <= {WARPS{rst_n}} & load_incoming & write_warp;
+    loaded_nonempty <= op_nonempty;
+    for (int p = 0; p < PAIRS; p++)
+      loaded_pairs[p] <= |op_mask[2*p +: 2];
+    pending_loaded <= load_incoming;
+  end
+
+  assign ready = ready_kept | (loaded & {WARPS{loaded_nonempty}});
+
+  always_comb
+    for (int w = 0; w < WARPS; w++)
+      for (int c = 0; c < COLUMNS; c++)
+        pending[w][c] = pending_loaded[w] ? loaded_pairs[(c - w + COLUMNS) % COLUMNS] : pending_kept[w][c];
 
   // outside the group nothing is taken, so the cleared pairs are the pending
   // ones, and a complete head has none left
   always_comb
     for (int w = 0; w < WARPS; w++) begin
       cleared[w] = pending[w] & ~taken[w];
-      if (step & retire[w])
-        pending_next[w] = next_pending[w];
-      else if (load_empty[w])
-        pending_next[w] = incoming_pending[w];
+      if (load_next[w])
+        pending_next[w] = column_view(next_mask[w], w);
       else if (step)
-        pending_next[w] = cleared[w] | ({COLUMNS{complete[w]}} & next_pending[w]);
+        pending_next[w] = cleared[w];
       else
         pending_next[w] = pending[w];
     end
@@ -301,7 +320,7 @@ module vrf_regroup
   // they are read only while its ready bit is set
   always_ff @(posedge clk)
     for (int w = 0; w < WARPS; w++)
-      pending[w] <= pending_next[w];
+      pending_kept[w] <= pending_next[w];
 
   // credits at the top keep every write off a full window
   always @(posedge clk)

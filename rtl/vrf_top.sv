@@ -112,16 +112,17 @@ module vrf_top
   logic [SLICES*WARP_BITS-1:0] probe_warp;
   logic [SLICES-1:0] probe_held;
   logic [SLICES*PC_BITS-1:0] probe_held_pc;
-  logic [SLICES-1:0] probe_hit_top;
-  logic [SLICES-1:0] probe_path_top;
-  logic [SLICES-1:0] probe_hit_below;
-  logic [SLICES-1:0] probe_path_below;
+  logic [SLICES-1:0] probe_hit;
+  logic [SLICES-1:0] probe_pop;
+  logic [SLICES-1:0] probe_first_below;
+  logic [SLICES-1:0] probe_waits;
+  logic [SLICES-1:0] probe_issue;
+  logic [GLOBAL_WARPS-1:0] probe_arrived;
   logic [SLICES-1:0] probe_stable;
-  logic [GLOBAL_WARPS-1:0] probe_arrives;
-  logic [GLOBAL_WARPS-1:0] probe_waits;
   logic [SLICES*LANES-1:0] probe_top_mask;
   logic [SLICES*LANES-1:0] probe_active_mask;
   logic [SLICES-1:0] step_transfer;
+  logic [SLICES-1:0] step_resumed;
   logic [GLOBAL_WARPS-1:0] step_named;
   logic [SLICES-1:0] step_pop;
   logic [SLICES-1:0] step_first_top;
@@ -147,16 +148,17 @@ module vrf_top
     .probe_warp       (probe_warp),
     .probe_held       (probe_held),
     .probe_held_pc    (probe_held_pc),
-    .probe_hit_top    (probe_hit_top),
-    .probe_path_top   (probe_path_top),
-    .probe_hit_below  (probe_hit_below),
-    .probe_path_below (probe_path_below),
-    .probe_stable     (probe_stable),
-    .probe_arrives    (probe_arrives),
+    .probe_hit        (probe_hit),
+    .probe_pop        (probe_pop),
+    .probe_first_below (probe_first_below),
     .probe_waits      (probe_waits),
+    .probe_issue      (probe_issue),
+    .probe_arrived    (probe_arrived),
+    .probe_stable     (probe_stable),
     .probe_top_mask   (probe_top_mask),
     .probe_active_mask (probe_active_mask),
     .step_transfer    (step_transfer),
+    .step_resumed     (step_resumed),
     .step_named       (step_named),
     .step_pop         (step_pop),
     .step_first_top   (step_first_top),
@@ -185,16 +187,17 @@ module vrf_top
     .probe_warp       (probe_warp),
     .probe_held       (probe_held),
     .probe_held_pc    (probe_held_pc),
-    .probe_hit_top    (probe_hit_top),
-    .probe_path_top   (probe_path_top),
-    .probe_hit_below  (probe_hit_below),
-    .probe_path_below (probe_path_below),
-    .probe_stable     (probe_stable),
-    .probe_arrives    (probe_arrives),
+    .probe_hit        (probe_hit),
+    .probe_pop        (probe_pop),
+    .probe_first_below (probe_first_below),
     .probe_waits      (probe_waits),
+    .probe_issue      (probe_issue),
+    .probe_arrived    (probe_arrived),
+    .probe_stable     (probe_stable),
     .probe_top_mask   (probe_top_mask),
     .probe_active_mask (probe_active_mask),
     .step_transfer    (step_transfer),
+    .step_resumed     (step_resumed),
     .step_named       (step_named),
     .step_pop         (step_pop),
     .step_first_top   (step_first_top),
