@@ -81,9 +81,11 @@ unit's bumps: for each rail a 50 um square grid of 16 um pads on M9, with
 ``VSS`` offset from ``VDD`` by 25 um in x and in y. The first ``VDD`` pad is
 centred 25 um from the block's south-west corner in x and y, and every pad
 lies wholly inside the die (78 ``VDD`` and 72 ``VSS`` pads on the current
-outline). Each pad must have an M9 strap of its own rail centred under it.
-The sign-off feeds each rail on that strap at the pad's centre and 6 um
-either side of it along the strap.
+outline). The pads are the compute unit's and are not drawn in the block.
+Under each pad run five M9 straps of its rail, 2 um wide, the middle one
+centred on the pad. The sign-off feeds each rail on every strap that passes
+under one of its pads, at the pad's centre and 6 um either side of it along
+the strap.
 
 The static drop is at most 3% of the supply on each rail. The top takes
 2.4% from the bumps to the slice pins on M6, and each slice 0.6% from its

@@ -202,6 +202,48 @@ unit's: for each rail a 50 um square grid of 16 um pads on M9, VSS offset by
 power alone, about 3.3 W/mm2 over a slice, so the M8 and M9 mesh is sized
 from the drop over the slices rather than the die average.
 
+With each macro's own Liberty power on top of the 3 mW, a slice draws
+304 mW on the bench workload (run r2), 0.43 A a rail at 0.7 V, or
+12 uA/um2 over its 139.86 x 259.47 um. A bump of either rail then feeds
+30 mA from its 50 x 50 um. The top's grid:
+
+=====  ===========================================  ===================
+layer  straps                                       copper a rail
+=====  ===========================================  ===================
+M9     2 um wide, five a bump column at 4.1 um,     20%
+       the middle one centred on the pads
+M8     1.6 um wide, both rails in turn at 2.6 um    31%
+M7     one track wide, midway between two           one strap a 1.152 um
+       reserved tracks                              over the slices,
+                                                    a 2.304 um elsewhere
+M6     0.288 um wide at 5.4 um, where the top has   as the slice
+       cells
+M5     0.12 um wide at 5.4 um, where the top has    as the slice
+       cells
+=====  ===========================================  ===================
+
+M8 and M9 together act as a sheet of 1.3 ohm a square along x and 2.0
+along y for each rail (0.4 ohm a square of metal). A periodic sheet model
+of one bump's 50 um cell, fed at the 15 points under the pad, puts the
+drop between bumps over a slice at about 7.5 mV. Each M7 strap carries the
+current of its 1.152 um strip over at most 2.6 um to the nearest M8 strap
+of its rail, about 0.6 mV, and the via arrays add less than that. The
+remainder of the 16.8 mV (2.4% of 0.7 V) is left for the top's own cells,
+whose clock buffers in the rows just above the slices and whose stack
+macros draw their current along cell rails and macro pins to the nearest
+M5 strap. The sign-off solver hangs each slice's current on its M6 pins at
+the slice's centre line, so it reads a larger drop at the slice pins than
+this estimate (run r5).
+
+M9 straps can be no wider than 2 um, so the bumps are not drawn in the
+block. Each M9 group covers the pads of its column, and the other rail's
+group lies 6.6 um away.
+
+Inside a slice the macros' current runs from their M4 pins to M5 straps
+at 2.7 um a rail over the macro stacks, twice as close as over the rest of
+the slice, and from there to the M6 supply pins. The south band keeps the
+5.4 um pitch, as its routing is over capacity.
+
 Clocking
 --------
 

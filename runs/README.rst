@@ -19,7 +19,7 @@ split over two cycles and the dispatch registering the active mask with the
 op. Runs s10 on have the 2:1 outline. Runs s15 and t9 are the flow as
 committed. Runs t18, t19, t21 and t22 have the reset synchronizer's third
 stage (commit 710928f). Run t20 is an RTL experiment on run t16's RTL that
-was not taken.
+was not taken. Run t23 has the dispatch RTL of commit a530374.
 
 =====  ============  =================  ==================  ========  ===============  ======  ==========
 run    stage         WNS (ps)           TNS (ns)            hold      overflow         cells   area (um2)
@@ -40,6 +40,9 @@ s13    global route  +17.0 / -105.5     0 / -22.7           -11.4     38%, 7,613
 s14    global route  +11.0 / -40.9      0 / -6.6            -11.3     32%, 19,911      76,798  11,810
 s15    global route  +16.4 / -33.2      0 / -10.8           -11.3     35%, 2,977       77,442  11,865
 s16    global route  +13.1 / -38.8      0 / -5.1            7.2       35%, 2,615       80,869  12,112
+s17    global route  +14.4 / -108.7     0 / -11.4           7.2       34%, 113         81,038  12,126
+s18    global route  +15.6 / -38.0      0 / -5.7            7.4       36%, 8,120       81,308  12,135
+s19    global route  +17.3 / -51.9      0 / -3.8            7.4       34%, 4,676       80,177  12,032
 t1     placement     -227.5             -44.6               -8.3      not routed       57,704  9,956
 t2     global route  -227.5 / -312.6    -44.6 / -88.5       -8.2      6%, 18,278       57,704  9,956
 t3     placement     -740.4             -809.0              8.8       16%, 194,329     84,257  12,084
@@ -62,6 +65,8 @@ t19    global route  -148.8 / -412.9    -17.2 / -19.8       7.8       0 edges   
 t20    placement     -146.8             -4.3                n/a       not routed       79,108  n/a
 t21    placement     -235.6             -16.4               7.6       not routed       n/a     n/a
 t22    placement     -142.4             -9.0                8.0       not routed       78,041  12,201
+t23    global route  -253.1 / -420.7    -1.8 / -9.0         8.2       0 edges          80,416  12,567
+t24    global route  -329.9 / -167.6    -2.2 / -9.8         8.7       0 edges          80,309  12,603
 r2     route, GDS    -39.4 / -49.4      -12.4 / -16.9       0.6       33%, 231 edges   92,259  13,768
 r3     route, GDS    -238.1 / -309.4    -46.4 / -59.5       -111.7    0 edges          94,758  14,452
 r4     global route  -292.3 / -1,412.1  -48.1 / -385.2      -98.9     38,647 edges     98,385  14,824
@@ -84,10 +89,12 @@ Records: `s1 <s1.rst>`_, `s2 <s2.rst>`_, `s3 <s3.rst>`_, `s4 <s4.rst>`_,
 `s9 <s9.rst>`_, `s10 <s10.rst>`_ (with s11), `s12 <s12.rst>`_ (with s13
 and s14), `s15 <s15.rst>`_, `t1 <t1.rst>`_, `t2 <t2.rst>`_, `t3 <t3.rst>`_,
 `t4 <t4.rst>`_, `t5 <t5.rst>`_, `t6 <t6.rst>`_, `t7 <t7.rst>`_,
-`t8 <t8.rst>`_, `t9 <t9.rst>`_ (with t10), `s16 <s16.rst>`_, `t11 <t11.rst>`_,
+`t8 <t8.rst>`_, `t9 <t9.rst>`_ (with t10), `s16 <s16.rst>`_, `s17 <s17.rst>`_
+(with s18), `t11 <t11.rst>`_,
 `t12 <t12.rst>`_ (with t13 to t15), `r1 <r1.rst>`_, `r2 <r2.rst>`_ and
 `r3 <r3.rst>`_ (with t16), `t17 <t17.rst>`_ (with t18 and t19), `t20 <t20.rst>`_,
-`t21 <t21.rst>`_ (with t22) and `r4 <r4.rst>`_.
+`t21 <t21.rst>`_ (with t22), `r4 <r4.rst>`_, `r5 <r5.rst>`_ (supply grids, with s19 and t24) and
+`t23 <t23.rst>`_.
 
 For runs r2 and r3 the slack is given after the clock tree and after
 global route with repair, and hold is the worst after routing repair at

@@ -56,6 +56,8 @@ set pair_region_exclude {u_regroup.* u_write_path.* u_bank_array.*}
 # power
 set pdn_m5_pitch 5.4
 set pdn_m6_pitch 5.4
+set pdn_m6_band_pitch 10.8
+set pdn_macro_m5_pitch 2.7
 
 # placement
 set place_density 0.56

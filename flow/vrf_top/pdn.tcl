@@ -6,55 +6,60 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails and M5/M6 straps where the top has cells, M7 straps between the reserved tracks, M8 and M9 up to
-# the bumps; M9 straps run under the bump columns of each rail
+# M7 straps run midway between two reserved tracks, one rail in each such gap. pdngen silently drops a strap that
+# stands at the bare M7 spacing from a reserved track's blockage, so a strap cannot sit on a free track itself.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m7_layer [[[ord::get_db] getTech] findLayer $reserved_layer]
+set m7_tracks [lsort -integer -unique [[$block findTrackGrid $m7_layer] getGridX]]
+set m7_gap [expr {$reserved_every * ([lindex $m7_tracks 1] - [lindex $m7_tracks 0])}]
+proc m7_offset {origin} {
+  set origin [expr {round($origin * $::dbu)}]
+  for {set index 0} {$index < [llength $::m7_tracks]} {incr index $::reserved_every} {
+    set x [lindex $::m7_tracks $index]
+    if {$x >= $origin} { return [expr {($x + $::m7_gap / 2 - $origin) / double($::dbu)}] }
+  }
+  error "no reserved $::reserved_layer track east of [expr {$origin / double($::dbu)}] um"
+}
+set m7_spacing [expr {($m7_gap - [$m7_layer getWidth]) / double($dbu)}]
+set slice_origin [expr {[lindex [[$block findInst [lindex $slice_names 0]] getOrigin] 0] / double($dbu)}]
+
+# rails and M5/M6 straps where the top has cells, M7 between reserved tracks, M8 across the die, M9 under the bumps
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.16 -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-# one M9 command a rail, as one command for both put VSS first; the offset is to the strap's centre line
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $bump_pitch -nets VDD \
-  -offset [expr {$bump_origin - [lindex $core_margin 0]}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $bump_pitch -nets VSS \
-  -offset [expr {$bump_origin + $bump_pitch / 2 - [lindex $core_margin 0]}]
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing $m7_spacing -pitch $m7_pitch \
+  -offset [m7_offset [lindex $core_margin 0]]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+
+# one M9 command a strap and rail, each group centred under its rail's bump column
+foreach {net shift} [list VDD 0.0 VSS [expr {$bump_pitch / 2}]] {
+  for {set strap 0} {$strap < $m9_group} {incr strap} {
+    set centre [expr {$bump_origin + $shift + ($strap - ($m9_group - 1) / 2.0) * $m9_pitch}]
+    add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch -nets $net \
+      -offset [expr {$centre - [lindex $core_margin 0]}]
+  }
+}
+
+# V6 and V8 arrays at pitches the deck accepts
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # slices join at their M6 supply pins, the stack's macros at their M4 rails
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells vrf_slice -halo {0 0 0 0}
-add_pdn_stripe -grid slices -layer M7 -width 0.032 -spacing 0.16 -pitch $m7_pitch -offset $m7_offset
-add_pdn_connect -grid slices -layers {M6 M7}
+add_pdn_stripe -grid slices -layer M7 -width 0.032 -spacing $m7_spacing -pitch $m7_slice_pitch \
+  -offset [m7_offset $slice_origin]
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $v6_cut_pitch
 add_pdn_connect -grid slices -layers {M7 M8}
 define_pdn_grid -name stack -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid stack -layers {M4 M5}
 
 pdngen
-
-# bump pads: 16 um squares on M9, VSS offset by half the pitch in x and y
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set layer [[[ord::get_db] getTech] findLayer M9]
-set die [$block getDieArea]
-set half [expr {$bump_size / 2}]
-foreach {net_name shift} [list VDD 0.0 VSS [expr {$bump_pitch / 2}]] {
-  set net [$block findNet $net_name]
-  set wire [odb::dbSWire_create $net ROUTED]
-  set pads 0
-  for {set x [expr {$bump_origin + $shift}]} {$x + $half <= [$die xMax] / double($dbu)} {set x [expr {$x + $bump_pitch}]} {
-    for {set y [expr {$bump_origin + $shift}]} {$y + $half <= [$die yMax] / double($dbu)} {set y [expr {$y + $bump_pitch}]} {
-      odb::dbSBox_create $wire $layer [expr {round(($x - $half) * $dbu)}] [expr {round(($y - $half) * $dbu)}] \
-        [expr {round(($x + $half) * $dbu)}] [expr {round(($y + $half) * $dbu)}] STRIPE
-      incr pads
-    }
-  }
-  puts "$net_name bump pads: $pads"
-}
 
 save_stage 2_2_pdn

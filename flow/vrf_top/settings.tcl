@@ -56,15 +56,36 @@ set issue_flag u_regs.issue_seen
 set issue_flag_unit u_regs.*
 set issue_flag_span 12.0
 
-# power: bumps of the compute unit on M9
+# power: bumps of the compute unit on M9, each rail's 50 um apart, VSS offset by half the pitch in x and y
 set bump_pitch 50.0
 set bump_size 16.0
 set bump_origin 25.0
 
-# M7 straps one track wide, each just east of a reserved track (M7 tracks at 0.016 + 0.064 k, every
-# third kept), because the next legal strap width covers a reserved track
-set m7_offset 0.1
+# M9 straps of the widest legal width, five under each bump column with the middle one centred on the pads.
+# pdngen drops a strap that stands 2 um or less from the one before it in its group, though the rules allow
+# 1 um, so the gaps are 2.1 um.
+set m9_group 5
+set m9_width 2.0
+set m9_pitch 4.1
+
+# M8 straps of both rails in turn across the whole die
+set m8_width 1.6
+set m8_spacing 1.0
+set m8_pitch 5.2
+set m8_offset 1.0
+
+# M5 straps where the top has cells; 2.7 um treats the clock buffers above the slices and the stack's macros
+# better, but takes routing tracks the top is short of
+set m5_pitch 5.4
+
+# M7 straps one track wide, because the next legal width covers a reserved track; the top's own signals use
+# M7 outside the slices only, so the straps over the slices stand twice as close
 set m7_pitch 2.304
+set m7_slice_pitch 1.152
+
+# cut pitches of the M6 to M7 and M8 to M9 arrays, where pdngen's own break V6 spacing and the GDS wires
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
 
 # scan
 set scan_enable scan_en
