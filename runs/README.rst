@@ -67,6 +67,7 @@ t21    placement     -235.6             -16.4               7.6       not routed
 t22    placement     -142.4             -9.0                8.0       not routed       78,041  12,201
 t23    global route  -253.1 / -420.7    -1.8 / -9.0         8.2       0 edges          80,416  12,567
 t24    global route  -329.9 / -167.6    -2.2 / -9.8         8.7       0 edges          80,309  12,603
+t25    placement     -455.8             -1.6                n/a       not routed       n/a     n/a
 r2     route, GDS    -39.4 / -49.4      -12.4 / -16.9       0.6       33%, 231 edges   92,259  13,768
 r3     route, GDS    -238.1 / -309.4    -46.4 / -59.5       -111.7    0 edges          94,758  14,452
 r4     global route  -292.3 / -1,412.1  -48.1 / -385.2      -98.9     38,647 edges     98,385  14,824

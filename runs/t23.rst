@@ -53,3 +53,11 @@ on a working copy of commit ded6e7c, before the changes of run t22. At global ro
 the ``op_mask`` nets of slice 2 detour round the west column's corner as in
 run t19 (-420.7 ps). The slice's short gcell edges rose with its new RTL,
 before the grid of run s17.
+
+Run t25 tried a cure for the looped buffers: before the repeaters go in,
+an inverter that ends the chain (416 of them) moves back beside its single
+driver, so that the repeaters cover the whole way. The failing ends fell
+from 52 (run t24) to 40 and the TNS from -2.2 to -1.6 ns, but a string of
+slew buffers still formed between a mask select and its inverter, and the
+worst end fell to -455.8 ps (``u_slice2/op_mask[26]``). The change was not
+kept; the cause of the strings is not found.
