@@ -94,8 +94,8 @@ and s14), `s15 <s15.rst>`_, `t1 <t1.rst>`_, `t2 <t2.rst>`_, `t3 <t3.rst>`_,
 (with s18), `t11 <t11.rst>`_,
 `t12 <t12.rst>`_ (with t13 to t15), `r1 <r1.rst>`_, `r2 <r2.rst>`_ and
 `r3 <r3.rst>`_ (with t16), `t17 <t17.rst>`_ (with t18 and t19), `t20 <t20.rst>`_,
-`t21 <t21.rst>`_ (with t22), `r4 <r4.rst>`_, `r5 <r5.rst>`_ (supply grids, with s19 and t24) and
-`t23 <t23.rst>`_.
+`t21 <t21.rst>`_ (with t22), `r4 <r4.rst>`_, `r5 <r5.rst>`_ (supply grids, with s19 and t24),
+`t23 <t23.rst>`_ (with t25) and `r6 <r6.rst>`_ (the slice's timing audit).
 
 For runs r2 and r3 the slack is given after the clock tree and after
 global route with repair, and hold is the worst after routing repair at
