@@ -68,7 +68,9 @@ First review
        reset.
      - Asynchronous-assert synchronizer of the kit's reset flop, bypassed
        by ``test_mode``, gating every ready and valid output; one release
-       edge for the core domain; clock gates forced open in reset.
+       edge for the core domain, through a third stage of copies that
+       samples the second, so that the first stage feeds the second alone;
+       clock gates forced open in reset.
      - ``test=reset_core`` and ``test=reset_apb``: each reset alone in
        mid-traffic, then an access in the first accepting cycle; a
        four-state power-up run (project script)
@@ -81,7 +83,9 @@ First review
      - Taller bands, M6 over the macro stacks kept for horizontal column
        distribution, scheduler clear of the write crossing.
      - Slice global route: overflow and M2, M4 and M6 usage along the
-       centre line of both bands (runs record)
+       centre line of both bands (runs record). Runs s17 and s19 find every
+       vertical cut of the south band at or over its tracks, not the centre
+       line alone, and 4,676 gcell edges still short (open)
    * - R7
      - medium
      - Warps in four slices, each at depth 2, reach their reconvergence
@@ -106,9 +110,13 @@ First review
      - At 16 lanes the second half of a warp leaves at E5, so a repeater
        between top and slice would push it to E6.
      - No repeater; the far-slice path from E0 to E1 closes in one cycle.
-     - Flat timing of that path at SS (project script). The 16-lane
-       elaboration is not built: ``LANES`` is 32 (see the plan), so its
-       latency test is open.
+     - Flat timing of that path at SS (project script). Run t20 tried a
+       send register after the dispatch decision and was not taken, as it
+       moved E1 to E0 + 2; from run t23 the decision is made between E0
+       and E1 from registered compares, and the slice takes ``op_valid``
+       and ``op_mask`` later than ``op_data``. The 16-lane elaboration is
+       not built: ``LANES`` is 32 (see the plan), so its latency test is
+       open.
    * - R10
      - medium
      - The top grid's drop with the compute unit's bumps scales to about
@@ -116,7 +124,10 @@ First review
      - Split 0.6% slice and 2.4% top; M8 and M9 sized for the density over
        the slices.
      - Sign-off ``ir`` at both levels with sources under the bumps and
-       3 mW per macro (open until the first routed run)
+       3 mW per macro: run r3 read 40.2% at the top, from a grid that had
+       lost its M7 straps outside the slices; run r5 reads 2.99% (VDD) and
+       4.24% (VSS) on r3's layout with the corrected grid, and 0.88% at
+       the slice, both still over their shares
    * - R11
      - medium
      - A slice north band of 125 x 30 um with about 2,500 scan flops and
