@@ -71,6 +71,7 @@ t25    placement     -455.8             -1.6                n/a       not routed
 r2     route, GDS    -39.4 / -49.4      -12.4 / -16.9       0.6       33%, 231 edges   92,259  13,768
 r3     route, GDS    -238.1 / -309.4    -46.4 / -59.5       -111.7    0 edges          94,758  14,452
 r4     global route  -292.3 / -1,412.1  -48.1 / -385.2      -98.9     38,647 edges     98,385  14,824
+r7     route         -63.7 / -136.8     -11.9 / -57.3       0.1       33%, 85 edges    n/a     n/a
 =====  ============  =================  ==================  ========  ===============  ======  ==========
 
 Run t3's overflow is that of its first global route pass; the run was
@@ -95,7 +96,8 @@ and s14), `s15 <s15.rst>`_, `t1 <t1.rst>`_, `t2 <t2.rst>`_, `t3 <t3.rst>`_,
 `t12 <t12.rst>`_ (with t13 to t15), `r1 <r1.rst>`_, `r2 <r2.rst>`_ and
 `r3 <r3.rst>`_ (with t16), `t17 <t17.rst>`_ (with t18 and t19), `t20 <t20.rst>`_,
 `t21 <t21.rst>`_ (with t22), `r4 <r4.rst>`_, `r5 <r5.rst>`_ (supply grids, with s19 and t24),
-`t23 <t23.rst>`_ (with t25) and `r6 <r6.rst>`_ (the slice's timing audit).
+`t23 <t23.rst>`_ (with t25), `r6 <r6.rst>`_ (the slice's timing audit) and
+`r7 <r7.rst>`_.
 
 For runs r2 and r3 the slack is given after the clock tree and after
 global route with repair, and hold is the worst after routing repair at
