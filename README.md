@@ -35,7 +35,8 @@ top reads -167.6 ps.
 
 The slice still does not route: its read crossbars fill every vertical cut
 of the south band, and with the new grid (M6 at 10.8 um over the band, rail
-vias on the tracks) 4,676 gcell edges are short at global route (run s19).
+vias on the tracks) 4,676 gcell edges are short at global route (run s19); carried through the
+tree and routing, it had 238,392 router violations when stopped (run r7).
 The top's supply grid had lost its M7 straps outside the slices; with them
 restored the static drop on run r3's layout is 2.99% (VDD) and 4.24% (VSS)
 against 2.4%, and the slice reads 0.88% against 0.6% (run r5). The slice's
