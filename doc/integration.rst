@@ -43,12 +43,12 @@ budgets*).
 Clocks
 ------
 
-========  =======  ==========  ==========  ==================================
-clock     port     func        shift       domain
-========  =======  ==========  ==========  ==================================
-``clk``   ``clk``  847 ps      10,000 ps   every register but the APB side
-``pclk``  ``pclk`` 10,000 ps   10,000 ps   APB registers
-========  =======  ==========  ==========  ==================================
+========  ========  ==========  ==========  ==================================
+clock     port      func        shift       domain
+========  ========  ==========  ==========  ==================================
+``clk``   ``clk``   847 ps      10,000 ps   every register but the APB side
+``pclk``  ``pclk``  10,000 ps   10,000 ps   APB registers
+========  ========  ==========  ==========  ==================================
 
 The two clocks are asynchronous. Every path between them passes a two-flop
 synchronizer or a register that the snapshot handshake holds, and is

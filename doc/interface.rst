@@ -293,15 +293,15 @@ Read cycles
 An issue needs one read cycle for each register it reads from one macro
 parity, in this order:
 
-=========================  ==========  ========================================
+=========================  ===========  ========================================
 op                         read cycles  beats
-=========================  ==========  ========================================
-``nsrc`` 0 or 1            1           A/B in cycle 1
-2, A and B differ in r[0]  1           A/B in cycle 1
-2, A and B alike           2           A/B in cycle 2 (A held in the collector)
-3, A and B differ          2           A/B in cycle 1, C in cycle 2
-3, A and B alike           3           A/B in cycle 2, C in cycle 3
-=========================  ==========  ========================================
+=========================  ===========  ========================================
+``nsrc`` 0 or 1            1            A/B in cycle 1
+2, A and B differ in r[0]  1            A/B in cycle 1
+2, A and B alike           2            A/B in cycle 2 (A held in the collector)
+3, A and B differ          2            A/B in cycle 1, C in cycle 2
+3, A and B alike           3            A/B in cycle 2, C in cycle 3
+=========================  ===========  ========================================
 
 After an issue with ``k`` read cycles the next select edge comes ``k``
 advancing cycles later. With no stall, a slice therefore makes a select

@@ -16,13 +16,13 @@ clocking and the budgets behind it.
 Partitions
 ----------
 
-=============  ============  ==========================================
-level          module        instances
-=============  ============  ==========================================
-slice          ``vrf_slice`` ``u_slice0`` to ``u_slice3``, all R0,
-                             hardened once and placed four times
-top            ``vrf_top``   the block
-=============  ============  ==========================================
+=============  =============  ==========================================
+level          module         instances
+=============  =============  ==========================================
+slice          ``vrf_slice``  ``u_slice0`` to ``u_slice3``, all R0,
+                              hardened once and placed four times
+top            ``vrf_top``    the block
+=============  =============  ==========================================
 
 The slice is instantiated with no parameter override. ``LANES`` sits in the
 package ``vrf_pkg`` at 32, which the architecture plans and the throughput

@@ -1,5 +1,5 @@
 Run r5: supply grids of both levels
-==================================
+===================================
 
 Run r3 found 40.2% of static drop on VDD and 43.7% on VSS at the top,
 worst in the north band. The IR check run again on r3's routed layout
@@ -68,7 +68,7 @@ top, new grid with M5 at 5.4 um,         2.99%         3.31%         clock buffe
 slices 0 mW                                                          (117.7, 267.0) um
 top, as above, slices 304 mW             2.99%         4.24%         VSS at ``u_slice3``
 slice, r2 grid                           0.93%         0.90%         bank macros (run r2)
-slice, macro grid M5 at 2.7 um, on r2   0.878%        0.670%        clock buffers, (45.2, 93.7) and
+slice, macro grid M5 at 2.7 um, on r2    0.878%        0.670%        clock buffers, (45.2, 93.7) and
                                                                      (67.3, 60.5) um
 slice, rebuilt to GDS with that grid     0.883%        0.659%        clock buffers of the bank columns,
                                                                      (45.2, 195.8) um

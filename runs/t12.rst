@@ -43,7 +43,7 @@ run    placed WNS  placed TNS    routed WNS    change
 t12    -234.3 ps   -21.7 ns      -171.5 ps     reserved tracks before pins
 t13    -126.6 ps   -13.8 ns      n/a           old pins
 t14    -174.8 ps   -19.4 ns      -185.6 ps     no pin on M7
-t15    -159.8 ps   -15.2 ns      -201.1 ps     masks per warp, op_ band north
+t15    -159.8 ps   -15.2 ns      -201.1 ps     masks per warp, op band north
 =====  ==========  ============  ============  ================================
 
 The figure asked of placement (-42 ps) is not reached. What remains is the
