@@ -6,9 +6,9 @@ set tap_cell TAPCELL_ASAP7_75t_L
 
 # floorplan
 set die_width 139.86
-set die_height 259.47
+set die_height 286.47
 set core_margin {0.54 0.54 0.54 0.54}
-set south_band 61.44
+set south_band 88.44
 set macro_stacks 8
 set macro_channel 17.97
 set macro_halo 1.08
