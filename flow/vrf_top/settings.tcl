@@ -19,7 +19,7 @@ set core_margin 0.54
 set slice_names {u_slice0 u_slice1 u_slice2 u_slice3}
 set slice_halo 1.08
 set stack_macros {u_stack_sram0 u_stack_sram1}
-set stack_y 150.0
+set stack_y 177.0
 set macro_halo 1.08
 set tap_distance 25.0
 set routing_layers M2-M7
@@ -49,7 +49,7 @@ set slice_south_buses {opnd_valid 1 opnd_ready 1 opnd_a 1024 opnd_b 1024 opnd_ma
 
 # placement regions: the stack and dispatch in the upper west column, the registers below them
 set stack_cells {u_stack.* u_dispatch.*}
-set stack_bottom 110.0
+set stack_bottom 137.0
 set column_cells {u_regs.* u_request_sync.* u_ack_sync.* u_apb_reset.*}
 set column_exclude {u_regs.issue_seen*}
 set issue_flag u_regs.issue_seen
