@@ -14,8 +14,8 @@ and will be replaced by figures of the routed block.
 Outline and pins
 ----------------
 
-The block is a 2:1 rectangle of 639.36 x 319.68 um with its long edges
-north and south. The four slices (139.86 x 259.47 um each) stand in a row
+The block is a 2:1 rectangle of 693.36 x 346.68 um with its long edges
+north and south. The four slices (139.86 x 286.47 um each) stand in a row
 along the south edge, west to east, with channels of 10.476 um between
 them. A west column of 46.656 um holds dispatch, the reconvergence stack,
 the APB registers and the synchronizers, a north band of 53.73 um holds the

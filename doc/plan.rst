@@ -140,9 +140,9 @@ Floorplan
 ---------
 
 The block is a 2:1 rectangle, long edges north and south, first estimated at
-600 x 300 um and fixed by the placed slice at 639.36 x 319.68 um.
+600 x 300 um and fixed by the placed slice at 693.36 x 346.68 um.
 
-* Four slices of 139.86 x 259.47 um stand in a row along the south edge,
+* Four slices of 139.86 x 286.47 um stand in a row along the south edge,
   west to east, with plain channels of 10.476 um between them for straps
   and routing only.
 * A west column 46.656 um wide holds dispatch, the reconvergence stack
@@ -156,16 +156,17 @@ The block is a 2:1 rectangle, long edges north and south, first estimated at
 * A south strip 6.48 um tall holds the ``opnd_`` port buffers, each pin in
   line with the slice pin that drives it.
 
-The height closes as 6.48 + 259.47 + 53.73 = 319.68 um, and the width as
-twice that, 46.656 + 4 x 139.86 + 3 x 10.476 + 1.836 = 639.36 um, the last
+The height closes as 6.48 + 286.47 + 53.73 = 346.68 um, and the width as
+twice that, 46.656 + 4 x 139.86 + 3 x 10.476 + 55.836 = 693.36 um, the last
 term being the east margin. The north band is taller than the first
 estimate of 40 um because its horizontal routes (the load broadcast, the
 dispatch buses and the band's own logic, about 2,000 at the channels
 between the first three slices) fill 72% of the M4 tracks at this height
 already, and would fill about 97% at 40 um.
-The slices keep their core at 56% utilization of cells and macros, so they
-became wider and shorter than first estimated. The derivation is in the
-runs record.
+The slices were first sized for 56% utilization of cells and macros, so
+they became wider and shorter than first estimated. Their south band was
+then made 27 um taller for the read crossbars (see below), which leaves
+53% placed. The derivation is in the runs record.
 
 Inside a slice the data flows north to south. A north band of about 62.5 um
 holds the ``op_`` and ``wr_`` input registers, the write crossbar and the
@@ -176,9 +177,17 @@ east, a 17.97 um channel, and an R0 stack with its pins west. Each channel
 serves four columns, the even macros on one side and the odd on the other,
 with their address, write-enable and hold logic. Back-to-back stacks of
 neighbouring pairs abut, so the macro row is 4 x (2 x 8.36 + 17.97) =
-138.76 um wide. A south band of about 61.5 um holds the parity swaps, both
+138.76 um wide. A south band of 88.44 um holds the parity swaps, both
 read crossbars, the collector and the output registers, with the ``opnd_``
 pins ordered by lane pair from west to east.
+
+The band's height is set by the crossbars. Each crossbar takes 1,024
+column bits, and a general column to lane pair map can send any half of
+them across the centre line, so about 2,048 horizontal routes and some 600
+others cross it. M4 gives 20.8 tracks a micron of height and M6 15.6. At
+61.44 um the band's M4 was 121% full at the centre and the router left
+4,676 gcell edges short; at 88.44 um it is 79% full and none are short
+(runs s19 and s21).
 
 A full crossbar moves up to half its bits across the slice's centre line,
 which the M4 and M6 tracks of one band cannot carry alone, so M6 over the
@@ -204,7 +213,7 @@ from the drop over the slices rather than the die average.
 
 With each macro's own Liberty power on top of the 3 mW, a slice draws
 304 mW on the bench workload (run r2), 0.43 A a rail at 0.7 V, or
-12 uA/um2 over its 139.86 x 259.47 um. A bump of either rail then feeds
+11 uA/um2 over its 139.86 x 286.47 um. A bump of either rail then feeds
 30 mA from its 50 x 50 um. The top's grid:
 
 =====  ===========================================  ===================

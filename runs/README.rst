@@ -19,7 +19,8 @@ split over two cycles and the dispatch registering the active mask with the
 op. Runs s10 on have the 2:1 outline. Runs s15 and t9 are the flow as
 committed. Runs t18, t19, t21 and t22 have the reset synchronizer's third
 stage (commit 710928f). Run t20 is an RTL experiment on run t16's RTL that
-was not taken. Run t23 has the dispatch RTL of commit a530374.
+was not taken. Run t23 has the dispatch RTL of commit a530374. Runs s20 and
+s21 have taller slices on run s19's netlist, and s21's outline is kept.
 
 =====  ============  =================  ==================  ========  ===============  ======  ==========
 run    stage         WNS (ps)           TNS (ns)            hold      overflow         cells   area (um2)
@@ -43,6 +44,8 @@ s16    global route  +13.1 / -38.8      0 / -5.1            7.2       35%, 2,615
 s17    global route  +14.4 / -108.7     0 / -11.4           7.2       34%, 113         81,038  12,126
 s18    global route  +15.6 / -38.0      0 / -5.7            7.4       36%, 8,120       81,308  12,135
 s19    global route  +17.3 / -51.9      0 / -3.8            7.4       34%, 4,676       80,177  12,032
+s20    global route  +11.7 / -98.9      0 / -4.5            7.2       30%, 0 edges     80,496  12,072
+s21    global route  +8.1 / +7.1        0 / 0               7.4       0 edges          80,551  12,071
 t1     placement     -227.5             -44.6               -8.3      not routed       57,704  9,956
 t2     global route  -227.5 / -312.6    -44.6 / -88.5       -8.2      6%, 18,278       57,704  9,956
 t3     placement     -740.4             -809.0              8.8       16%, 194,329     84,257  12,084
@@ -96,8 +99,8 @@ and s14), `s15 <s15.rst>`_, `t1 <t1.rst>`_, `t2 <t2.rst>`_, `t3 <t3.rst>`_,
 `t12 <t12.rst>`_ (with t13 to t15), `r1 <r1.rst>`_, `r2 <r2.rst>`_ and
 `r3 <r3.rst>`_ (with t16), `t17 <t17.rst>`_ (with t18 and t19), `t20 <t20.rst>`_,
 `t21 <t21.rst>`_ (with t22), `r4 <r4.rst>`_, `r5 <r5.rst>`_ (supply grids, with s19 and t24),
-`t23 <t23.rst>`_ (with t25), `r6 <r6.rst>`_ (the slice's timing audit) and
-`r7 <r7.rst>`_.
+`t23 <t23.rst>`_ (with t25), `r6 <r6.rst>`_ (the slice's timing audit),
+`r7 <r7.rst>`_ and `s20 <s20.rst>`_ (with s21, the taller south band).
 
 For runs r2 and r3 the slack is given after the clock tree and after
 global route with repair, and hold is the worst after routing repair at
@@ -145,13 +148,15 @@ borders kept as walls the same RTL gives 70,403 cells: read crossbars
 Outline
 -------
 
-The block is a 2:1 rectangle of 639.36 x 319.68 um: a west column of
-46.656 um, four slices of 139.86 x 259.47 um with channels of 10.476 um and
-an east margin of 1.836 um, and a south strip of 6.48 um under the slices
-and a north band of 53.73 um over them. The slice keeps the core of run s9
+The block is a 2:1 rectangle of 693.36 x 346.68 um: a west column of
+46.656 um, four slices of 139.86 x 286.47 um with channels of 10.476 um and
+an east margin of 55.836 um, and a south strip of 6.48 um under the slices
+and a north band of 53.73 um over them. The slice had the core of run s9
 (35,858.4 um2, cells and macros at 56% with the scan flops counted) in
-957 rows of 2,570 sites, and its macro channels are 17.97 um wide. Run s10
-gives the derivation and the choice of the north band.
+957 rows of 2,570 sites until run s21 gave its south band 100 more rows
+(27 um) for the read crossbars, 39,606.4 um2 in 1,057 rows. Its macro
+channels are 17.97 um wide. Run s10 gives the derivation and the choice of
+the north band, run s20 that of the south band.
 
 Run s9's outline and its derivation, for reference: the width was set by
 the macro row, four facing pairs of 2 x 8.36 um stacks and a 14 um channel,
