@@ -1,0 +1,14 @@
+# the mask and valid nets to the slices, repeaters and all, keep to M6 and M7, whose resistance is half of
+# the lower layers': they leave the dispatch decision late and cross up to 500 um of the north band
+set steered {}
+foreach pin [get_pins {u_slice*/op_mask* u_slice*/op_valid}] {
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    lappend steered $net
+    set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+    if {![string match repeater* [get_name $cell]]} { break }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+  }
+}
+set_net_routing -layers M6-M7 $steered
+puts "nets on M6 and M7: [llength $steered]"
