@@ -19,7 +19,10 @@ TOP_SDC ?= constraints/vrf_top.func.sdc
 TOP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 TOP_BLOCKS := vrf_slice:$(SLICE)/vrf_slice_SS.lib:$(SLICE)/vrf_slice.lef
 TOP_FLOW := flow/common/stage.tcl flow/common/platform.tcl flow/vrf_top/settings.tcl
-TOP_ENV = LEVEL=vrf_top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) NETLIST=$(TOP)/1_synth.v
+# settings that only the present router takes, which the layout scripts source by their hook step
+PNR_HOOKS := tools/hooks
+TOP_PLACE_HOOKS := $(PNR_HOOKS)/vrf_top_place.tcl $(PNR_HOOKS)/vrf_top_repeaters.tcl
+TOP_ENV = LEVEL=vrf_top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) NETLIST=$(TOP)/1_synth.v PNR_HOOKS=$(PNR_HOOKS)
 
 flow: grt-slice grt-top
 
@@ -133,7 +136,7 @@ $(eval $(call top_stage,2_1_floorplan,floorplan,1_synth.v,flow/common/regions.tc
 $(eval $(call top_stage,2_2_pdn,pdn,2_1_floorplan.odb))
 $(eval $(call top_stage,2_3_scan,scan_swap,2_2_pdn.odb))
 $(eval $(call top_stage,3_1_stitch,scan_stitch,2_3_scan.odb,flow/common/scan_chains.tcl))
-$(eval $(call top_stage,3_2_place,place,3_1_stitch.odb,flow/common/reports.tcl))
+$(eval $(call top_stage,3_2_place,place,3_1_stitch.odb,flow/common/reports.tcl $(TOP_PLACE_HOOKS)))
 $(eval $(call top_stage,4_grt,grt,3_2_place.odb,flow/common/reports.tcl))
 
 # from the tree on, the top sees each slice by the views of its routed layout

@@ -1,10 +1,11 @@
 source flow/common/stage.tcl
 open_stage 3_1_stitch
-set_opt_config -keep_reset_gates 1
 
-# the top's worst paths are logic from the ports, which repair cannot mend, and it then stops short of the wire
-# paths that it can; cell area counts for little here, with three times the cells' area free
-set_opt_config -close_reachable 1 -area_per_period $area_per_period
+# settings and steering that only the present router takes are kept with the tools
+proc hook {step} {
+  uplevel #0 [list source $::env(PNR_HOOKS)/vrf_top_$step.tcl]
+}
+hook place
 
 global_placement -timing_driven -density $place_density
 release_regions
@@ -121,6 +122,7 @@ foreach {iterm end} $ends {
   }
 }
 puts "repeaters on slice pin nets: $repeaters for [expr {[llength $ends] / 2}] nets, in place of [llength $removed] buffers"
+hook repeaters
 
 # the test inputs stand under case analysis, which buffer_ports and repair pass over: each gets its port buffer
 # here, and repair sees them free, so that their nets to the four slices are buffered too
