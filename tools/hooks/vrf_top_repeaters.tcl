@@ -1,7 +1,7 @@
-# the mask and valid nets to the slices, repeaters and all, keep to M6 and M7, whose resistance is half of
-# the lower layers': they leave the dispatch decision late and cross up to 500 um of the north band
+# the op nets to the slices, repeaters and all, keep to M6 and M7, whose resistance is half of the lower
+# layers': they leave the dispatch register and its decision late and cross up to 500 um of the north band
 set steered {}
-foreach pin [get_pins {u_slice*/op_mask* u_slice*/op_valid}] {
+foreach pin [get_pins {u_slice*/op_mask* u_slice*/op_valid u_slice*/op_data*}] {
   set net [get_nets -of_objects $pin]
   while {1} {
     lappend steered $net
