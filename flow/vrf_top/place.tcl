@@ -9,6 +9,9 @@ hook place
 
 global_placement -timing_driven -density $place_density
 release_regions
+
+# global placement leaves some cells over the slices, and repair would buffer their nets round the slice
+detailed_placement
 estimate_parasitics -placement
 
 # long nets to and from slice pins (the chains to the west edge, where the floorplan check wants their ports, and
@@ -133,6 +136,10 @@ foreach port $test_ports {
     -buffer_name test_port -net_name test_port
 }
 unset_case_analysis [get_ports $test_ports]
+
+# the repeaters stand on straight lines over the slices until they are legalized
+detailed_placement
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports $test_ports]
 repair_timing -setup
