@@ -20,7 +20,8 @@ op. Runs s10 on have the 2:1 outline. Runs s15 and t9 are the flow as
 committed. Runs t18, t19, t21 and t22 have the reset synchronizer's third
 stage (commit 710928f). Run t20 is an RTL experiment on run t16's RTL that
 was not taken. Run t23 has the dispatch RTL of commit a530374. Runs s20 and
-s21 have taller slices on run s19's netlist, and s21's outline is kept.
+s21 have taller slices on run s19's netlist, and s21's outline is kept;
+runs t27 and r8 on are built on it.
 
 =====  ============  =================  ==================  ========  ===============  ======  ==========
 run    stage         WNS (ps)           TNS (ns)            hold      overflow         cells   area (um2)
@@ -71,10 +72,16 @@ t22    placement     -142.4             -9.0                8.0       not routed
 t23    global route  -253.1 / -420.7    -1.8 / -9.0         8.2       0 edges          80,416  12,567
 t24    global route  -329.9 / -167.6    -2.2 / -9.8         8.7       0 edges          80,309  12,603
 t25    placement     -455.8             -1.6                n/a       not routed       n/a     n/a
+t27    global route  -105.3 / -107.7    -4.1 / -7.3         10.8      0 edges          80,851  12,614
+t28    placement     -63.2              -2.1                9.8       not read         80,938  12,596
+t29    global route  -40.1 / -111.8     -0.34 / -4.8        8.3       0 edges          80,831  12,604
+t30    global route  -49.5 / -229.9     -0.23 / -13.5       8.2       0 edges          80,855  12,612
+t31    placement     -37.2              -0.21               8.4       not routed       80,467  12,626
 r2     route, GDS    -39.4 / -49.4      -12.4 / -16.9       0.6       33%, 231 edges   92,259  13,768
 r3     route, GDS    -238.1 / -309.4    -46.4 / -59.5       -111.7    0 edges          94,758  14,452
 r4     global route  -292.3 / -1,412.1  -48.1 / -385.2      -98.9     38,647 edges     98,385  14,824
 r7     route         -63.7 / -136.8     -11.9 / -57.3       0.1       33%, 85 edges    n/a     n/a
+r8     route, GDS    -94.3 / -100.9     -45.2 / -99.1       0.7       0 edges          95,453  13,518
 =====  ============  =================  ==================  ========  ===============  ======  ==========
 
 Run t3's overflow is that of its first global route pass; the run was
@@ -100,7 +107,9 @@ and s14), `s15 <s15.rst>`_, `t1 <t1.rst>`_, `t2 <t2.rst>`_, `t3 <t3.rst>`_,
 `r3 <r3.rst>`_ (with t16), `t17 <t17.rst>`_ (with t18 and t19), `t20 <t20.rst>`_,
 `t21 <t21.rst>`_ (with t22), `r4 <r4.rst>`_, `r5 <r5.rst>`_ (supply grids, with s19 and t24),
 `t23 <t23.rst>`_ (with t25), `r6 <r6.rst>`_ (the slice's timing audit),
-`r7 <r7.rst>`_ and `s20 <s20.rst>`_ (with s21, the taller south band).
+`r7 <r7.rst>`_, `s20 <s20.rst>`_ (with s21, the taller south band),
+`t27 <t27.rst>`_ (with t28 to t31, the top legalized before repair) and
+`r8 <r8.rst>`_.
 
 For runs r2 and r3 the slack is given after the clock tree and after
 global route with repair, and hold is the worst after routing repair at
