@@ -83,9 +83,12 @@ First review
      - Taller bands, M6 over the macro stacks kept for horizontal column
        distribution, scheduler clear of the write crossing.
      - Slice global route: overflow and M2, M4 and M6 usage along the
-       centre line of both bands (runs record). Runs s17 and s19 find every
-       vertical cut of the south band at or over its tracks, not the centre
-       line alone, and 4,676 gcell edges still short (open)
+       centre line of both bands (runs record). Runs s17 and s19 found
+       every vertical cut of the south band at or over its tracks and
+       4,676 gcell edges short at 61.44 um; with the band at 88.44 um,
+       run s21 has no short edge and M4 at 79% and 84% of its tracks at
+       the two centre lines, and run r8 routes the slice with no short
+       edge
    * - R7
      - medium
      - Warps in four slices, each at depth 2, reach their reconvergence
@@ -152,7 +155,9 @@ First review
        estimate 130 x 255 um a slice and 600 x 300 um for the block, set
        from the first synthesis.
      - First synthesis area of ``vrf_slice``; utilization check on the
-       floorplan
+       floorplan. The core was sized for 56% (run s9), and the south
+       band's 27 um for R6 leaves 53.2% placed in a 139.86 x 286.47 um
+       slice and a 693.36 x 346.68 um block (run s21)
 
 Second review
 -------------
