@@ -117,7 +117,7 @@ the fast corner. Run r2 left 223,432 router markers and run r3 1,175. Run
 r4 was stopped in detailed routing; its figures are after the tree and
 after global route with repair.
 
-The placements of runs s15 and t9 are drawn below, macros and slices in
+The placements of runs s21 and t29 are drawn below, macros and slices in
 dark grey and cells by unit. In the slice the scheduler is red, the write
 path green, the lane map yellow, the operand output blue, the collector
 orange and the bank array purple. In the top the stack is red, dispatch

@@ -10,7 +10,7 @@ issue. The top dispatches ops by per-warp credits, keeps each warp's
 reconvergence stack in two more macros, scatters load returns and holds the
 APB registers.
 
-![routed slice, run r2](doc/images/vrf_slice_route.png)
+![routed slice, run r8](doc/images/vrf_slice_route.png)
 
 The specification is in doc/: the plan (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the design review (`doc/design_review.rst`) and the
