@@ -663,6 +663,47 @@
     join
     test_mode = 0;
     cycles(300);
+    reset_over_one_edge();
+  endtask
+
+  // rst_n is held low over exactly one edge of clk with the synchronizers bypassed, just after a writeback of
+  // every slice and a load have transferred. The reset clears both while they wait in the top, so the reads
+  // after it return the values written before.
+  task automatic reset_over_one_edge();
+    int warp[SLICES];
+    int reg_index[SLICES];
+    int load_slice;
+    vrf_load load;
+    drain();
+    load_slice = vrf_random::below(SLICES);
+    for (int s = 0; s < SLICES; s++) begin
+      warp[s] = vrf_random::below(WARPS);
+      reg_index[s] = vrf_random::below(REGS);
+      lanes.preload(s, warp[s], reg_index[s], vrf_random::wide());
+      lanes.preload(s, warp[s], reg_index[s] ^ 1, vrf_random::wide());
+    end
+    while (lanes.pending() > 0 || !model.idle()) @(tick);
+
+    test_mode = 1;
+    for (int s = 0; s < SLICES; s++) lanes.preload(s, warp[s], reg_index[s], vrf_random::wide());
+    load = new;
+    load.data = vrf_random::wide();
+    load.mask = ALL_THREADS;
+    load.warp = 5'(load_slice*WARPS + warp[load_slice]);
+    load.dst = 5'(reg_index[load_slice] ^ 1);
+    loads.queue.push_back(load);
+    @(tick);
+    if (lanes.pending() > 0 || loads.queue.size() > 0)
+      bench_fail("reset_core: the writes meant to wait at the reset were not taken");
+    #(period_ps / 4) rst_n = 0;
+    @(posedge clk);
+    #(period_ps / 3) rst_n = 1;
+    @(tick);
+    test_mode = 0;
+
+    for (int s = 0; s < SLICES; s++) sched.op(s*WARPS + warp[s], 32'h4000, reg_index[s], reg_index[s] ^ 1, 0, 1, 2);
+    settle();
+    while (!model.idle()) @(tick);
   endtask
 
   task automatic test_reset_apb();
