@@ -23,66 +23,67 @@ was not taken. Run t23 has the dispatch RTL of commit a530374. Runs s20 and
 s21 have taller slices on run s19's netlist, and s21's outline is kept;
 runs t27 and r8 on are built on it.
 
-=====  ============  =================  ==================  ========  ===============  ======  ==========
-run    stage         WNS (ps)           TNS (ns)            hold      overflow         cells   area (um2)
-=====  ============  =================  ==================  ========  ===============  ======  ==========
-s1     global route  -242.2 / -397.5    -71.4 / -123.0      -11.3     43%, 0 edges     78,986  11,919
-s2     placement     -171.0             n/a                 -11.2     not routed       79,061  11,908
-s3     global route  -133.7 / -272.4    -58.9 / -201.5      -11.4     39%, 3 edges     80,186  12,007
-s4     global route  -597.6 / n/a       -611.4 / n/a        -11.2     85%, 93,591      87,436  12,646
-s5     global route  -126.5 / -499.4    -52.3 / -1,452.3    -11.2     83%, 87,349      87,227  12,635
-s6     global route  -27.9 / -192.0     -1.9 / -150.5       -11.4     42%, 0 edges     80,915  12,161
-s7     global route  +3.3 / -72.6       0 / -15.9           -11.4     45%, 0 edges     81,205  12,212
-s8     global route  +8.5 / -77.9       0 / -17.0           -11.4     47%, 3 edges     80,626  12,193
-s9     global route  -55.2 / -88.3      -8.3 / -42.9        -11.3     38%, 0 edges     81,420  12,212
-s10    global route  -10.5 / -96.2      -0.01 / -34.2       -11.4     41%, 28          81,851  12,276
-s11    global route  -47.0 / -106.5     -0.05 / -35.6       -11.4     43%, 10          82,160  12,313
-s12    global route  +17.2 / -47.8      0 / -3.7            -11.4     35%, 5,657       77,107  11,829
-s13    global route  +17.0 / -105.5     0 / -22.7           -11.4     38%, 7,613       77,769  11,861
-s14    global route  +11.0 / -40.9      0 / -6.6            -11.3     32%, 19,911      76,798  11,810
-s15    global route  +16.4 / -33.2      0 / -10.8           -11.3     35%, 2,977       77,442  11,865
-s16    global route  +13.1 / -38.8      0 / -5.1            7.2       35%, 2,615       80,869  12,112
-s17    global route  +14.4 / -108.7     0 / -11.4           7.2       34%, 113         81,038  12,126
-s18    global route  +15.6 / -38.0      0 / -5.7            7.4       36%, 8,120       81,308  12,135
-s19    global route  +17.3 / -51.9      0 / -3.8            7.4       34%, 4,676       80,177  12,032
-s20    global route  +11.7 / -98.9      0 / -4.5            7.2       30%, 0 edges     80,496  12,072
-s21    global route  +8.1 / +7.1        0 / 0               7.4       0 edges          80,551  12,071
-t1     placement     -227.5             -44.6               -8.3      not routed       57,704  9,956
-t2     global route  -227.5 / -312.6    -44.6 / -88.5       -8.2      6%, 18,278       57,704  9,956
-t3     placement     -740.4             -809.0              8.8       16%, 194,329     84,257  12,084
-t4     global route  -368.2 / -288.4    -67.1 / -93.1       10.9      7%, 50,876       75,024  11,169
-t5     global route  -419.9 / -387.3    -80.9 / -96.1       7.3       3%, 2,294        74,203  11,051
-t6     global route  -488.2 / -368.9    -81.7 / -79.7       9.7       0 edges          73,777  10,987
-t7     global route  -120.7 / -130.5    -19.1 / -20.5       10.8      0 edges          79,250  12,007
-t8     global route  -143.9 / -149.5    -18.3 / -18.2       10.9      0 edges          79,396  12,312
-t9     global route  -114.1 / -269.8    -14.9 / -18.3       10.9      0 edges          79,291  12,344
-t10    global route  -106.4 / -172.7    -13.9 / -261.9      10.9      9%, 95,949       81,241  12,466
-t11    placement     -104.4             -11.5               n/a       not routed       80,138  12,461
-t12    global route  -234.3 / -171.5    -21.7 / n/a         n/a       not kept         n/a     n/a
-t13    placement     -126.6             -13.8               n/a       not routed       77,917  12,211
-t14    global route  -174.8 / -185.6    -19.4 / -17.7       n/a       not kept         n/a     n/a
-t15    global route  -159.8 / -201.1    -15.2 / -22.8       n/a       not kept         77,655  12,189
-t16    global route  -159.8 / -201.1    -15.2 / -22.8       n/a       0 edges          77,655  12,189
-t17    placement     -132.4             -12.8               n/a       not routed       78,086  12,144
-t18    placement     -283.3             -18.0               7.4       not routed       n/a     n/a
-t19    global route  -148.8 / -412.9    -17.2 / -19.8       7.8       0 edges          78,414  12,191
-t20    placement     -146.8             -4.3                n/a       not routed       79,108  n/a
-t21    placement     -235.6             -16.4               7.6       not routed       n/a     n/a
-t22    placement     -142.4             -9.0                8.0       not routed       78,041  12,201
-t23    global route  -253.1 / -420.7    -1.8 / -9.0         8.2       0 edges          80,416  12,567
-t24    global route  -329.9 / -167.6    -2.2 / -9.8         8.7       0 edges          80,309  12,603
-t25    placement     -455.8             -1.6                n/a       not routed       n/a     n/a
-t27    global route  -105.3 / -107.7    -4.1 / -7.3         10.8      0 edges          80,851  12,614
-t28    placement     -63.2              -2.1                9.8       not read         80,938  12,596
-t29    global route  -40.1 / -111.8     -0.34 / -4.8        8.3       0 edges          80,831  12,604
-t30    global route  -49.5 / -229.9     -0.23 / -13.5       8.2       0 edges          80,855  12,612
-t31    placement     -37.2              -0.21               8.4       not routed       80,467  12,626
-r2     route, GDS    -39.4 / -49.4      -12.4 / -16.9       0.6       33%, 231 edges   92,259  13,768
-r3     route, GDS    -238.1 / -309.4    -46.4 / -59.5       -111.7    0 edges          94,758  14,452
-r4     global route  -292.3 / -1,412.1  -48.1 / -385.2      -98.9     38,647 edges     98,385  14,824
-r7     route         -63.7 / -136.8     -11.9 / -57.3       0.1       33%, 85 edges    n/a     n/a
-r8     route, GDS    -94.3 / -100.9     -45.2 / -99.1       0.7       0 edges          95,453  13,518
-=====  ============  =================  ==================  ========  ===============  ======  ==========
+=====  ============  =================  ==================  ========  ===============  =======  ==========
+run    stage         WNS (ps)           TNS (ns)            hold      overflow         cells    area (um2)
+=====  ============  =================  ==================  ========  ===============  =======  ==========
+s1     global route  -242.2 / -397.5    -71.4 / -123.0      -11.3     43%, 0 edges     78,986   11,919
+s2     placement     -171.0             n/a                 -11.2     not routed       79,061   11,908
+s3     global route  -133.7 / -272.4    -58.9 / -201.5      -11.4     39%, 3 edges     80,186   12,007
+s4     global route  -597.6 / n/a       -611.4 / n/a        -11.2     85%, 93,591      87,436   12,646
+s5     global route  -126.5 / -499.4    -52.3 / -1,452.3    -11.2     83%, 87,349      87,227   12,635
+s6     global route  -27.9 / -192.0     -1.9 / -150.5       -11.4     42%, 0 edges     80,915   12,161
+s7     global route  +3.3 / -72.6       0 / -15.9           -11.4     45%, 0 edges     81,205   12,212
+s8     global route  +8.5 / -77.9       0 / -17.0           -11.4     47%, 3 edges     80,626   12,193
+s9     global route  -55.2 / -88.3      -8.3 / -42.9        -11.3     38%, 0 edges     81,420   12,212
+s10    global route  -10.5 / -96.2      -0.01 / -34.2       -11.4     41%, 28          81,851   12,276
+s11    global route  -47.0 / -106.5     -0.05 / -35.6       -11.4     43%, 10          82,160   12,313
+s12    global route  +17.2 / -47.8      0 / -3.7            -11.4     35%, 5,657       77,107   11,829
+s13    global route  +17.0 / -105.5     0 / -22.7           -11.4     38%, 7,613       77,769   11,861
+s14    global route  +11.0 / -40.9      0 / -6.6            -11.3     32%, 19,911      76,798   11,810
+s15    global route  +16.4 / -33.2      0 / -10.8           -11.3     35%, 2,977       77,442   11,865
+s16    global route  +13.1 / -38.8      0 / -5.1            7.2       35%, 2,615       80,869   12,112
+s17    global route  +14.4 / -108.7     0 / -11.4           7.2       34%, 113         81,038   12,126
+s18    global route  +15.6 / -38.0      0 / -5.7            7.4       36%, 8,120       81,308   12,135
+s19    global route  +17.3 / -51.9      0 / -3.8            7.4       34%, 4,676       80,177   12,032
+s20    global route  +11.7 / -98.9      0 / -4.5            7.2       30%, 0 edges     80,496   12,072
+s21    global route  +8.1 / +7.1        0 / 0               7.4       0 edges          80,551   12,071
+t1     placement     -227.5             -44.6               -8.3      not routed       57,704   9,956
+t2     global route  -227.5 / -312.6    -44.6 / -88.5       -8.2      6%, 18,278       57,704   9,956
+t3     placement     -740.4             -809.0              8.8       16%, 194,329     84,257   12,084
+t4     global route  -368.2 / -288.4    -67.1 / -93.1       10.9      7%, 50,876       75,024   11,169
+t5     global route  -419.9 / -387.3    -80.9 / -96.1       7.3       3%, 2,294        74,203   11,051
+t6     global route  -488.2 / -368.9    -81.7 / -79.7       9.7       0 edges          73,777   10,987
+t7     global route  -120.7 / -130.5    -19.1 / -20.5       10.8      0 edges          79,250   12,007
+t8     global route  -143.9 / -149.5    -18.3 / -18.2       10.9      0 edges          79,396   12,312
+t9     global route  -114.1 / -269.8    -14.9 / -18.3       10.9      0 edges          79,291   12,344
+t10    global route  -106.4 / -172.7    -13.9 / -261.9      10.9      9%, 95,949       81,241   12,466
+t11    placement     -104.4             -11.5               n/a       not routed       80,138   12,461
+t12    global route  -234.3 / -171.5    -21.7 / n/a         n/a       not kept         n/a      n/a
+t13    placement     -126.6             -13.8               n/a       not routed       77,917   12,211
+t14    global route  -174.8 / -185.6    -19.4 / -17.7       n/a       not kept         n/a      n/a
+t15    global route  -159.8 / -201.1    -15.2 / -22.8       n/a       not kept         77,655   12,189
+t16    global route  -159.8 / -201.1    -15.2 / -22.8       n/a       0 edges          77,655   12,189
+t17    placement     -132.4             -12.8               n/a       not routed       78,086   12,144
+t18    placement     -283.3             -18.0               7.4       not routed       n/a      n/a
+t19    global route  -148.8 / -412.9    -17.2 / -19.8       7.8       0 edges          78,414   12,191
+t20    placement     -146.8             -4.3                n/a       not routed       79,108   n/a
+t21    placement     -235.6             -16.4               7.6       not routed       n/a      n/a
+t22    placement     -142.4             -9.0                8.0       not routed       78,041   12,201
+t23    global route  -253.1 / -420.7    -1.8 / -9.0         8.2       0 edges          80,416   12,567
+t24    global route  -329.9 / -167.6    -2.2 / -9.8         8.7       0 edges          80,309   12,603
+t25    placement     -455.8             -1.6                n/a       not routed       n/a      n/a
+t27    global route  -105.3 / -107.7    -4.1 / -7.3         10.8      0 edges          80,851   12,614
+t28    placement     -63.2              -2.1                9.8       not read         80,938   12,596
+t29    global route  -40.1 / -111.8     -0.34 / -4.8        8.3       0 edges          80,831   12,604
+t30    global route  -49.5 / -229.9     -0.23 / -13.5       8.2       0 edges          80,855   12,612
+t31    placement     -37.2              -0.21               8.4       not routed       80,467   12,626
+r2     route, GDS    -39.4 / -49.4      -12.4 / -16.9       0.6       33%, 231 edges   92,259   13,768
+r3     route, GDS    -238.1 / -309.4    -46.4 / -59.5       -111.7    0 edges          94,758   14,452
+r4     global route  -292.3 / -1,412.1  -48.1 / -385.2      -98.9     38,647 edges     98,385   14,824
+r7     route         -63.7 / -136.8     -11.9 / -57.3       0.1       33%, 85 edges    n/a      n/a
+r8     route, GDS    -94.3 / -100.9     -45.2 / -99.1       0.7       0 edges          95,453   13,518
+r9     route, GDS    -284.5 / -467.9    -27.0 / -509.5      -102.6    210,874 edges    113,859  15,854
+=====  ============  =================  ==================  ========  ===============  =======  ==========
 
 Run t3's overflow is that of its first global route pass; the run was
 stopped there. Where no share of the die is given, the router found no
