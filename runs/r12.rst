@@ -12,10 +12,10 @@ path, in both modes at SS and FF (commit a1dc555)::
 
 The worst setup ends are the regroup window's mask registers in slices 2
 and 3, behind the top's ``op_mask`` wires and the slice's own hold buffers
-on that input. The worst hold ends are the top's registers behind input
-ports (``br_warp`` to ``u_stack.received``, ``op_data`` to the dispatch
-registers), as in run r9, whose hold repair did not reach them before
-routing ran out of tracks.
+on that input. The worst hold end is a top register behind an input port
+(``br_warp`` to ``u_stack.received``, -154.2 ps), as in run r9; the next
+are a scan input of the APB registers and the dispatch registers' held op,
+whose start points the log does not show.
 
 =========================  ==================  ==================
 figure                     r2 and r3           r8 and r9
