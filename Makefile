@@ -4,6 +4,9 @@ include tools/tools.mk
 .PHONY: flow synth-slice floorplan-slice place-slice grt-slice route-slice final-slice abstract-slice early-slice synth-top floorplan-top place-top \
   grt-top route-top final-top flat-timing ci FORCE
 
+# settings that only the present router takes, which the layout scripts source by their hook step
+PNR_HOOKS := tools/hooks
+
 SLICE := build/vrf_slice
 SLICE_DESIGN ?= designs/vrf_slice.json
 SLICE_SDC ?= constraints/vrf_slice.func.sdc
@@ -11,7 +14,7 @@ SLICE_MACROS := fakeregfile_128x64
 SLICE_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN))
 # every stage reads the common set-up; a stage's own script and what it sources come with its rule
 SLICE_FLOW := flow/common/stage.tcl flow/common/platform.tcl flow/vrf_slice/settings.tcl
-SLICE_ENV = LEVEL=vrf_slice BUILD_DIR=$(SLICE) SDC=$(SLICE_SDC) NETLIST=$(SLICE)/1_synth.v
+SLICE_ENV = LEVEL=vrf_slice BUILD_DIR=$(SLICE) SDC=$(SLICE_SDC) NETLIST=$(SLICE)/1_synth.v PNR_HOOKS=$(PNR_HOOKS)
 
 TOP := build/vrf_top
 TOP_DESIGN ?= design.json
@@ -19,8 +22,6 @@ TOP_SDC ?= constraints/vrf_top.func.sdc
 TOP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 TOP_BLOCKS := vrf_slice:$(SLICE)/vrf_slice_SS.lib:$(SLICE)/vrf_slice.lef
 TOP_FLOW := flow/common/stage.tcl flow/common/platform.tcl flow/vrf_top/settings.tcl
-# settings that only the present router takes, which the layout scripts source by their hook step
-PNR_HOOKS := tools/hooks
 TOP_PLACE_HOOKS := $(PNR_HOOKS)/vrf_top_place.tcl $(PNR_HOOKS)/vrf_top_repeaters.tcl
 TOP_ENV = LEVEL=vrf_top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) NETLIST=$(TOP)/1_synth.v PNR_HOOKS=$(PNR_HOOKS)
 
@@ -78,7 +79,7 @@ $(eval $(call slice_stage,2_1_floorplan,floorplan,1_synth.v,flow/common/regions.
 $(eval $(call slice_stage,2_2_pdn,pdn,2_1_floorplan.odb))
 $(eval $(call slice_stage,2_3_scan,scan_swap,2_2_pdn.odb))
 $(eval $(call slice_stage,3_1_stitch,scan_stitch,2_3_scan.odb,flow/common/scan_chains.tcl))
-$(eval $(call slice_stage,3_2_place,place,3_1_stitch.odb,flow/common/reports.tcl))
+$(eval $(call slice_stage,3_2_place,place,3_1_stitch.odb,flow/common/reports.tcl $(PNR_HOOKS)/vrf_slice_place.tcl))
 $(eval $(call slice_stage,4_grt,grt,3_2_place.odb,flow/common/reports.tcl))
 $(eval $(call slice_stage,5_2_route,route,4_cts.odb,flow/vrf_slice/clock_report.tcl))
 $(eval $(call slice_stage,final,finish,5_2_route.odb))

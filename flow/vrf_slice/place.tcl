@@ -1,6 +1,11 @@
 source flow/common/stage.tcl
 open_stage 3_1_stitch
-set_opt_config -keep_reset_gates 1
+
+# settings that only the present router takes are kept with the tools
+proc hook {step} {
+  uplevel #0 [list source $::env(PNR_HOOKS)/vrf_slice_$step.tcl]
+}
+hook place
 
 global_placement -timing_driven -density $place_density
 release_regions
