@@ -2,7 +2,10 @@ Run r10: the slice's first recorded sign-off
 ============================================
 
 ``signoff run signoff/vrf_slice.toml --record`` judged run r8's routed
-slice on commit 9884a83's sources in 133 minutes on four cores. It wrote
+slice in 133 minutes on four cores, from 07:25. The slice's RTL,
+constraints and flow are those of commit 9239377, which HEAD keeps; the
+bench gained the one-edge reset test (commit 46804fe) while the run was
+under way, before its mutant check. It wrote
 the run's 22 main figures to ``runs/signoff.csv``, which later runs are
 compared with. It ended::
 
