@@ -19,89 +19,100 @@ integration notes (`doc/integration.rst`). The runs record is in runs/.
 ## Status
 
 Nothing is signed off. Both levels run from RTL to GDS through the make
-stages, and each has had one whole sign-off run on its routed layout (runs
-r2 and r3), dirty as both layouts are; `signoff/pending` lists every open
-item with its figure.
+stages on the outline of this commit, dirty as both layouts still are, and
+`signoff/pending` lists every open item with its figure.
 
-The top's dispatch logic now meets placed timing: the op's pc compare is
-registered at E0 and the issue decision is made between E0 and E1, with
-the slice taking `op_valid` and `op_mask` later than `op_data`, so no cycle
-is added (run t23). Every top chain starts and ends on a flop beside its
-pins (run t17). The top's 52 failing ends at placement (run t24) are all
-slice pins: `op_mask` behind a string of slew buffers that repair loops
-away from the dispatch logic (-329.9 ps on two ends, the rest to
--117.8 ps) and the slice 3 `scan_in` pins (to -40 ps). At global route the
-top reads -167.6 ps.
+The slice's south band is 27 um taller than before (88.44 um, in a
+139.86 x 286.47 um slice), because the two read crossbars must carry about
+2,048 column bits across the slice's centre line whatever the placement;
+at 61.44 um its M4 was 121% full there (runs s19 to s21). With the taller
+band no gcell edge is short at global route, and the slice routes to GDS
+(run r8). Its first recorded sign-off (run r10) passes 21 checks, the
+timing audit, equivalence, gate-level simulation and mutants among them.
+Open there are routing, drc and lvs (5,442 router markers, 4,742 of them at
+the macros' pin edges, where the kit's abstract of `fakeregfile_128x64`
+puts each M4 pin 0.024 um from the end of a supply rail), setup (-108.2 ps
+at SS on registers behind `op_mask`), IR drop (0.733% against 0.6%) and
+one slew and one port buffer. The block follows at 693.36 x 346.68 um.
 
-The slice still does not route: its read crossbars fill every vertical cut
-of the south band, and with the new grid (M6 at 10.8 um over the band, rail
-vias on the tracks) 4,676 gcell edges are short at global route (run s19); carried through the
-tree and routing, it had 238,392 router violations when stopped (run r7).
-The top's supply grid had lost its M7 straps outside the slices; with them
-restored the static drop on run r3's layout is 2.99% (VDD) and 4.24% (VSS)
-against 2.4%, and the slice reads 0.88% against 0.6% (run r5). The slice's
-timing audit passes clocks, sdc, constrained and exceptions on run r2's
-layout (run r6). Run r4 built the top's tree on the routed slice's views
-(slice pins clocked about 400 ps ahead of the top's registers), but hold
-repair at global route then added 16,716 buffers in the south strip and
-the run was stopped. Flat timing across the hierarchy was last run on r2
-and r3 (setup -287.3 ps, hold -26.4 ps at SS).
+At the top, global placement had left cells over the slices, and repair
+buffered their nets round a slice before the last legalization moved the
+cells back. Legalizing after global placement and after the repeaters, and
+holding the `op_` nets to the slices on M6 and M7, takes the top's placed
+worst slack to -40.1 ps with every `op_` end met (run t29, against
+-329.9 ps in run t24). Through the tree and routing (run r9) the top's
+register clock arrivals spread from 16 to 112 ps at global route, hold
+repair added about 40,000 buffers, the south strip ran out of tracks and
+the route ended with 923,921 router violations. Flat timing of the two
+routed levels reads -304.9 ps of setup and -154.2 ps of hold at SS
+(run r12). The top has not had a whole sign-off run on this outline; run
+r11 judged its timing, power and IR drop alone.
 
-The figures below name their runs; runs s19 and t24 are on commit b419165,
-whose RTL HEAD keeps. The bench figures are those of the sign-off bench on
-commit a530374, the mutant and coverage figures those of CI on commit
-75826ad and of the working copy of run t23.
+The figures below name their runs. Runs s21, r8, r10, t29, r9 and r12 are
+on the RTL of commit a530374, which HEAD keeps, and on the slice outline of
+commit 9239377; the CI figures are those of `make ci` on commit 26fec3c.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| warp ops per cycle, sustained workload | at least 1.0 | 1.0 | bench `test=workload`, a530374 |
-| one warp alone, ops per cycle (R3) | 1.0 | 1.0 | bench `test=window`, a530374 |
-| operand latency without conflicts | at most 5 cycles | 4 | bench, a530374 |
-| bench runs passing (Verilator, sign-off) | all | 13 of 13 (slice), 14 of 14 (top) | a530374 |
-| bench on the routed netlist | all | 20 of 21 items; the failing item is a stale pending row | r2 (slice) |
-| mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 and 15 of 20; slice 30 of 30 and 18 of 20 | t23 working copy |
-| coverage of lines and branches | 90% | passed at both levels | CI, 75826ad |
-| layout netlist equal to the RTL | proven | slice 53 s, top 28 s, at global route | `make equiv-slice`, `make equiv-top` on s19, t24 |
+| warp ops per cycle, sustained workload | at least 1.0 | 1.0 | r10 bench `test=workload` |
+| one warp alone, ops per cycle (R3) | 1.0 | 1.0 | r10 bench `test=window` |
+| operand latency without conflicts | at most 5 cycles | 4 | r10 bench |
+| bench runs passing (Verilator, sign-off) | all | 13 of 13 (slice), 14 of 14 (top) | r10; CI |
+| bench on the routed netlist (gatesim) | all | 20 of 20 items (slice) | r10 |
+| mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 and 16 of 20; slice 30 of 30 and 18 of 20 | runs record, mutants |
+| coverage of lines and branches | 90% | 100% at both levels | runs record, mutants; r10 |
+| layout netlist equal to the RTL | proven | slice and top proven at global route | CI |
+| final netlist equal to the synthesized one (sign-off equiv, rtl) | proven | slice proven | r10 |
 | slice cells at synthesis (`LANES` = 32) | estimate 70,000 | 68,635 first (71b274e), 64,108 at s12 | s1, s12 |
 | top's own cells at synthesis | estimate 30,000 | 41,922 first (d6d1754), 45,313 at t8 | t1, t8 |
-| cells as placed, four slices and top | estimate 310,000 | 401,017 (4 x 80,177 + 80,309) | s19, t24 |
-| block outline | 2:1, long edges N and S | 639.36 x 319.68 um, 2.000:1 | layout check, t24 |
-| slice outline, utilization of cells and macros | 56% at start | 139.86 x 259.47 um, 58.9% placed | layout check, s19 |
-| channels between slices | at most 12 um | 10.476 um | layout check, t24 |
-| SLVT share of cells | at most 35% | 0% at both levels | layout check, s19 and t24 |
-| every third M7 track free at the top | free | 3,330 of 9,990 reserved, none used | layout check, t24 |
-| placed worst setup slack at SS, slice | -42 ps or better | +17.3 ps | s19 |
-| select loop slack in hand, slice, placed | at least 85 ps | 131.9 ps | s19 |
-| placed worst setup slack at SS, top | -42 ps or better | -329.9 ps on two `op_mask` ends, -117.8 ps on the rest (missed); dispatch logic met | t24 |
-| slice global route | no overflow | 4,676 gcell edges short (missed) | s19 |
-| top global route | no overflow | 0 edges short, -167.6 ps | t24 |
-| density around the scheduler, slice | under 60% | 59.2% | s19 |
-| slice routed setup at SS (sign-off) | 0 or better | -49.6 ps, 595 of 31,408 ends | r2 |
-| slice timing audit (clocks, sdc, constrained, exceptions) | pass | pass, port register skew 42.2 ps of 42.35 | r6 (on r2) |
-| slice static IR drop | at most 0.6% | 0.883% (VDD), 0.659% (VSS) | r5 |
-| top static IR drop, bump sources | at most 2.4% | 2.99% (VDD), 4.24% (VSS), on r3's layout with the new grid | r5 |
-| flat setup, func, SS / FF | 0 or better | -287.3 / -70.9 ps | `make flat-timing`, r2 and r3 |
-| flat hold, func, SS / FF | 0 or better | -26.4 / -33.2 ps | `make flat-timing`, r2 and r3 |
-| scan chains, shift run | every chain returns its pattern | 32 of 32 (slice), 160 of 160 (top) | `tests/scan/run.sh` on s19 and t24 |
+| cells as placed, four slices and top | estimate 310,000 | 403,035 (4 x 80,551 + 80,831) | s21, t29 |
+| block outline | 2:1, long edges N and S | 693.36 x 346.68 um, 2.000:1 | layout check, CI |
+| slice outline, utilization of cells and macros | 56% at start | 139.86 x 286.47 um, 53.2% placed | s21 |
+| channels between slices | at most 12 um | 10.476 um | layout check, CI |
+| SLVT share of cells | at most 35% | 0% at both levels | layout check, CI |
+| every third M7 track free at the top | free | 3,612 of 10,834 reserved, none used | layout check, CI |
+| placed worst setup slack at SS, slice | -42 ps or better | +8.1 ps | s21 |
+| select loop slack in hand, slice, placed | at least 85 ps | 139.2 ps | s21 |
+| placed worst setup slack at SS, top | -42 ps or better | -40.1 ps, every `op_` end met | t29 |
+| slice global route | no overflow | 0 gcell edges short; centre lines at 79% (south) and 84% (north) of the M4 tracks | s21 |
+| top global route | no overflow | 0 edges short, -111.8 ps | t29 |
+| density around the scheduler, slice | under 60% | 58.7% | s21 |
+| slice routed setup at SS (sign-off) | 0 or better | -108.2 ps, 1,691 of 31,474 ends (missed) | r10 |
+| slice routed hold, both modes (sign-off) | 0 or better | met | r10 |
+| slice router markers (sign-off) | none | 5,442, 4,742 of them at macro pin edges (missed) | r10 |
+| slice timing audit (clocks, sdc, constrained, exceptions) | pass | pass | r10 |
+| slice static IR drop | at most 0.6% | 0.733% (VDD), 0.705% (VSS) (missed) | r10 |
+| top static IR drop, bump sources | at most 2.4% | see run r11 | r11 |
+| top routed | no violations | 923,921 router violations (missed) | r9 |
+| flat setup, func, SS / FF | 0 or better | -304.9 / -14.4 ps | r12 |
+| flat hold, func, SS / FF | 0 or better | -154.2 / -141.9 ps | r12 |
+| scan chains, shift run | every chain returns its pattern | 32 of 32 (slice), 160 of 160 (top) | `tests/scan/run.sh`, CI |
 
 Closed: the interface and plan, the reference model and the
 self-checking bench, the full RTL at 32 lanes, constraints in both modes at
 both levels with early sign-off passing on the placed databases, the 2:1
-outline, scan chains stitched at both levels and a shift simulation through
-every chain, clock trees at both levels, equivalence of the layout netlists
-with the RTL, the four-state reset run, and the layout checks (floorplan
-and scan targets, SLVT share, slice utilization, channels, free M7 tracks),
-each of which fails on a broken copy in `make ci`, and timing views of the
-routed slice written one corner a session for the top's tree.
+outline, placed timing within 5% of the period at both levels, global route
+of the slice with no short edge, scan chains stitched at both levels and a
+shift simulation through every chain, clock trees at both levels,
+equivalence of the layout netlists with the RTL, the four-state reset run,
+the layout checks (floorplan and scan targets, SLVT share, slice
+utilization, channels, free M7 tracks), each of which fails on a broken
+copy in `make ci`, and timing views of the routed slice written one corner
+a session for the top's tree.
 
-Open: the top's `op_mask` and slice 3 `scan_in` paths at placement and
-the `op_mask` detours round the west column's corner at global route, the
-slice's routing in the south band, which needs the read crossbars split or
-a larger slice (runs s17, s19), the top's tree on the routed slice's views
-without runaway hold repair (run r4), IR drop at both levels, the top's
-timing audit, the RTL freeze, the R9 test at 16 lanes, which is not built,
-and mutants that survive without a test that catches them (the stack's
-refill flag and the slice's tail-entry write among them).
+Open:
+
+- the slice's router markers at the macro pins, which the kit's macro
+  abstract forces, and its 700 other markers, its setup at SS and its IR
+  drop (run r10);
+- the top's clock tree, whose spread grows sevenfold at global route and
+  sets off hold repair on every port, and with it the top's route (run r9);
+- a whole sign-off of the top, its timing audit and its IR drop on a clean
+  route;
+- the RTL freeze, which waits for the routes above;
+- the R9 test at 16 lanes, which is not built;
+- mutant survivors that no port-level test can reach, each with its reason
+  in the runs record (mutants).
 
 `LANES` stays at 32. The slice's count is within 10% of its estimate at 32
 lanes; 16 lanes would halve the issue rate below the 1.0 goal and leave the
