@@ -50,7 +50,8 @@ r11 judged its timing, power and IR drop alone.
 
 The figures below name their runs. Runs s21, r8, r10, t29, r9 and r12 are
 on the RTL of commit a530374, which HEAD keeps, and on the slice outline of
-commit 9239377; the CI figures are those of `make ci` on commit 26fec3c.
+commit 9239377; the CI figures are those of `make ci` on a clean clone of
+commit 26fec3c (20 of 20 parts passed in 56 minutes).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -59,7 +60,7 @@ commit 9239377; the CI figures are those of `make ci` on commit 26fec3c.
 | operand latency without conflicts | at most 5 cycles | 4 | r10 bench |
 | bench runs passing (Verilator, sign-off) | all | 13 of 13 (slice), 14 of 14 (top) | r10; CI |
 | bench on the routed netlist (gatesim) | all | 20 of 20 items (slice) | r10 |
-| mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 and 16 of 20; slice 30 of 30 and 18 of 20 | runs record, mutants |
+| mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 and 16 of 20; slice 30 of 30 and 18 of 20 | CI; runs record, mutants |
 | coverage of lines and branches | 90% | 100% at both levels | runs record, mutants; r10 |
 | layout netlist equal to the RTL | proven | slice and top proven at global route | CI |
 | final netlist equal to the synthesized one (sign-off equiv, rtl) | proven | slice proven | r10 |
