@@ -100,6 +100,14 @@ to M7. Every third M7 track over the whole die is kept free by a routing
 blockage, for the chip's buses across the block, and the top's own M7
 power uses only the other tracks.
 
+The register file macros' abstract puts each M4 signal pin 0.024 um from
+the end of one of the macro's own M4 supply rails. A route into such a pin
+breaks the M4 spacing and end-of-line rules against the rail, and where it
+touches the rail it shorts, so the slice's routing and layout checks report
+markers at the macro pin edges (run r10: 4,742 of 5,442). The macros have
+no drawn view, so the DRC deck does not see the rails. The chip's own
+checks will report the same markers until the macro's abstract changes.
+
 Port budgets
 ------------
 
@@ -200,8 +208,9 @@ both resets held steady (high).
 Views
 -----
 
-Each level is delivered with the views below, once it is routed. None is
-built yet.
+Each level is delivered with the views below, once it is routed. The
+flow builds them at both levels (runs r8 and r9), but neither level is
+signed off, so none is released yet.
 
 =====================  ==========================================  ========
 view                   contents                                    level
