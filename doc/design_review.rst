@@ -130,7 +130,9 @@ First review
        3 mW per macro: run r3 read 40.2% at the top, from a grid that had
        lost its M7 straps outside the slices; run r5 reads 2.99% (VDD) and
        4.24% (VSS) on r3's layout with the corrected grid, and 0.88% at
-       the slice, both still over their shares
+       the slice. On the committed grids and their own routed layouts the
+       slice reads 0.733% and 0.705% (run r10) and the top 3.12% and 4.17%
+       (run r11), both still over their shares (open)
    * - R11
      - medium
      - A slice north band of 125 x 30 um with about 2,500 scan flops and

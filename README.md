@@ -46,7 +46,8 @@ repair added about 40,000 buffers, the south strip ran out of tracks and
 the route ended with 923,921 router violations. Flat timing of the two
 routed levels reads -304.9 ps of setup and -154.2 ps of hold at SS
 (run r12). The top has not had a whole sign-off run on this outline; run
-r11 judged its timing, power and IR drop alone.
+r11 judged its timing, power and IR drop alone (setup -296.2 ps and hold
+-113.8 ps at SS, IR drop 3.12% and 4.17% against 2.4%).
 
 The figures below name their runs. Runs s21, r8, r10, t29, r9 and r12 are
 on the RTL of commit a530374, which HEAD keeps, and on the slice outline of
@@ -83,7 +84,8 @@ commit 26fec3c (20 of 20 parts passed in 56 minutes).
 | slice router markers (sign-off) | none | 5,442, 4,742 of them at macro pin edges (missed) | r10 |
 | slice timing audit (clocks, sdc, constrained, exceptions) | pass | pass | r10 |
 | slice static IR drop | at most 0.6% | 0.733% (VDD), 0.705% (VSS) (missed) | r10 |
-| top static IR drop, bump sources | at most 2.4% | see run r11 | r11 |
+| top static IR drop, bump sources | at most 2.4% | 3.12% (VDD), 4.17% (VSS) (missed) | r11 |
+| top routed setup / hold at SS (sign-off, slices by their views) | 0 or better | -296.2 / -113.8 ps (missed) | r11 |
 | top routed | no violations | 923,921 router violations (missed) | r9 |
 | flat setup, func, SS / FF | 0 or better | -304.9 / -14.4 ps | r12 |
 | flat hold, func, SS / FF | 0 or better | -154.2 / -141.9 ps | r12 |
