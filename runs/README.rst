@@ -109,8 +109,11 @@ and s14), `s15 <s15.rst>`_, `t1 <t1.rst>`_, `t2 <t2.rst>`_, `t3 <t3.rst>`_,
 `t21 <t21.rst>`_ (with t22), `r4 <r4.rst>`_, `r5 <r5.rst>`_ (supply grids, with s19 and t24),
 `t23 <t23.rst>`_ (with t25), `r6 <r6.rst>`_ (the slice's timing audit),
 `r7 <r7.rst>`_, `s20 <s20.rst>`_ (with s21, the taller south band),
-`t27 <t27.rst>`_ (with t28 to t31, the top legalized before repair) and
-`r8 <r8.rst>`_.
+`t27 <t27.rst>`_ (with t28 to t31, the top legalized before repair),
+`r8 <r8.rst>`_, `r9 <r9.rst>`_, `r10 <r10.rst>`_ (the slice's recorded
+sign-off), `r11 <r11.rst>`_ (with r13, the top's timing, IR and
+crossings), `r12 <r12.rst>`_ (flat timing) and `mutants <mutants.rst>`_
+(the survivors of the sign-off mutant runs).
 
 For runs r2 and r3 the slack is given after the clock tree and after
 global route with repair, and hold is the worst after routing repair at
