@@ -144,7 +144,7 @@ that must differ), early sign-off and the floorplan and scan check on each
 placed level, the layout checks (SLVT share, slice utilization, channels,
 free M7 tracks) and the scan shift run through every chain at both levels,
 each with broken copies that must fail, and the four-state reset run (and a
-broken copy of the RTL, which must fail). It takes a little over an hour.
+broken copy of the RTL, which must fail). It takes about an hour.
 
 The rest of the flow is run by hand, as it takes longer than CI allows:
 `make final-slice final-top` builds the clock trees, routing and GDS of
