@@ -149,12 +149,14 @@ $(TOP)/$(1).inputs: $(TOP)/$(3) $(SLICE_ROUTED_VIEWS) FORCE
 $(TOP)/$(1).odb: $(TOP)/$(1).inputs
 	$$(TOP_LATE_ENV) $$(PNR) flow/vrf_top/$(2).tcl > $(TOP)/logs/$(1).log 2>&1
 endef
-$(eval $(call top_late_stage,5_2_route,route,4_cts.odb,flow/vrf_slice/clock_report.tcl))
+$(eval $(call top_late_stage,5_2_route,route,4_cts.odb,flow/vrf_slice/clock_report.tcl flow/vrf_top/balance.tcl \
+  $(PNR_HOOKS)/vrf_top_route_clock.tcl))
 $(eval $(call top_late_stage,final,finish,5_2_route.odb))
 
 TOP_CTS_ARGS := -max_skew 20
 $(TOP)/4_cts.inputs: $(TOP)/3_2_place.odb $(SLICE_ROUTED_VIEWS) FORCE
-	$(call stamp,$(TOP)/3_2_place.odb flow/vrf_top/cts.tcl flow/vrf_slice/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) \
+	$(call stamp,$(TOP)/3_2_place.odb flow/vrf_top/cts.tcl flow/vrf_slice/clock_report.tcl flow/vrf_top/balance.tcl \
+	  $(TOP_FLOW) $(TOP_SDC) \
 	  $(SLICE)/vrf_slice.lef $(SLICE_ROUTED_VIEWS))
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.inputs

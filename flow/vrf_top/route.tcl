@@ -20,18 +20,41 @@ define_scene fast -liberty [concat $fast_libs $macro_libs [list $slice_view_dir/
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
+# settings and steps that only the present router takes are kept with the tools
+proc hook {step} {
+  uplevel #0 [list source $::env(PNR_HOOKS)/vrf_top_$step.tcl]
+}
+
 # global route; clock wires keep to M4 and above, as the tree was estimated on M5
 set_routing_layers -signal $routing_layers -clock M4-M7
 set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 global_route -congestion_report_file $build/5_1_grt.congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
+global_route -start_incremental
+
+# the routes run longer than the tree's estimate, most where they go round the slices and through the north band,
+# and the registers' arrivals spread over 100 ps (run r9): the tree is evened out on the routes before repair
+report_clock_tree clk $build/5_1_grt.tree.txt
+hook route_clock
+estimate_parasitics -global_routing
+# the slices' pins come too early on the routes, against the top's registers: each is put back to its lead as built
+source flow/vrf_top/balance.tcl
+set channel [open $build/4_cts.leads.txt]
+set built_leads [read $channel]
+close $channel
+restore_slice_leads clk slow $built_leads BUFx4_ASAP7_75t_L
+report_clock_tree clk $build/5_1_grt.balanced.txt
 
 # timing repair on routed wires, hold with the scan enable free as after the tree, then the touched nets again
 set hold_margin 6.0
-global_route -start_incremental
 repair_timing -setup
+# hold padding may take the kit's delay cells, each as slow as three or four small buffers in less area; setup
+# repair never takes them
+set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_case_analysis [get_ports $scan_enable]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
 global_route -end_incremental -allow_congestion
