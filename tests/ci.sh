@@ -39,6 +39,16 @@ broken_floorplan() {
       $CHECK checks/floorplan.tcl
 }
 
+# the broken case of the RTL freeze: a copy of the RTL with one line added to the regroup scheduler
+broken_freeze() {
+  rm -rf "$out/freeze_case" && mkdir -p "$out/freeze_case" && cp -r rtl "$out/freeze_case/" &&
+    sed -i -f tests/cases/rtl_freeze_edit.sed "$out/freeze_case/rtl/vrf_regroup.sv" &&
+    ! cmp -s rtl/vrf_regroup.sv "$out/freeze_case/rtl/vrf_regroup.sv" &&
+    checks/rtl_freeze.sh check "$out/freeze_case"
+}
+
+part rtl_freeze pass checks/rtl_freeze.sh check
+part rtl_freeze_broken "fail:RTL FREEZE FAIL: rtl/vrf_regroup.sv differs" broken_freeze
 part signoff_slice pass $SIGNOFF run signoff/vrf_slice.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_slice"
 part signoff_top pass $SIGNOFF run signoff/vrf_top.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_top"
 part flow_slice pass $MAKE grt-slice abstract-slice
