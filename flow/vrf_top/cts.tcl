@@ -32,17 +32,9 @@ set clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-# hold repair with the scan enable free, so that shift paths are mended too
-set hold_margin 6.0
+# setup repair only: hold is mended at global route, once the tree has been evened out on the routes, since the
+# router's tree repair leaves a tree with hold padding as it is
 repair_timing -setup
-# hold padding may take the kit's delay cells, each as slow as three or four small buffers in less area; setup
-# repair never takes them
-set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-unset_case_analysis [get_ports $scan_enable]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
 check_placement
 estimate_parasitics -placement
