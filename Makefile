@@ -167,10 +167,16 @@ $(TOP)/final.inputs: $(SLICE)/final.odb
 
 # extracted parasitics of each routed level, and timing across the hierarchy with each slice by its own netlist
 # and parasitics, in both modes at SS and FF
-$(SLICE)/final.spef: $(SLICE)/final.odb flow/common/extract.tcl
+$(SLICE)/extract.inputs: $(SLICE)/final.odb FORCE
+	$(call stamp,$(SLICE)/final.odb flow/common/extract.tcl $(SLICE_FLOW))
+
+$(SLICE)/final.spef: $(SLICE)/extract.inputs
 	$(SLICE_ENV) $(PNR) flow/common/extract.tcl > $(SLICE)/logs/extract.log 2>&1
 
-$(TOP)/final.spef: $(TOP)/final.odb flow/common/extract.tcl
+$(TOP)/extract.inputs: $(TOP)/final.odb FORCE
+	$(call stamp,$(TOP)/final.odb flow/common/extract.tcl $(TOP_FLOW))
+
+$(TOP)/final.spef: $(TOP)/extract.inputs
 	$(TOP_ENV) $(PNR) flow/common/extract.tcl > $(TOP)/logs/extract.log 2>&1
 
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
