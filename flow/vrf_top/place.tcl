@@ -85,8 +85,18 @@ foreach iterm $pins {
 }
 if {[llength $removed] > 0} { remove_buffers {*}$removed }
 
+# the stages between the two ends of each net run level at a height of their own in the north band: on the straight
+# line they stood over the slices, and legalizing piled them all into the rows just above the slices, where their
+# routes then filled M6
+set slice_box [[$block findInst [lindex $slice_names 0]] getBBox]
+set lane_low [expr {[$slice_box yMax] + $slice_halo * $dbu}]
+set lane_high [expr {[[$block getDieArea] yMax] - 2 * $core_margin * $dbu}]
+set lane_count [expr {[llength $ends] / 2}]
+set lane 0
 set repeaters 0
 foreach {iterm end} $ends {
+  set y_lane [expr {$lane_low + ($lane + 0.5) * ($lane_high - $lane_low) / $lane_count}]
+  incr lane
   # the load end: the slice pin for an input, the port or cell pin for an output
   if {[$iterm isOutputSignal]} {
     set load $end
@@ -108,8 +118,10 @@ foreach {iterm end} $ends {
     } else {
       set load_pin [get_pins [pin_name $load]]
     }
+    set y [expr {$y0 + $share * ($y1 - $y0)}]
+    if {$stage > 0 && $stage < $count - 1} { set y $y_lane }
     insert_buffer -load_pins $load_pin -buffer_cell $repeater \
-      -location [list [expr {($x0 + $share * ($x1 - $x0)) / $dbu}] [expr {($y0 + $share * ($y1 - $y0)) / $dbu}]] \
+      -location [list [expr {($x0 + $share * ($x1 - $x0)) / $dbu}] [expr {$y / $dbu}]] \
       -buffer_name repeater -net_name repeated
     foreach pin [[$load getNet] getITerms] {
       if {[$pin isOutputSignal]} { set inst [$pin getInst] }
@@ -136,6 +148,27 @@ foreach port $test_ports {
     -buffer_name test_port -net_name test_port
 }
 unset_case_analysis [get_ports $test_ports]
+
+# each north-edge data input reaches its register next to its pin, and its delay counts from the registers' mean
+# arrival through the early derate while the register captures through the late one: with about 600 ps of tree
+# that wants some 80 ps of padding at SS. Its port buffer becomes two delay cells here, while the north band still
+# has room for them (hold repair after global routing found the rows there packed)
+set port_hold 0
+foreach port [get_ports $port_hold_ports] {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction==input"]
+  if {[llength $loads] != 1} { continue }
+  set buffer [get_cells -of_objects $loads]
+  if {![string match input* [get_name $buffer]]} { continue }
+  replace_cell $buffer $port_hold_cell
+  set inst [$block findInst [get_name $buffer]]
+  lassign [$inst getLocation] x y
+  set out [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]
+  insert_buffer -net $out -buffer_cell $port_hold_cell -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name port_hold -net_name port_hold
+  incr port_hold
+}
+set_dont_touch [get_cells {input* port_hold*} -filter "ref_name==$port_hold_cell"]
+puts "north inputs with two delay cells: $port_hold"
 
 # the repeaters stand on straight lines over the slices until they are legalized
 detailed_placement

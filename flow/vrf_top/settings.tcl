@@ -10,7 +10,7 @@ set tap_cell TAPCELL_ASAP7_75t_L
 
 # floorplan: the west column, four slices along the south edge, the north band; the outline is twice as wide as
 # it is tall
-set west_column 46.656
+set west_column 84.672
 set slice_channel 10.476
 set south_strip 6.48
 set north_band 53.73
@@ -41,6 +41,9 @@ set west_groups {
   {apb_* pclk presetn} 0.25
 }
 set north_centre_ports {ld_*}
+# north data inputs whose port buffers are delay cells, and the cell
+set port_hold_ports {wb_data* wb_map* wb_mask* wb_dst* ld_data* ld_mask* ld_warp* ld_dst*}
+set port_hold_cell HB4xp67_ASAP7_75t_L
 set north_centre_span 120.0
 set clock_ports {clk rst_n}
 set slice_north_buses {wb_valid wr_valid 1 wb_data wr_data 1024 wb_mask wr_mask 32 wb_map wr_map 144 wb_dst wr_dst 5}
