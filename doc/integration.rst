@@ -17,7 +17,7 @@ Outline and pins
 The block is a 2:1 rectangle of 693.36 x 346.68 um with its long edges
 north and south. The four slices (139.86 x 286.47 um each) stand in a row
 along the south edge, west to east, with channels of 10.476 um between
-them. A west column of 46.656 um holds dispatch, the reconvergence stack,
+them. A west column of 84.672 um holds dispatch, the reconvergence stack,
 the APB registers and the synchronizers, a north band of 53.73 um holds the
 load and writeback registers, and a south strip of 6.48 um holds the
 operand port buffers. The outline follows the slice until the slice is

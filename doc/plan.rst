@@ -145,7 +145,7 @@ The block is a 2:1 rectangle, long edges north and south, first estimated at
 * Four slices of 139.86 x 286.47 um stand in a row along the south edge,
   west to east, with plain channels of 10.476 um between them for straps
   and routing only.
-* A west column 46.656 um wide holds dispatch, the reconvergence stack
+* A west column 84.672 um wide holds dispatch, the reconvergence stack
   with its two macros, APB and the synchronizers, next to the ``op_``,
   ``br_`` and ``apb_`` pins.
 * A north band 53.73 um tall carries the ``ld_`` register under the
@@ -157,8 +157,11 @@ The block is a 2:1 rectangle, long edges north and south, first estimated at
   line with the slice pin that drives it.
 
 The height closes as 6.48 + 286.47 + 53.73 = 346.68 um, and the width as
-twice that, 46.656 + 4 x 139.86 + 3 x 10.476 + 55.836 = 693.36 um, the last
-term being the east margin. The north band is taller than the first
+twice that, 84.672 + 4 x 139.86 + 3 x 10.476 + 17.82 = 693.36 um, the last
+term being the east margin. The west column was first 46.656 um wide, with
+an east margin of 55.836 um that no placement used; its logic then left the
+router about 21,800 violations there, and the wider column about 1,400
+(runs record, runs r14 and r18). The north band is taller than the first
 estimate of 40 um because its horizontal routes (the load broadcast, the
 dispatch buses and the band's own logic, about 2,000 at the channels
 between the first three slices) fill 72% of the M4 tracks at this height

@@ -83,6 +83,12 @@ r4     global route  -292.3 / -1,412.1  -48.1 / -385.2      -98.9     38,647 edg
 r7     route         -63.7 / -136.8     -11.9 / -57.3       0.1       33%, 85 edges    n/a      n/a
 r8     route, GDS    -94.3 / -100.9     -45.2 / -99.1       0.7       0 edges          95,453   13,518
 r9     route, GDS    -284.5 / -467.9    -27.0 / -509.5      -102.6    210,874 edges    113,859  15,854
+r14    route, GDS    -284.5 / -355.2    -27.0 / -121.1      -115.3    1 edge           87,095   13,724
+r16    route         n/a / -480.4       n/a                 -34.6     not read         106,606  n/a
+r18    route         -121.3 / -379.1    -10.0 / -122.3      -114.5    0 edges          105,608  n/a
+r19    route         -111.8 / -303.5    -8.1 / -282.8       -13.8     0 edges          103,566  n/a
+r20    clock tree    -301.1             -32.4               n/a       not routed       n/a      n/a
+r21    route, GDS    -166.7 / -304.9    -20.7 / -243.0      -130.6    0 edges          95,599   14,746
 =====  ============  =================  ==================  ========  ===============  =======  ==========
 
 Run t3's overflow is that of its first global route pass; the run was
@@ -96,6 +102,14 @@ eight router threads a run) and gave the figures of runs s15 and t9 again:
 slice placed +16.4 ps, select loop 275.8 ps in hand, global route -33.2 ps
 with 2,977 gcell edges short; top placed -114.1 ps, global route -269.8 ps,
 no gcell edge short.
+
+A second rebuild, on a replaced machine: ``make -j2 final-top
+build/vrf_slice/final.png`` on commit 2bf26b3, from an empty build folder,
+ran synthesis to the routed GDS of both levels in 22 minutes of wall time,
+eight router threads a run, and gave run r8's slice (5,541 router
+violations) and run r14's top again: -284.5 ps after the tree, -355.2 ps
+and a worst hold of -115.3 ps at global route, 87,095 cells and 28,003
+router violations. Its top is the layout of run r17.
 
 Records: `s1 <s1.rst>`_, `s2 <s2.rst>`_, `s3 <s3.rst>`_, `s4 <s4.rst>`_,
 `s5 <s5.rst>`_, `s6 <s6.rst>`_, `s7 <s7.rst>`_, `s8 <s8.rst>`_,
@@ -112,12 +126,19 @@ and s14), `s15 <s15.rst>`_, `t1 <t1.rst>`_, `t2 <t2.rst>`_, `t3 <t3.rst>`_,
 `t27 <t27.rst>`_ (with t28 to t31, the top legalized before repair),
 `r8 <r8.rst>`_, `r9 <r9.rst>`_, `r10 <r10.rst>`_ (the slice's recorded
 sign-off), `r11 <r11.rst>`_ (with r13, the top's timing, IR and
-crossings), `r12 <r12.rst>`_ (flat timing) and `mutants <mutants.rst>`_
+crossings), `r12 <r12.rst>`_ (flat timing), `r14 <r14.rst>`_ (the top's tree evened out at global route),
+`r15 <r15.rst>`_ (the top's first whole sign-off, cut off), `r16 <r16.rst>`_ (a wider west column, trial),
+`r17 <r17.rst>`_ (the top's whole sign-off on a rebuilt machine, cut off),
+`r18 <r18.rst>`_ (with r19 to r21, room in the west column and the north
+band) and `mutants <mutants.rst>`_
 (the survivors of the sign-off mutant runs).
 
 For runs r2 and r3 the slack is given after the clock tree and after
 global route with repair, and hold is the worst after routing repair at
-the fast corner. Run r2 left 223,432 router markers and run r3 1,175. Run
+the fast corner. From run r14 on, the top's slack is given after the tree
+and at global route, hold is the worst at global route, and cells and
+area are counted at global route. Run r14 left 28,003 router violations,
+r18 20,922, r19 19,842 and r21 2,160. Run r2 left 223,432 router markers and run r3 1,175. Run
 r4 was stopped in detailed routing; its figures are after the tree and
 after global route with repair.
 
@@ -162,8 +183,9 @@ Outline
 -------
 
 The block is a 2:1 rectangle of 693.36 x 346.68 um: a west column of
-46.656 um, four slices of 139.86 x 286.47 um with channels of 10.476 um and
-an east margin of 55.836 um, and a south strip of 6.48 um under the slices
+84.672 um (46.656 um up to run r17), four slices of 139.86 x 286.47 um with
+channels of 10.476 um and an east margin of 17.82 um (55.836 um up to run
+r17), and a south strip of 6.48 um under the slices
 and a north band of 53.73 um over them. The slice had the core of run s9
 (35,858.4 um2, cells and macros at 56% with the scan flops counted) in
 957 rows of 2,570 sites until run s21 gave its south band 100 more rows
