@@ -166,7 +166,7 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.inputs
 $(TOP)/final.inputs: $(SLICE)/final.odb
 
 # extracted parasitics of each routed level, and timing across the hierarchy with each slice by its own netlist
-# and parasitics, in both modes at SS and FF
+# and parasitics, in both modes at SS and FF, and the far slice's dispatch path (R9) at SS
 $(SLICE)/extract.inputs: $(SLICE)/final.odb FORCE
 	$(call stamp,$(SLICE)/final.odb flow/common/extract.tcl $(SLICE_FLOW))
 
@@ -186,7 +186,9 @@ flat-timing: $(SLICE)/final.spef $(TOP)/final.spef checks/flat_timing.tcl
 	  MODE=$${run%_*} CORNER=$${run#*_} TOP=$(TOP) SLICE=$(SLICE) $(PNR) checks/flat_timing.tcl \
 	    > build/flat/$$run.log 2>&1 || status=1; \
 	  grep -h "^FLAT TIMING" build/flat/$$run.log || { echo "flat timing $$run gave no result"; status=1; }; \
-	done; exit $$status
+	done; \
+	grep -h "^R9 FAR-SLICE DISPATCH" build/flat/func_SS.log || { echo "flat timing func_SS gave no R9 result"; status=1; }; \
+	exit $$status
 
 # pictures: the grid by the router's viewer, placements with cells coloured by unit
 TOP_COLOURS := u_stack=e6194b u_dispatch=3cb44b u_scatter=4363d8 u_regs=f58231 u_core_reset=ffe119

@@ -117,8 +117,13 @@ First review
        send register after the dispatch decision and was not taken, as it
        moved E1 to E0 + 2; from run t23 the decision is made between E0
        and E1 from registered compares, and the slice takes ``op_valid``
-       and ``op_mask`` later than ``op_data``. The 16-lane elaboration is
-       not built: ``LANES`` is 32 (see the plan), so its latency test is
+       and ``op_mask`` later than ``op_data``. ``make flat-timing`` reports
+       the worst path through the far slice's ``op_valid``, ``op_data`` and
+       ``op_mask`` pins at SS: on run r21's layout (run r22) it misses by
+       162.0 ps, from a stack probe register through the decision and six
+       BUFx12f repeaters (about 390 ps) and the slice's own hold padding
+       at its input (73 ps) into ``u_regroup.loaded_nonempty`` (open). The 16-lane elaboration is not
+       built: ``LANES`` is 32 (see the plan), so its latency test is
        open.
    * - R10
      - medium
