@@ -171,6 +171,14 @@ they became wider and shorter than first estimated. Their south band was
 then made 27 um taller for the read crossbars (see below), which leaves
 53% placed. The derivation is in the runs record.
 
+The RTL was frozen at commit a148f0c, whose RTL is that of commit a530374,
+on this outline: the block 693.36 x 346.68 um (240,374 um2), an aspect of
+2.000:1 with the long edges north and south; each slice 139.86 x
+286.47 um (40,066 um2) on a core of 39,606 um2, which its cells and macros
+fill to 53.4% placed and 57.1% routed, the same in all four slices, as
+they are one hardened layout. These are the layout checks' figures on run
+r8's slice and run r21's top, rebuilt from commit 6e6a489.
+
 Inside a slice the data flows north to south. A north band of about 62.5 um
 holds the ``op_`` and ``wr_`` input registers, the write crossbar and the
 regroup scheduler, which takes a 38 um strip under the north edge, clear of
