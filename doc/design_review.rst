@@ -137,7 +137,9 @@ First review
        4.24% (VSS) on r3's layout with the corrected grid, and 0.88% at
        the slice. On the committed grids and their own routed layouts the
        slice reads 0.733% and 0.705% (run r10) and the top 3.12% and 4.17%
-       (run r11), both still over their shares (open)
+       (run r11), both still over their shares. On run r21's layout the
+       top reads 2.02% on VDD, within its share, and 3.36% on VSS, both
+       worst at the stack macros on the west edge (run r22; open)
    * - R11
      - medium
      - A slice north band of 125 x 30 um with about 2,500 scan flops and
