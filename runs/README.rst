@@ -111,6 +111,12 @@ violations) and run r14's top again: -284.5 ps after the tree, -355.2 ps
 and a worst hold of -115.3 ps at global route, 87,095 cells and 28,003
 router violations. Its top is the layout of run r17.
 
+A third rebuild, on another replaced machine: the same command on commit
+6e6a489 ran in 70 minutes and gave run r21's figures again at each stage
+read (placed -61.5 ps, -166.7 ps after the tree, -304.9 ps and a worst
+hold of -130.6 ps at global route, 2,160 router violations). Its top is
+the layout of run r22.
+
 Records: `s1 <s1.rst>`_, `s2 <s2.rst>`_, `s3 <s3.rst>`_, `s4 <s4.rst>`_,
 `s5 <s5.rst>`_, `s6 <s6.rst>`_, `s7 <s7.rst>`_, `s8 <s8.rst>`_,
 `s9 <s9.rst>`_, `s10 <s10.rst>`_ (with s11), `s12 <s12.rst>`_ (with s13
@@ -130,7 +136,8 @@ crossings), `r12 <r12.rst>`_ (flat timing), `r14 <r14.rst>`_ (the top's tree eve
 `r15 <r15.rst>`_ (the top's first whole sign-off, cut off), `r16 <r16.rst>`_ (a wider west column, trial),
 `r17 <r17.rst>`_ (the top's whole sign-off on a rebuilt machine, cut off),
 `r18 <r18.rst>`_ (with r19 to r21, room in the west column and the north
-band) and `mutants <mutants.rst>`_
+band), `r22 <r22.rst>`_ (the top's sign-off on run r21's layout, with flat
+timing) and `mutants <mutants.rst>`_
 (the survivors of the sign-off mutant runs).
 
 For runs r2 and r3 the slack is given after the clock tree and after

@@ -40,19 +40,48 @@ buffered their nets round a slice before the last legalization moved the
 cells back. Legalizing after global placement and after the repeaters, and
 holding the `op_` nets to the slices on M6 and M7, takes the top's placed
 worst slack to -40.1 ps with every `op_` end met (run t29, against
--329.9 ps in run t24). Through the tree and routing (run r9) the top's
-register clock arrivals spread from 16 to 112 ps at global route, hold
-repair added about 40,000 buffers, the south strip ran out of tracks and
-the route ended with 923,921 router violations. Flat timing of the two
-routed levels reads -304.9 ps of setup and -154.2 ps of hold at SS
-(run r12). The top has not had a whole sign-off run on this outline; run
-r11 judged its timing, power and IR drop alone (setup -296.2 ps and hold
--113.8 ps at SS, IR drop 3.12% and 4.17% against 2.4%).
+-329.9 ps in run t24). Through the tree and routing, the routes run longer
+than the tree's estimate round the slices and through the north band, and
+the registers' clock arrivals spread from 16 to about 105 ps at global
+route. Run r9 then added about 40,000 hold buffers and ended with 923,921
+router violations. The route stage now evens the tree out on the global
+routes (50 ps of spread) and puts each slice's clock pin back to the lead
+that the tree built (run r14: 28,003 violations, 21,756 of them in the
+crowded west column). The flow of this commit widens the west column from
+46.656 to 84.672 um within the same die, holds the slices' scan input nets
+to M6 and M7, gives the north data inputs delay cells as port buffers and
+spreads the repeater stages over the north band's height (runs r18 to
+r21): the top routes with 2,160 router violations left, most of them at
+the stack macros' pin edge, where the kit's abstract puts each M4 pin
+0.024 um from the end of a supply rail, as in the slice.
 
-The figures below name their runs. Runs s21, r8, r10, t29, r9 and r12 are
-on the RTL of commit a530374, which HEAD keeps, and on the slice outline of
-commit 9239377; the CI figures are those of `make ci` on a clean clone of
-commit 26fec3c (20 of 20 parts passed in 56 minutes).
+Run r22 is the top's whole sign-off on that layout, rebuilt from the
+committed files. By the time of this commit it had passed 13
+checks (lock, size, structure, design, equivalence, bench, coverage, rtl,
+placement, gate-level simulation, mutants, grid and corners) and had left
+slack, electrical and parasitics open; its timing audit was still running,
+and it had not yet reported crossings, power, routing, drc, lvs, ir, levels
+or the record. Runs of single checks on the same layout read 35 shorts and
+one open net in lvs (run r17, on run r14's layout: 348 shorts), and 2.02%
+of drop on VDD, within the top's 2.4%, and 3.36% on VSS, both worst at the
+stack macros on the west edge (run r11: 3.12% and 4.17%). Setup misses by
+294.4 ps at SS on the scan path from a west-edge `scan_in` port to the far
+slice's chain, and hold by 90.7 ps, on scan hops into the load scatter's
+registers; the runs record has the lines.
+
+Flat timing of both routed levels on that layout (run r22) reads -303.0 ps
+of setup at SS and -65.6 ps at FF, both on the scan path from a west-edge
+`scan_in` port to the far slice's chain (the specification's 40% scan
+budget leaves 508 ps for 660 um and the slice's own input logic), and
+-96.6 ps of hold, on scan hops into the load scatter's registers. The far
+slice's dispatch path (design review R9) misses by 162.0 ps.
+
+The figures below name their runs. Runs s21, r8, r10, t29 and r9 to r22 are
+on the RTL of commit a530374, which the RTL freeze (commit a148f0c) keeps,
+and on the slice outline of commit 9239377. Runs r21 and r22 are the
+layout of commit 6e6a489, which HEAD keeps; the CI figures are those of
+`make ci` on a clean clone of commit b468468 (22 of 22 parts passed in
+50 minutes, beside a sign-off run).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -60,11 +89,11 @@ commit 26fec3c (20 of 20 parts passed in 56 minutes).
 | one warp alone, ops per cycle (R3) | 1.0 | 1.0 | r10 bench `test=window` |
 | operand latency without conflicts | at most 5 cycles | 4 | r10 bench |
 | bench runs passing (Verilator, sign-off) | all | 13 of 13 (slice), 14 of 14 (top) | r10; CI |
-| bench on the routed netlist (gatesim) | all | 20 of 20 items (slice) | r10 |
+| bench on the routed netlist (gatesim) | all | 20 of 20 items (slice), 20 of 20 (top) | r10, r22 |
 | mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 and 16 of 20; slice 30 of 30 and 18 of 20 | CI; runs record, mutants |
 | coverage of lines and branches | 90% | 100% at both levels | runs record, mutants; r10 |
 | layout netlist equal to the RTL | proven | slice and top proven at global route | CI |
-| final netlist equal to the synthesized one (sign-off equiv, rtl) | proven | slice proven | r10 |
+| final netlist equal to the synthesized one (sign-off equiv, rtl) | proven | slice proven; top proven with `scan_en` at 0, `scan_out` not compared | r10, r22 |
 | slice cells at synthesis (`LANES` = 32) | estimate 70,000 | 68,635 first (71b274e), 64,108 at s12 | s1, s12 |
 | top's own cells at synthesis | estimate 30,000 | 41,922 first (d6d1754), 45,313 at t8 | t1, t8 |
 | cells as placed, four slices and top | estimate 310,000 | 403,035 (4 x 80,551 + 80,831) | s21, t29 |
@@ -84,35 +113,48 @@ commit 26fec3c (20 of 20 parts passed in 56 minutes).
 | slice router markers (sign-off) | none | 5,442, 4,742 of them at macro pin edges (missed) | r10 |
 | slice timing audit (clocks, sdc, constrained, exceptions) | pass | pass | r10 |
 | slice static IR drop | at most 0.6% | 0.733% (VDD), 0.705% (VSS) (missed) | r10 |
-| top static IR drop, bump sources | at most 2.4% | 3.12% (VDD), 4.17% (VSS) (missed) | r11 |
-| top routed setup / hold at SS (sign-off, slices by their views) | 0 or better | -296.2 / -113.8 ps (missed) | r11 |
-| top routed | no violations | 923,921 router violations (missed) | r9 |
-| flat setup, func, SS / FF | 0 or better | -304.9 / -14.4 ps | r12 |
-| flat hold, func, SS / FF | 0 or better | -154.2 / -141.9 ps | r12 |
-| scan chains, shift run | every chain returns its pattern | 32 of 32 (slice), 160 of 160 (top) | `tests/scan/run.sh`, CI |
+| top static IR drop, bump sources | at most 2.4% | 2.02% (VDD), 3.36% (VSS) (missed) | r22 |
+| top routed setup / hold at SS (sign-off, slices by their views) | 0 or better | -294.4 / -90.7 ps (missed) | r22 |
+| top routed setup / hold at FF (sign-off) | 0 or better | -60.4 / -57.5 ps (missed) | r22 |
+| top LVS (sign-off) | clean | 35 shorts, 1 open (missed) | r22 |
+| top routed | no violations | 2,160 router violations (missed) | r21, r22 |
+| flat setup, func, SS / FF | 0 or better | -303.0 / -65.6 ps (missed) | r22 |
+| flat hold, func, SS / FF | 0 or better | -96.6 / -53.1 ps (missed) | r22 |
+| far slice's dispatch path (R9), flat, SS | 0 or better | -162.0 ps (missed) | r22 |
+| scan chains, shift run | every chain returns its pattern | 32 of 32 (slice), 160 of 160 (top) | `tests/scan/run.sh`, CI, r22 |
+| RTL freeze | declared, checked | commit a148f0c, 20 files by their hashes | CI |
 
 Closed: the interface and plan, the reference model and the
 self-checking bench, the full RTL at 32 lanes, constraints in both modes at
 both levels with early sign-off passing on the placed databases, the 2:1
 outline, placed timing within 5% of the period at both levels, global route
-of the slice with no short edge, scan chains stitched at both levels and a
-shift simulation through every chain, clock trees at both levels,
+of both levels with no short edge, scan chains stitched at both levels and
+a shift simulation through every chain, clock trees at both levels,
 equivalence of the layout netlists with the RTL, the four-state reset run,
 the layout checks (floorplan and scan targets, SLVT share, slice
 utilization, channels, free M7 tracks), each of which fails on a broken
-copy in `make ci`, and timing views of the routed slice written one corner
-a session for the top's tree.
+copy in `make ci`, timing views of the routed slice written one corner a
+session for the top's tree, detailed routing and the GDS of both levels,
+flat timing of the two routed levels with the far slice's dispatch path,
+and the RTL freeze at commit a148f0c (the outline at freeze is in the plan,
+*Floorplan*), which `make ci` checks and which a copy with one line added
+fails.
 
 Open:
 
 - the slice's router markers at the macro pins, which the kit's macro
   abstract forces, and its 700 other markers, its setup at SS and its IR
   drop (run r10);
-- the top's clock tree, whose spread grows sevenfold at global route and
-  sets off hold repair on every port, and with it the top's route (run r9);
-- a whole sign-off of the top, its timing audit and its IR drop on a clean
-  route;
-- the RTL freeze, which waits for the routes above;
+- the top's 2,160 router violations, most at the stack macros' pin edge
+  for the same reason, with the DRC and LVS findings that follow them
+  (runs r21, r22);
+- the top's setup, on the scan path from the west edge to the far slice and
+  on the far slice's dispatch path (R9), and its hold, on scan hops and
+  north inputs (run r22);
+- the rest of the top's whole sign-off (run r22): its timing audit
+  (clocks, sdc, constrained, exceptions), the deck's drc, the router
+  check, power and the record; the drop on VSS (3.36% against 2.4%), the
+  slew at the load scatter's clock gates and one open net;
 - the R9 test at 16 lanes, which is not built;
 - mutant survivors that no port-level test can reach, each with its reason
   in the runs record (mutants).
@@ -142,9 +184,10 @@ both levels, the flow at full size through global route at both levels,
 equivalence of both levels' layout netlists with the RTL (and a broken copy
 that must differ), early sign-off and the floorplan and scan check on each
 placed level, the layout checks (SLVT share, slice utilization, channels,
-free M7 tracks) and the scan shift run through every chain at both levels,
-each with broken copies that must fail, and the four-state reset run (and a
-broken copy of the RTL, which must fail). It takes about an hour.
+free M7 tracks), the scan shift run through every chain at both levels and
+the RTL freeze, each with broken copies that must fail, and the four-state
+reset run (and a broken copy of the RTL, which must fail). It takes about
+half an hour on 15 cores.
 
 The rest of the flow is run by hand, as it takes longer than CI allows:
 `make final-slice final-top` builds the clock trees, routing and GDS of
