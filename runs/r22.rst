@@ -113,7 +113,13 @@ ir            open, 1 of 2 items (2,894 s): VDD 2.02% (14.1 mV at
               VSS 3.36% (23.5 mV at ``u_stack.u_stack_sram1``, (4.72,
               227.184) um). Run r11 read 3.12% and 4.17%, worst at the
               slices' pins
-routing, drc  still running when this record was written
+routing       open, 3 of 32 items (8,602 s): 1,419 rule violations and
+              the open net ``net24``; 857 of the violations lie on M4 at
+              the stack macros' pin edge (x = 8.861 um, the supply rails
+              of the macro's abstract against the pin nets), 561 in the
+              north band at the load-return pins (x about 350 to 400 um:
+              cut spacing on V3 to V6, end-of-line keep-out on M2 to M5)
+drc           still running when this record was written
 ============  ==============================================================
 
 ``tests/layout_checks.sh vrf_top`` on the final DEF: channels 10.476 um

@@ -62,7 +62,9 @@ placement, gate-level simulation, mutants, grid and corners) and had left
 slack, electrical and parasitics open; its timing audit was still running,
 and it had not yet reported crossings, power, routing, drc, lvs, ir, levels
 or the record. Runs of single checks on the same layout read 35 shorts and
-one open net in lvs (run r17, on run r14's layout: 348 shorts), and 2.02%
+one open net in lvs (run r17, on run r14's layout: 348 shorts), 1,419
+rule violations in the router check, 857 of them at the stack macros' pin
+edge and 561 at the load-return pins, and 2.02%
 of drop on VDD, within the top's 2.4%, and 3.36% on VSS, both worst at the
 stack macros on the west edge (run r11: 3.12% and 4.17%). Setup misses by
 294.4 ps at SS on the scan path from a west-edge `scan_in` port to the far
@@ -117,7 +119,7 @@ layout of commit 6e6a489, which HEAD keeps; the CI figures are those of
 | top routed setup / hold at SS (sign-off, slices by their views) | 0 or better | -294.4 / -90.7 ps (missed) | r22 |
 | top routed setup / hold at FF (sign-off) | 0 or better | -60.4 / -57.5 ps (missed) | r22 |
 | top LVS (sign-off) | clean | 35 shorts, 1 open (missed) | r22 |
-| top routed | no violations | 2,160 router violations (missed) | r21, r22 |
+| top routed | no violations | 2,160 router violations; sign-off's check 1,419 and 1 open (missed) | r21, r22 |
 | flat setup, func, SS / FF | 0 or better | -303.0 / -65.6 ps (missed) | r22 |
 | flat hold, func, SS / FF | 0 or better | -96.6 / -53.1 ps (missed) | r22 |
 | far slice's dispatch path (R9), flat, SS | 0 or better | -162.0 ps (missed) | r22 |
@@ -152,8 +154,8 @@ Open:
   on the far slice's dispatch path (R9), and its hold, on scan hops and
   north inputs (run r22);
 - the rest of the top's whole sign-off (run r22): its timing audit
-  (clocks, sdc, constrained, exceptions), the deck's drc, the router
-  check, power and the record; the drop on VSS (3.36% against 2.4%), the
+  (clocks, sdc, constrained, exceptions), the deck's drc, crossings,
+  power, levels and the record; the drop on VSS (3.36% against 2.4%), the
   slew at the load scatter's clock gates and one open net;
 - the R9 test at 16 lanes, which is not built;
 - mutant survivors that no port-level test can reach, each with its reason
