@@ -179,6 +179,14 @@ fill to 53.4% placed and 57.1% routed, the same in all four slices, as
 they are one hardened layout. These are the layout checks' figures on run
 r8's slice and run r21's top, rebuilt from commit 6e6a489.
 
+After the freeze one change was made to the RTL, and the freeze list was
+written again with it: the select loop's ``ready``, ``lead`` and
+``in_group`` nets carry a keep attribute, so that they stay named nets in
+the slice's netlist. The starvation guard is taken as an ECO on the routed
+slice, and its term joins the loop at exactly these nets. Synthesis then
+gave 35 more cells in a slice (63,418 against 63,383) and the same
+estimated miss of 19 ps.
+
 Inside a slice the data flows north to south. A north band of about 62.5 um
 holds the ``op_`` and ``wr_`` input registers, the write crossbar and the
 regroup scheduler, which takes a 38 um strip under the north edge, clear of

@@ -79,7 +79,9 @@ module vrf_regroup
   logic [DEPTH-1:0] tail [WARPS];
   logic [DEPTH-1:0] occupied [WARPS];
   logic [DEPTH-1:0] next_slot [WARPS];
-  logic [WARPS-1:0] ready;
+  // ready, lead and in_group stay named nets in the netlist, where a change to the select rule on the
+  // routed database joins the loop
+  (* keep *) logic [WARPS-1:0] ready;
   logic [WARPS-1:0] ready_kept;
   logic [WARPS-1:0] loaded;
   logic loaded_nonempty;
@@ -105,8 +107,8 @@ module vrf_regroup
   logic [WARPS-1:0] load_next;
   logic [WARPS-1:0] kept_next;
 
-  logic [WARPS-1:0] lead;
-  logic [WARPS-1:0] in_group;
+  (* keep *) logic [WARPS-1:0] lead;
+  (* keep *) logic [WARPS-1:0] in_group;
   logic [WARPS-1:0] overlap [WARPS];
   logic [WARPS-1:0] complete;
   logic [WARPS-1:0] retire;
