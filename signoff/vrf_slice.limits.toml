@@ -27,3 +27,8 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_warp_ops_per_cycle"
 min = 1.0
+
+# outline at rtl freeze: 139.86 x 286.47 um
+[[goal]]
+figure = "die_area_um2"
+max = 40066

@@ -111,3 +111,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_warp_ops_per_cycle"
 min = 1.0
+
+# outline at rtl freeze: 693.36 x 346.68 um, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 240375
