@@ -45,7 +45,9 @@ set_input_delay {*}$outside -max 470 [get_ports op_data]
 # ahead of the same wire, and the mask select behind that decision adds its fanout and mux
 set_input_delay {*}$outside -max 600 [get_ports op_valid]
 set_input_delay {*}$outside -max 640 [get_ports op_mask]
-set_input_delay {*}$outside -min 0 [get_ports {op_valid op_data op_mask}]
+# the dispatch register's clock-to-output and the repeated wire to the nearest slice take about 109 ps at FF;
+# 75 ps leaves the rest to the top's skew against the slice's registers, which the top's flat hold check proves
+set_input_delay {*}$outside -min 75 [get_ports {op_valid op_data op_mask}]
 # back over about 450 um to the credit counters in the west column
 set_output_delay {*}$outside -max 450 [get_ports op_done]
 set_output_delay {*}$outside -min 0 [get_ports op_done]

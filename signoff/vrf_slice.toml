@@ -33,7 +33,7 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [[timing.port]]
 name = ["op_*"]
 modes = ["func"]
-input_ns = [0.0, 0.470]
+input_ns = [0.075, 0.470]
 output_ns = [0.0, 0.450]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0

@@ -53,6 +53,10 @@ set macro_top [expr {$row_y + $levels * $macro_height}]
 puts [format "macro row %.3f to %.3f um in x, %.3f to %.3f um in y" \
   $row_x [expr {$row_x + $row_width}] $row_y $macro_top]
 
+# no via on a macro pin: 0.1 um inside the pin edge and 0.3 um out
+source flow/common/macro_access.tcl
+block_macro_pin_vias $macros 0.1 0.3
+
 # regroup scheduler in a strip under the north edge across the band; the write crossbar and the write
 # registers take the rest of the band below it, where the crossbar's wires cross the centre line
 set core_x1 [expr {[$core xMax] / double($dbu)}]
