@@ -215,3 +215,4 @@ $(SLICE)/3_2_place.png $(SLICE)/4_grt.png: $(SLICE)/%.png: $(SLICE)/%.odb flow/c
 FORCE:
 
 include tools/equiv.mk
+include checks/eco_count.mk
