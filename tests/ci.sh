@@ -47,6 +47,20 @@ broken_freeze() {
     checks/rtl_freeze.sh check "$out/freeze_case"
 }
 
+# the broken cases of the ECO cell count: copies of the placed slice, as CI routes no slice, with more cells moved
+# than the limit allows, with no components, and cut off inside its components
+broken_eco() {
+  local edit=tests/cases/$1.sed base=build/vrf_slice/3_2_place.def copy=$out/$1.def
+  sed -f "$edit" "$base" > "$copy" && ! cmp -s "$base" "$copy" &&
+    $MAKE eco-count BASE_DEF="$base" ECO_DEF="$copy"
+}
+
+# the ECO cell count on an ECO layout that is missing
+missing_eco() {
+  rm -f "$out/eco_missing.def" &&
+    $MAKE eco-count BASE_DEF=build/vrf_slice/3_2_place.def ECO_DEF="$out/eco_missing.def"
+}
+
 part rtl_freeze pass checks/rtl_freeze.sh check
 part rtl_freeze_broken "fail:RTL FREEZE FAIL: rtl/vrf_regroup.sv differs" broken_freeze
 part signoff_slice pass $SIGNOFF run signoff/vrf_slice.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_slice"
@@ -68,6 +82,11 @@ part floorplan_broken "fail:macros in a wrong orientation" broken_floorplan
 part layout_slice pass tests/layout_checks.sh vrf_slice build/vrf_slice/3_2_place.def
 part layout_top pass tests/layout_checks.sh vrf_top build/vrf_top/3_2_place.def
 part layout_broken pass tests/layout_checks.sh cases
+part eco_count pass $MAKE eco-count BASE_DEF=build/vrf_slice/3_2_place.def ECO_DEF=build/vrf_slice/3_2_place.def
+part eco_count_broken "fail:over the limit of 250" broken_eco eco_moved_ao22
+part eco_count_empty "fail:empty COMPONENTS section" broken_eco eco_components_empty
+part eco_count_cut "fail:COMPONENTS section not closed" broken_eco eco_def_cut
+part eco_count_missing "fail:eco_missing.def: No such file or directory" missing_eco
 part scan_slice pass tests/scan/run.sh vrf_slice "$out/scan_slice"
 part scan_top pass tests/scan/run.sh vrf_top "$out/scan_top"
 part scan_broken "fail:SCAN FAIL chain 5" tests/scan/run.sh vrf_slice "$out/scan_broken" tests/cases/scan_swap_inputs.sed
