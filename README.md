@@ -186,10 +186,11 @@ both levels, the flow at full size through global route at both levels,
 equivalence of both levels' layout netlists with the RTL (and a broken copy
 that must differ), early sign-off and the floorplan and scan check on each
 placed level, the layout checks (SLVT share, slice utilization, channels,
-free M7 tracks), the scan shift run through every chain at both levels and
-the RTL freeze, each with broken copies that must fail, and the four-state
-reset run (and a broken copy of the RTL, which must fail). It takes about
-half an hour on 15 cores.
+free M7 tracks), the scan shift run through every chain at both levels,
+the RTL freeze and the ECO cell count, each with broken copies that must
+fail, and the four-state reset run (and a broken copy of the RTL, which
+must fail). It takes about half an hour on 15 cores. As CI routes no
+slice, the ECO cell count is tested on copies of the placed slice.
 
 The rest of the flow is run by hand, as it takes longer than CI allows:
 `make final-slice final-top` builds the clock trees, routing and GDS of
@@ -197,3 +198,12 @@ both levels (the top's tree and later stages wait for the routed slice's
 timing views), `make flat-timing` times the hierarchy flat, and
 `signoff run signoff/vrf_slice.toml` and `signoff run signoff/vrf_top.toml`
 judge the routed levels, one at a time.
+
+The starvation-guard ECO may add, remove, resize or move at most 250 cells
+of the routed slice (`ECO_LIMIT`). `make eco-count ECO_DEF=ECO.def`
+compares the ECO's DEF with the routed slice (`BASE_DEF`, by default
+`build/vrf_slice/final.def`) and fails above that limit. Fill, decap and
+tap cells (masters `FILLER*`, `DECAP*`, `TAPCELL*`) are not counted, and
+a cell that is resized and moved counts once. A DEF that is missing, cut
+short, not understood or without components stops the count with exit
+code 2.
