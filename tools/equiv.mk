@@ -1,16 +1,15 @@
-# equivalence of each level's last layout netlist with its RTL, included after the level variables of the Makefile
+# equivalence of each level's routed netlist with its RTL, included after the level variables of the Makefile
 .PHONY: equiv-slice equiv-top equiv-case-slice equiv-case-top
 
 EQUIV_DIR ?= build/equiv
-EQUIV_SLICE_DB ?= $(SLICE)/4_grt.odb
-EQUIV_TOP_DB ?= $(TOP)/4_grt.odb
+EQUIV_SLICE_NETLIST ?= $(SLICE)/final.v
+EQUIV_TOP_NETLIST ?= $(TOP)/final.v
 EQUIV_CASE ?= tests/cases/equiv_xor_inverted.sed
 EQUIV_BUDGET ?= 1800
 EQUIV_THREADS := 4
 
 EQUIV_SYNTH = gatesyn tools/equiv/stages.tcl threads=$(EQUIV_THREADS)
 EQUIV_REF = gatesyn ref --threads $(EQUIV_THREADS)
-EQUIV_PNR = laypnr -threads $(EQUIV_THREADS) -no_splash -exit
 
 # the libraries of synthesis, macros last
 EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -24,16 +23,15 @@ EQUIV_SCAN_OUT := scan_out
 EQUIV_BLOCK_NAMES := $(foreach block,$(TOP_BLOCKS),$(word 1,$(subst :, ,$(block))))
 EQUIV_BLOCK_FILES := $(foreach block,$(TOP_BLOCKS),$(wordlist 2,3,$(subst :, ,$(block))))
 
-# equiv_check LEVEL DB NAME SED: netlist of DB (edited by SED if given) against the reference, in $(EQUIV_DIR)/LEVEL
+# equiv_check LEVEL NETLIST NAME SED: the layout's NETLIST (edited by SED if given) against the reference, in
+# $(EQUIV_DIR)/LEVEL
 define equiv_check
-	@test -f $(2) || { echo "equivalence: no layout database $(2)"; exit 1; }
-	DB=$(2) NETLIST=$(EQUIV_DIR)/$(1)/$(3)_layout.v $(EQUIV_PNR) tools/equiv/netlist.tcl \
-	  > $(EQUIV_DIR)/$(1)/$(3)_netlist.log 2>&1
-	$(if $(4),sed -f $(4) $(EQUIV_DIR)/$(1)/$(3)_layout.v > $(EQUIV_DIR)/$(1)/$(3)_edited.v && \
-	  ! cmp -s $(EQUIV_DIR)/$(1)/$(3)_layout.v $(EQUIV_DIR)/$(1)/$(3)_edited.v || \
+	@test -f $(2) || { echo "equivalence: no layout netlist $(2)"; exit 1; }
+	$(if $(4),sed -f $(4) $(2) > $(EQUIV_DIR)/$(1)/$(3)_edited.v && \
+	  ! cmp -s $(2) $(EQUIV_DIR)/$(1)/$(3)_edited.v || \
 	  { echo "equivalence: $(4) changes nothing in the netlist"; exit 1; })
 	python3 tools/equiv/generate.py --template tools/equiv/$(1).yaml --job $(EQUIV_DIR)/$(1)/$(3).yaml \
-	  --netlist $(EQUIV_DIR)/$(1)/$(3)_$(if $(4),edited,layout).v --netlist-out $(EQUIV_DIR)/$(1)/in/$(3).v \
+	  --netlist $(if $(4),$(EQUIV_DIR)/$(1)/$(3)_edited.v,$(2)) --netlist-out $(EQUIV_DIR)/$(1)/in/$(3).v \
 	  --remove-port $(EQUIV_SCAN_OUT) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  --set name=$(3) --set threads=$(EQUIV_THREADS) --set budget=$(EQUIV_BUDGET)
 	@cmp -s $(EQUIV_DIR)/$(1)/synth/1_synth.v $(dir $(2))1_synth.v || \
@@ -51,7 +49,7 @@ define equiv_check
 	  exit $$status
 endef
 
-# equiv_level LEVEL SHORT DESIGN SDC MACROS BLOCKS RTL BLOCK_FILES BOXES DB: stages, reference and the checks
+# equiv_level LEVEL SHORT DESIGN SDC MACROS BLOCKS RTL BLOCK_FILES BOXES NETLIST: stages, reference and the checks
 define equiv_level
 $(EQUIV_DIR)/$(1)/synth.inputs: FORCE
 	@mkdir -p $$(@D)
@@ -78,6 +76,6 @@ equiv-$(2): $(EQUIV_DIR)/$(1)/synth/1_synth.v $(EQUIV_DIR)/$(1)/in/ref.v
 equiv-case-$(2): $(EQUIV_DIR)/$(1)/synth/1_synth.v $(EQUIV_DIR)/$(1)/in/ref.v
 	$$(call equiv_check,$(1),$(10),equiv_case,$$(EQUIV_CASE))
 endef
-$(eval $(call equiv_level,vrf_slice,slice,$(SLICE_DESIGN),$(SLICE_SDC),$(SLICE_MACROS),,$(SLICE_RTL),,,$$(EQUIV_SLICE_DB)))
+$(eval $(call equiv_level,vrf_slice,slice,$(SLICE_DESIGN),$(SLICE_SDC),$(SLICE_MACROS),,$(SLICE_RTL),,,$$(EQUIV_SLICE_NETLIST)))
 $(eval $(call equiv_level,vrf_top,top,$(TOP_DESIGN),$(TOP_SDC),fakeregfile_128x64,$(TOP_BLOCKS),$(TOP_RTL),\
-  $(EQUIV_BLOCK_FILES),$(EQUIV_BLOCK_NAMES),$$(EQUIV_TOP_DB)))
+  $(EQUIV_BLOCK_FILES),$(EQUIV_BLOCK_NAMES),$$(EQUIV_TOP_NETLIST)))
