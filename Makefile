@@ -1,8 +1,8 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: flow synth-slice floorplan-slice place-slice grt-slice route-slice final-slice abstract-slice early-slice synth-top floorplan-top place-top \
-  grt-top route-top final-top flat-timing ci FORCE
+.PHONY: flow synth-slice floorplan-slice place-slice grt-slice route-slice final-slice abstract-slice abstract-routed-slice \
+  early-slice synth-top floorplan-top place-top grt-top route-top final-top extract-top flat-timing ci FORCE
 
 # settings that only the present router takes, which the layout scripts source by their hook step
 PNR_HOOKS := tools/hooks
@@ -25,7 +25,9 @@ TOP_FLOW := flow/common/stage.tcl flow/common/platform.tcl flow/vrf_top/settings
 TOP_PLACE_HOOKS := $(PNR_HOOKS)/vrf_top_place.tcl $(PNR_HOOKS)/vrf_top_repeaters.tcl
 TOP_ENV = LEVEL=vrf_top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) NETLIST=$(TOP)/1_synth.v PNR_HOOKS=$(PNR_HOOKS)
 
-flow: grt-slice grt-top
+# both levels through routing and extraction; under make -j2 the top's synthesis and placement run beside the
+# slice's tree and routing, and the top's tree waits for the routed slice's views
+flow: grt-slice final-slice abstract-routed-slice grt-top final-top extract-top
 
 synth-slice: $(SLICE)/1_synth.v
 floorplan-slice: $(SLICE)/2_3_scan.odb
@@ -41,13 +43,15 @@ place-top: $(TOP)/3_2_place.odb $(TOP)/3_2_place.png
 grt-top: place-top $(TOP)/4_grt.odb $(TOP)/4_grt.png
 route-top: $(TOP)/5_2_route.odb
 final-top: $(TOP)/final.odb $(TOP)/final.png
+extract-top: $(TOP)/final.spef
 
 # constraints and taps of the floorplan against the slice's limits
 early-slice: $(SLICE)/2_3_scan.odb
 	$(SIGNOFF) run signoff/vrf_slice.toml --early $(SLICE)/2_3_scan.def
 
-# the project's test: sign-off of the sources, the flow at full size, early sign-off and the floorplan check of
-# each placed level, and the four-state reset run, each with a case that must fail
+# the project's test: sign-off of the sources, the flow at full size through routing with its gate and the
+# equivalence of each routed level, early sign-off and the floorplan check of each placed level, and the
+# four-state reset run, each with a case that must fail
 ci:
 	SIGNOFF="$(SIGNOFF)" SIM="$(SIM)" CHECK="$(CHECK)" MAKE="$(MAKE)" PNR="$(PNR)" GATE_SIM="$(GATE_SIM)" \
 	  bash tests/ci.sh
@@ -108,6 +112,8 @@ $(SLICE)/vrf_slice_%.lib: $(SLICE)/vrf_slice.lef
 SLICE_ROUTED := $(SLICE)/routed
 SLICE_ROUTED_VIEWS := $(SLICE_ROUTED)/vrf_slice.lef $(SLICE_ROUTED)/vrf_slice_SS.lib $(SLICE_ROUTED)/vrf_slice_TT.lib \
   $(SLICE_ROUTED)/vrf_slice_FF.lib
+abstract-routed-slice: $(SLICE_ROUTED_VIEWS)
+
 $(SLICE_ROUTED)/vrf_slice.inputs: $(SLICE)/final.spef FORCE
 	$(call stamp,$(SLICE)/final.odb $(SLICE)/final.spef flow/vrf_slice/abstract.tcl $(SLICE_FLOW) $(SLICE_SDC))
 
