@@ -1,0 +1,2 @@
+# no instance pin joins VSS
+s/^\(    - VSS ( PIN VSS )\) ( \* VSS )/\1/

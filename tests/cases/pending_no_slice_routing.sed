@@ -1,0 +1,1 @@
+/^vrf_slice:routing /d

@@ -1,0 +1,1 @@
+/^vrf_slice:slack /d
