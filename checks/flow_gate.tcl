@@ -62,6 +62,7 @@ proc judge {check pending_check misses text} {
 foreach name {SDC PENDING PNR_HOOKS} {
   if {![info exists ::env($name)]} { cannot_run "$name not given" }
 }
+if {[llength $checks] == 0} { cannot_run "no check named" }
 foreach check $checks {
   if {$check ni $all_checks} { cannot_run "unknown check $check, expected some of: $all_checks" }
 }
