@@ -98,17 +98,39 @@ if {[selected constraints]} {
   }
 }
 
-# endpoints that no constraint times
+# endpoints that no constraint times; the timer also lists an input port that drives nothing (the top's unused
+# low bits of apb_paddr and the branch PCs), which ends no path, so such a port is shown and not counted
 if {[selected endpoints]} {
   with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints}
   set lines [split [string trim $setup_text] \n]
-  if {[llength $lines] == 0} {
-    verdict endpoints PASS "no unconstrained endpoint"
-  } elseif {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} [lindex $lines 0] -> count]} {
-    foreach line [lrange $lines 1 20] { puts "  [string trim $line]" }
-    verdict endpoints FAIL "[grouped $count {unconstrained endpoint}]"
-  } else {
+  set count 0
+  if {[llength $lines] > 0 &&
+      ![regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} [lindex $lines 0] -> count]} {
     verdict endpoints FAIL "unread line of the constraint check: [lindex $lines 0]"
+  } elseif {[llength $lines] > 0 && [llength $lines] - 1 != $count} {
+    verdict endpoints FAIL "the constraint check counts $count unconstrained endpoints and lists [expr {[llength $lines] - 1}]"
+  } else {
+    set unconstrained {}
+    set unloaded {}
+    foreach line [lrange $lines 1 end] {
+      set name [string trim $line]
+      set port [$block findBTerm $name]
+      if {$port ne "NULL" && [$port getIoType] eq "INPUT" &&
+          ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+        lappend unloaded $name
+      } else {
+        lappend unconstrained $name
+      }
+    }
+    if {[llength $unloaded] > 0} {
+      puts "  [grouped [llength $unloaded] {input port}] that drive nothing: [join [lrange $unloaded 0 19]]"
+    }
+    foreach name [lrange $unconstrained 0 19] { puts "  $name" }
+    if {[llength $unconstrained] == 0} {
+      verdict endpoints PASS "no unconstrained endpoint"
+    } else {
+      verdict endpoints FAIL "[grouped [llength $unconstrained] {unconstrained endpoint}]"
+    }
   }
 }
 
