@@ -36,23 +36,25 @@ part() {
 }
 
 # part_begin NAME EXPECT COMMAND.. starts a part in the background, and part_end NAME waits for it and judges it
+# by its exit status and its own run time
 declare -A begun
 part_begin() {
   local name=$1 expect=$2
   shift 2
   echo "---- $name, in the background"
   rm -f "$out/$name.status"
-  ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.status" ) &
-  begun[$name]="$! $SECONDS $expect"
+  ( "$@" > "$out/$name.log" 2>&1; echo "$? $(date +%s)" > "$out/$name.status" ) &
+  begun[$name]="$! $(date +%s) $expect"
 }
 
 part_end() {
-  local name=$1 pid start expect status
+  local name=$1 pid start expect status=255 end
   read -r pid start expect <<< "${begun[$name]}"
   wait "$pid"
-  status=$(cat "$out/$name.status" 2>/dev/null || echo 255)
+  end=$(date +%s)
+  [ -r "$out/$name.status" ] && read -r status end < "$out/$name.status"
   echo "---- $name, ended"
-  judge "$name" "$expect" "$status" $((SECONDS - start))
+  judge "$name" "$expect" "$status" $((end - start))
 }
 
 # the broken case of the floorplan check: one bank macro turned R180 in a copy of the placed slice
@@ -71,8 +73,8 @@ broken_freeze() {
     checks/rtl_freeze.sh check "$out/freeze_case"
 }
 
-# the broken cases of the ECO cell count: copies of the placed slice with more cells moved than the limit allows
-# (319 moved, where the routed slice gives about 265), with no components, and cut off inside its components
+# the broken cases of the ECO cell count: copies of the placed slice with more cells moved than the limit allows,
+# with no components, and cut off inside its components
 broken_eco() {
   local edit=tests/cases/$1.sed base=build/vrf_slice/3_2_place.def copy=$out/$1.def
   sed -f "$edit" "$base" > "$copy" && ! cmp -s "$base" "$copy" &&
