@@ -94,7 +94,7 @@ layout of commit 6e6a489, which HEAD keeps; the CI figures are those of
 | bench on the routed netlist (gatesim) | all | 20 of 20 items (slice), 20 of 20 (top) | r10, r22 |
 | mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 and 16 of 20; slice 30 of 30 and 18 of 20 | CI; runs record, mutants |
 | coverage of lines and branches | 90% | 100% at both levels | runs record, mutants; r10 |
-| layout netlist equal to the RTL | proven | slice and top proven at global route | CI |
+| layout netlist equal to the RTL | proven | slice and top proven on their routed netlists | CI |
 | final netlist equal to the synthesized one (sign-off equiv, rtl) | proven | slice proven; top proven with `scan_en` at 0, `scan_out` not compared | r10, r22 |
 | slice cells at synthesis (`LANES` = 32) | estimate 70,000 | 68,635 first (71b274e), 64,108 at s12 | s1, s12 |
 | top's own cells at synthesis | estimate 30,000 | 41,922 first (d6d1754), 45,313 at t8 | t1, t8 |
@@ -181,23 +181,51 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks at
-both levels, the flow at full size through global route at both levels,
-equivalence of both levels' layout netlists with the RTL (and a broken copy
-that must differ), early sign-off and the floorplan and scan check on each
-placed level, the layout checks (SLVT share, slice utilization, channels,
-free M7 tracks), the scan shift run through every chain at both levels,
-the RTL freeze and the ECO cell count, each with broken copies that must
-fail, and the four-state reset run (and a broken copy of the RTL, which
-must fail). It takes about half an hour on 15 cores. As CI routes no
-slice, the ECO cell count is tested on copies of the placed slice.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks at both levels, the whole flow at full size through detailed
+routing, fill, GDS and extraction at both levels, the flow gate and the
+equivalence with the RTL of each routed level, early sign-off and the
+floorplan and scan check on each placed level, the layout checks (SLVT
+share, slice utilization, channels, free M7 tracks), the scan shift run
+through every chain at both levels, the RTL freeze, the ECO cell count and
+the four-state reset run. Each check has broken copies that must fail. The
+flow runs as `make -j2`, so that the top's synthesis and placement run
+beside the slice's tree and routing, and the top's tree, routing and
+extraction run in the background beside the parts that need only the
+routed slice or the placed levels. On a shared machine with the flow
+already built, the parts beside the top's flow took 52 minutes and those
+after it 5 minutes. Built from scratch, the slice's flow took 10 minutes at
+four threads and the top's 59 minutes at six. A clean run should therefore
+take about an hour and a quarter on 15 cores, and has not been timed
+whole.
 
-The rest of the flow is run by hand, as it takes longer than CI allows:
-`make final-slice final-top` builds the clock trees, routing and GDS of
-both levels (the top's tree and later stages wait for the routed slice's
-timing views), `make flat-timing` times the hierarchy flat, and
-`signoff run signoff/vrf_slice.toml` and `signoff run signoff/vrf_top.toml`
-judge the routed levels, one at a time.
+The flow gate (`make gate-slice`, `make gate-top`) reads a level's final
+database, constraints, extracted wires and route report in the router
+(`checks/flow_gate.tcl`). It fails on any of the following:
+
+| check | fails on |
+| --- | --- |
+| constraints | a warning while the constraints are read, such as a name or pattern that matches nothing |
+| endpoints | an endpoint that no constraint times |
+| placement | a macro or slice that is not fixed, is turned by a quarter, reaches outside the core, lies off the manufacturing grid or overlaps another, or a cell that the legality check rejects |
+| supplies | a supply pin with no net or on a net of the other kind, or a supply net without its grid |
+| wiring | a net with pins to join but no wire, or an open, dead end, ring or joint in the router's check of the metal |
+| violations | a violation in the router's report at the end of detailed routing |
+| setup, hold | negative slack at SS or FF on the extracted wires, with the slice by its routed views at the top |
+
+The timer also lists an input port that drives nothing (at the top, the
+unused low bits of `apb_paddr` and of the branch PCs) as an unconstrained
+endpoint. Such a port ends no path, so the gate shows it and does not count
+it. A miss in wiring, violations, setup or hold passes only where
+`signoff/pending` holds the level's `routing` or `slack` row, and the
+gate's output then quotes that row. A missing input, an unread line of the
+route report or a script error fails the gate. Its broken copies are made
+from the routed slice by the sed scripts `tests/cases/gate_*.sed`, and
+three of them also leave out the slice's row of the pending list.
+
+The rest is run by hand: `make flat-timing` times the hierarchy flat, and
+`signoff run signoff/vrf_slice.toml` and `signoff run
+signoff/vrf_top.toml` judge the routed levels, one at a time.
 
 The starvation-guard ECO may add, remove, resize or move at most 250 cells
 of the routed slice (`ECO_LIMIT`). `make eco-count ECO_DEF=ECO.def`
@@ -207,3 +235,5 @@ tap cells (masters `FILLER*`, `DECAP*`, `TAPCELL*`) are not counted, and
 a cell that is resized and moved counts once. A DEF that is missing, cut
 short, not understood or without components stops the count with exit
 code 2.
+
+In CI the count runs on copies of the placed slice.
