@@ -11,19 +11,15 @@ global_placement -timing_driven -density $place_density
 release_regions
 estimate_parasitics -placement
 
-# every port gets its own buffer at the pin, and keeps it: repair works behind it; a chain's last flop may also
-# drive logic, and its scan output was left behind that logic's repair buffers. scan_en and test_mode, held by
-# case analysis in this mode, get their buffer trees from the hook
+# every port gets its own buffer at the pin, and keeps it after repair; a chain's last flop may also drive logic,
+# and its scan output was left behind that logic's repair buffers. scan_en and test_mode, held by case analysis
+# in this mode, get their buffer trees from the hook
 buffer_ports
 hook ports
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getName] eq $clock_port || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
-  $net setDoNotTouch 1
-}
 repair_design
 repair_timing -setup
+source flow/common/ports.tcl
+keep_port_buffers BUFx4f_ASAP7_75t_L $clock_port
 detailed_placement
 check_placement
 estimate_parasitics -placement
