@@ -217,3 +217,4 @@ FORCE:
 
 include tools/equiv.mk
 include checks/eco_count.mk
+include eco/eco.mk

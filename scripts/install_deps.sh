@@ -13,6 +13,7 @@ done
 packages=""
 command -v bc >/dev/null 2>&1 || packages="$packages bc"
 command -v gzip >/dev/null 2>&1 || packages="$packages gzip"
+command -v patch >/dev/null 2>&1 || packages="$packages patch"
 if [ -n "$packages" ]; then
   apt-get update -q
   apt-get install -y -q $packages
