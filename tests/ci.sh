@@ -63,6 +63,9 @@ missing_eco() {
 
 part rtl_freeze pass checks/rtl_freeze.sh check
 part rtl_freeze_broken "fail:RTL FREEZE FAIL: rtl/vrf_regroup.sv differs" broken_freeze
+part eco_sources pass $MAKE eco-sources
+part eco_patch_broken "fail:vrf_regroup.patch does not apply to the frozen sources" $MAKE eco-case-patch
+part eco_design_broken "fail:does not name the patched copies exactly" $MAKE eco-case-design
 part signoff_slice pass $SIGNOFF run signoff/vrf_slice.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_slice"
 part signoff_top pass $SIGNOFF run signoff/vrf_top.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_top"
 part flow_slice pass $MAKE grt-slice abstract-slice

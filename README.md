@@ -187,10 +187,11 @@ equivalence of both levels' layout netlists with the RTL (and a broken copy
 that must differ), early sign-off and the floorplan and scan check on each
 placed level, the layout checks (SLVT share, slice utilization, channels,
 free M7 tracks), the scan shift run through every chain at both levels,
-the RTL freeze and the ECO cell count, each with broken copies that must
-fail, and the four-state reset run (and a broken copy of the RTL, which
-must fail). It takes about half an hour on 15 cores. As CI routes no
-slice, the ECO cell count is tested on copies of the placed slice.
+the RTL freeze, the patched sources of the ECO revision and the ECO cell
+count, each with broken copies that must fail, and the four-state reset run
+(and a broken copy of the RTL, which must fail). It takes about half an
+hour on 15 cores. As CI routes no slice, the ECO cell count is tested on
+copies of the placed slice.
 
 The rest of the flow is run by hand, as it takes longer than CI allows:
 `make final-slice final-top` builds the clock trees, routing and GDS of
@@ -198,6 +199,13 @@ both levels (the top's tree and later stages wait for the routed slice's
 timing views), `make flat-timing` times the hierarchy flat, and
 `signoff run signoff/vrf_slice.toml` and `signoff run signoff/vrf_top.toml`
 judge the routed levels, one at a time.
+
+The ECO revision of the slice adds the starvation guard to the select loop
+(interface, section "The select loop"). Its RTL is kept as patches under
+`eco/` against the frozen RTL. `make eco-sources` applies them to copies
+under `build/eco/`, which `designs/vrf_slice_eco.json` and
+`design_eco.json` name, and `make eco-synth-slice` synthesizes the patched
+slice.
 
 The starvation-guard ECO may add, remove, resize or move at most 250 cells
 of the routed slice (`ECO_LIMIT`). `make eco-count ECO_DEF=ECO.def`
