@@ -287,6 +287,56 @@ next select edge. A head whose active mask was empty is retired at the next
 select edge without an issue. ``op_done`` pulses for each warp whose op
 completes or is retired.
 
+Starvation guard (ECO revision)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Under the base rule a warp at another PC than the lowest-numbered ready
+warp can wait without bound. The ECO revision of the slice adds a
+starvation guard, which gives every eighth merge to one diverged warp
+alone. All other behaviour is that of the base revision.
+
+A merge is a select edge that makes an issue, because at least one head has
+a pending mask that is not empty. A select edge that only retires empty
+heads is not a merge. A warp is diverged when its head's pending mask is
+not empty and at least one of the 16 columns holds no pending pair of that
+warp. Divergence is judged by columns, not threads, so a head loaded with a
+full mask is not diverged until part of it has been issued.
+
+Each slice keeps two 3-bit registers for the guard:
+
+=================  =====  =====================================================
+register           reset  update
+=================  =====  =====================================================
+``guard_count``    0      plus 1 modulo 8 at every merge, guard merges included
+``guard_pointer``  7      the chosen warp's number, at a guard merge that has
+                          a chosen warp
+=================  =====  =====================================================
+
+The merge at which ``guard_count`` reads 7 is a guard merge. After reset
+the first guard merge is the eighth merge, then the 16th, the 24th and so on.
+At a guard merge the chosen warp is the first diverged warp in the order
+``guard_pointer`` + 1, ``guard_pointer`` + 2 and so on, modulo 8, so the
+warp named by the pointer comes last.
+
+1. The chosen warp is the lead, and the issue carries its op fields.
+2. The group is the chosen warp alone. No other warp is selected, even one
+   with the same PC.
+3. In each column where the chosen warp has a pending pair, that pair is
+   selected and cleared. A column where it has no pending pair stays empty
+   in that issue.
+4. The chosen warp's op is complete at that edge, and ``op_done`` pulses
+   for it.
+
+When no warp is diverged at a guard merge, the base rule chooses the issue
+and ``guard_pointer`` keeps its value, while ``guard_count`` still wraps to
+0. Empty heads are retired at a guard merge as at any select edge, and the
+read cycles and the thread map of a guard merge's issue follow from its
+selection as for any other issue.
+
+A diverged warp that is the only diverged warp therefore gets an issue
+within 8 merges, whatever the fixed priority does. With k diverged warps,
+each gets one within 8k merges.
+
 Read cycles
 ~~~~~~~~~~~
 
