@@ -79,10 +79,10 @@ $(eval $(call slice_stage,2_1_floorplan,floorplan,1_synth.v,flow/common/regions.
 $(eval $(call slice_stage,2_2_pdn,pdn,2_1_floorplan.odb))
 $(eval $(call slice_stage,2_3_scan,scan_swap,2_2_pdn.odb))
 $(eval $(call slice_stage,3_1_stitch,scan_stitch,2_3_scan.odb,flow/common/scan_chains.tcl))
-$(eval $(call slice_stage,3_2_place,place,3_1_stitch.odb,flow/common/reports.tcl $(PNR_HOOKS)/vrf_slice_place.tcl \
-  $(PNR_HOOKS)/vrf_slice_ports.tcl flow/common/ports.tcl))
+$(eval $(call slice_stage,3_2_place,place,3_1_stitch.odb,flow/common/reports.tcl $(PNR_HOOKS)/vrf_slice_place.tcl))
 $(eval $(call slice_stage,4_grt,grt,3_2_place.odb,flow/common/reports.tcl))
-$(eval $(call slice_stage,5_2_route,route,4_cts.odb,flow/vrf_slice/clock_report.tcl))
+$(eval $(call slice_stage,5_2_route,route,4_cts.odb,flow/vrf_slice/clock_report.tcl $(PNR_HOOKS)/vrf_slice_ports.tcl \
+  flow/common/ports.tcl))
 $(eval $(call slice_stage,final,finish,5_2_route.odb))
 
 # the tree's skew bound, which the tree builder otherwise trades for slack

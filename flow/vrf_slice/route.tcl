@@ -32,6 +32,16 @@ repair_timing -setup
 unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $scan_enable]
+
+# once timing is repaired, scan_en and test_mode get buffer trees from the hook, since case analysis held them
+# through every repair, and an input that repair left straight on logic or split over several cells gets one
+# port buffer again; port nets are then left alone
+proc hook {step} {
+  uplevel #0 [list source $::env(PNR_HOOKS)/vrf_slice_$step.tcl]
+}
+hook ports
+source flow/common/ports.tcl
+keep_port_buffers BUFx4f_ASAP7_75t_L $clock_port
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
