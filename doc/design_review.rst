@@ -232,3 +232,62 @@ Second review
      - ``op_ready`` carries one registered bit per warp of each slice, set
        only when the warp has a free credit counting transfers in flight.
      - ``test=window``: warp 7 without credits while warps 0 to 6 go on
+
+Review of the closure changes
+-----------------------------
+
+The changes made to close timing and routing after the RTL freeze were
+read against the specification in the same way. These cases were found by
+reading only; the last column says what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - high, only with the fallback register
+     - With a register stage after the dispatch decision, an op
+       transferred at edge n enters the window at n + 2, is chosen at
+       n + 3 and returns its credit at n + 4. With four credits and a
+       registered per-warp ready, one warp alone transfers at edges 0 to 3,
+       finds no credit for edge 4 and issues four ops in five cycles (0.8
+       of the goal). With five credits and a four-entry window, an
+       ``opnd_ready`` stall lets the fifth op reach a full window, which
+       drops it and loses its credit.
+     - Window and credits at depth 5, the head match in the select loop
+       timed again against the loop's margin, and a sustained one-warp
+       test under ``opnd_ready`` stalls. Applies only if the register is
+       added; the dispatch path is first closed inside the cycle.
+     - Not applicable while the register is not added: the dispatch
+       path's flat timing (R9) decides
+   * - C2
+     - high, only with the fallback register
+     - At 16 lanes a warp's pairs take two issues: accepted at E0, in the
+       new register at E1, in the window at E2, issues chosen at E3 and
+       E4, the second half at the pins after E6, against the limit of 5.
+       A two-read-cycle op at 32 lanes also moves from 5 to 6 cycles.
+     - Close the path inside the cycle; if the register is needed, the
+       16-lane latency is listed as a miss with its figure.
+     - As C1
+   * - C3
+     - low
+     - Denser M6 straps over the slice's macro row take tracks that the
+       crossbars' column data uses, and the south band's routing has
+       little to spare.
+     - Every grid change is judged at global route by the centre-line
+       track use (R6) before routing.
+     - The slice runs that change the grid record their global route
+       figures in the runs record
+   * - C4
+     - low
+     - The north edge above slice 1 carries about 1,207 ``wb_``, 1,068
+       ``ld_`` and, once the chains through each slice have their pins
+       above it, 64 scan pins.
+     - Pin density per layer is checked against the tracks in the
+       floorplan check when the scan pins move.
+     - Open: the top's pin change is judged in the top's next run
