@@ -55,7 +55,9 @@ set_output_delay {*}$outside -min 0 [get_ports op_done]
 # writes, north edge
 # writeback or load register, registered grant and the write multiplexer above the slice
 set_input_delay {*}$outside -max 420 [get_ports {wr_valid wr_data wr_mask wr_map wr_dst}]
-set_input_delay {*}$outside -min 0 [get_ports {wr_valid wr_data wr_mask wr_map wr_dst}]
+# the register's clock-to-output and the multiplexer above the slice take about 50 ps at FF; 30 ps leaves the
+# rest to the top's skew against the slice's registers, which the top's flat hold check proves
+set_input_delay {*}$outside -min 30 [get_ports {wr_valid wr_data wr_mask wr_map wr_dst}]
 
 # operands, south edge
 # the block's 340 ps plus about 60 ps for the top's south port buffer and wire

@@ -179,13 +179,22 @@ fill to 53.4% placed and 57.1% routed, the same in all four slices, as
 they are one hardened layout. These are the layout checks' figures on run
 r8's slice and run r21's top, rebuilt from commit 6e6a489.
 
-After the freeze one change was made to the RTL, and the freeze list was
-written again with it: the select loop's ``ready``, ``lead`` and
+After the freeze two changes were made to the RTL, and the freeze list was
+written again with each. First, the select loop's ``ready``, ``lead`` and
 ``in_group`` nets carry a keep attribute, so that they stay named nets in
 the slice's netlist. The starvation guard is taken as an ECO on the routed
 slice, and its term joins the loop at exactly these nets. Synthesis then
 gave 35 more cells in a slice (63,418 against 63,383) and the same
 estimated miss of 19 ps.
+
+A second change followed for timing. The operand output's two clock gates
+took ``opnd_ready`` in their enables. A gate's clock pin stands about 200 ps
+ahead of the registers it feeds, and its enable setup is about 85 ps, so
+the 400 ps port budget left about 130 ps for the pin's wire and the enable
+logic, and the layout missed by 204 ps there (run s24). The gates now open
+on register outputs alone (a beat present, or a beat arriving while one is
+held), and ``opnd_ready`` selects behind them, where a register's data pin
+takes it. The registers load in exactly the same cycles as before.
 
 Inside a slice the data flows north to south. A north band of about 62.5 um
 holds the ``op_`` and ``wr_`` input registers, the write crossbar and the

@@ -54,6 +54,8 @@ module vrf_operand_out
   logic out_valid;
   logic out_load;
   logic skid_load;
+  logic out_open;
+  logic skid_open;
   logic out_valid_next;
   logic skid_valid_next;
   logic out_clk;
@@ -86,6 +88,11 @@ module vrf_operand_out
   assign out_valid_next = skid_valid | arrive | (out_valid & ~opnd_ready);
   assign skid_valid_next = (skid_valid & ~opnd_ready) | skid_load;
 
+  // the gates open on register outputs alone, and opnd_ready selects behind them, because it comes too late
+  // for a clock gate's enable
+  assign out_open = skid_valid | arrive;
+  assign skid_open = arrive & out_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -102,7 +109,7 @@ module vrf_operand_out
   vrf_clock_gate u_out_gate (
     .clk     (clk),
     .rst_n   (rst_n),
-    .enable  (out_load),
+    .enable  (out_open),
     .scan_en (scan_en),
     .gclk    (out_clk)
   );
@@ -114,21 +121,21 @@ module vrf_operand_out
     out_next.b = ({DATA_BITS{skid_valid}} & skid_beat.b) | arriving.b;
   end
 
-  always_ff @(posedge out_clk) begin
-    out_beat <= out_next;
-  end
+  always_ff @(posedge out_clk)
+    if (out_load)
+      out_beat <= out_next;
 
   vrf_clock_gate u_skid_gate (
     .clk     (clk),
     .rst_n   (rst_n),
-    .enable  (skid_load),
+    .enable  (skid_open),
     .scan_en (scan_en),
     .gclk    (skid_clk)
   );
 
-  always_ff @(posedge skid_clk) begin
-    skid_beat <= arriving;
-  end
+  always_ff @(posedge skid_clk)
+    if (skid_load)
+      skid_beat <= arriving;
 
   // rst_n to opnd_valid is a false path, which holds only while a reset edge clears out_valid
   assert property (@(posedge clk) !rst_n |=> !out_valid);

@@ -41,7 +41,7 @@ load_ff = 10.0
 [[timing.port]]
 name = ["wr_*"]
 modes = ["func"]
-input_ns = [0.0, 0.420]
+input_ns = [0.030, 0.420]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
