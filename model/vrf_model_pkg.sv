@@ -18,6 +18,10 @@ package vrf_model_pkg;
 
   bit trace_on = 0;
 
+  // select rule of the ECO revision: every eighth merge may go to one diverged warp alone
+  bit starvation_guard = 0;
+  localparam int GUARD_ROUND = 8;
+
   // pins sampled at one edge of clk
   class vrf_pins;
     bit in_reset;
@@ -260,6 +264,8 @@ package vrf_model_pkg;
     longint deferred_since;
     vrf_beat gone;
     int returning[WARPS];
+    bit [2:0] guard_count;
+    bit [2:0] guard_pointer;
     int reached[string];
 
     function new(int slice, vrf_regfile file);
@@ -280,6 +286,8 @@ package vrf_model_pkg;
       adv = 0;
       next_select = 1;
       deferred = null;
+      guard_count = 3'd0;
+      guard_pointer = 3'd7;
     endfunction
 
     function vrf_slice_model copy();
@@ -300,6 +308,8 @@ package vrf_model_pkg;
       n.ops = ops;
       if (deferred != null) n.deferred = deferred.copy();
       n.deferred_since = deferred_since;
+      n.guard_count = guard_count;
+      n.guard_pointer = guard_pointer;
       n.reached = reached;
       return n;
     endfunction
@@ -307,7 +317,7 @@ package vrf_model_pkg;
     // state that decides what the slice does from now on
     function string signature(longint cycle);
       string text;
-      text = $sformatf("%0d %0d %0d %0d|", go, adv, next_select, deferred != null);
+      text = $sformatf("%0d %0d %0d %0d %0d %0d|", go, adv, next_select, deferred != null, guard_count, guard_pointer);
       for (int w = 0; w < WARPS; w++) begin
         text = {text, $sformatf("%0d:%0d/%0d", w, credits[w], returning[w])};
         for (int i = 0; i < count[w]; i++)
@@ -391,10 +401,28 @@ package vrf_model_pkg;
       promote(warp, cycle);
     endfunction
 
+    // a head is diverged when at least one of its pairs, and so one of its columns, has nothing pending
+    function bit diverged(bit [LANES-1:0] pending);
+      if (pending == 0) return 0;
+      for (int pair = 0; pair < PAIRS; pair++) if (pending[2*pair +: 2] == 2'b00) return 1;
+      return 0;
+    endfunction
+
+    // the warp that a guard merge serves, or -1
+    function int guard_choice(bit eligible[WARPS]);
+      for (int offset = 1; offset <= WARPS; offset++) begin
+        int w;
+        w = (guard_pointer + offset) % WARPS;
+        if (eligible[w] && diverged(window[w][0].pending)) return w;
+      end
+      return -1;
+    endfunction
+
     function void select(longint cycle);
       bit eligible[WARPS];
       bit member[WARPS];
       int lead;
+      int chosen;
       int chosen_warp[COLUMNS];
       int chosen_pair[COLUMNS];
       bit [1:0] chosen_threads[COLUMNS];
@@ -424,9 +452,27 @@ package vrf_model_pkg;
         next_select = adv + 1;
         return;
       end
+
+      // guard merge
+      chosen = -1;
+      if (starvation_guard) begin
+        if (guard_count == 3'd7) begin
+          chosen = guard_choice(eligible);
+          reached[chosen < 0 ? "guard merge with no diverged warp" : "guard merge"]++;
+          if (chosen >= 0 && chosen != lead) reached["guard over the fixed priority"]++;
+          if (chosen >= 0 && chosen <= guard_pointer) reached["guard pointer wraps"]++;
+        end
+        guard_count++;
+        if (chosen >= 0) begin
+          lead = chosen;
+          guard_pointer = chosen[2:0];
+        end
+      end
+
       head = window[lead][0];
       for (int w = 0; w < WARPS; w++) begin
-        member[w] = eligible[w] && window[w][0].pending != 0 && window[w][0].pc == head.pc;
+        if (chosen >= 0) member[w] = w == chosen;
+        else member[w] = eligible[w] && window[w][0].pending != 0 && window[w][0].pc == head.pc;
         prior[w] = member[w] ? window[w][0].pending : '0;
       end
 
