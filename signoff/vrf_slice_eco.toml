@@ -1,0 +1,95 @@
+include = "signoff/vrf_slice.limits.toml"
+design = "designs/vrf_slice_eco.json"
+# the timing audit traces every port of this size of block one at a time, which took over an hour on the slice
+patience = 6
+
+# the ECO revision's netlist and layout
+[files]
+synth = "build/eco/vrf_slice/1_synth.v"
+def = "build/eco/vrf_slice/final.def"
+gds = "build/eco/vrf_slice/final.gds"
+
+# the [frozen] table against the base routed slice goes here, with its start, keep and layers
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vrf_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vrf_slice.shift.sdc"]
+
+# the kit ships a typical view only, which serves every corner
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# slice port budgets, derived from the block's
+[[timing.port]]
+name = ["op_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["wr_*"]
+modes = ["func"]
+input_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["opnd_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# inputs that the slice does not read
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's reset comes registered from the top, so there is no synchronizer for test_mode to bypass; the port is kept so that both levels have the same test ports"
+
+[[allow]]
+what = "unread_input"
+names = ["wr_map[8]", "wr_map[17]", "wr_map[26]", "wr_map[35]", "wr_map[44]", "wr_map[53]", "wr_map[62]", "wr_map[71]", "wr_map[80]", "wr_map[89]", "wr_map[98]", "wr_map[107]", "wr_map[116]", "wr_map[125]", "wr_map[134]", "wr_map[143]"]
+reason = "the write map has the operand map's format, and its done bit (bit 8 of each lane pair's field) has no meaning for a write"
