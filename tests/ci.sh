@@ -96,8 +96,8 @@ part scan_broken "fail:SCAN FAIL chain 5" tests/scan/run.sh vrf_slice "$out/scan
 part fourstate_good pass tests/fourstate/run.sh build/fourstate/good
 part fourstate_bad "fail:FOURSTATE FAIL" tests/fourstate/run.sh build/fourstate/bad tests/cases/fourstate_ungated_ready.sed
 
-# the ECO revision's starve test, and the same test on the base RTL under the base rule, where a diverged warp waits
-part eco_sources pass $MAKE eco-sources
+# the ECO revision's starve test on build/eco, and the same test on the base RTL under the base rule, where a diverged
+# warp waits
 part eco_starve pass eco/tb/run.sh "$out/eco_starve" starve
 part eco_starve_base "fail:over the bound of 8" eco/tb/run.sh "$out/eco_starve_base" starve base
 
