@@ -41,10 +41,10 @@
       "rtl/vrf_top.sv",
       "model/vrf_model_pkg.sv",
       "tb/vrf_tb_pkg.sv",
-      "tb/vrf_tb.sv"
+      "build/eco/tb/vrf_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/eco/tb"
     ],
     "data": [],
     "seconds": 16,
@@ -58,7 +58,8 @@
       "+test=reset_apb",
       "+test=apb",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=starve"
     ]
   },
   "spec": "doc/interface.rst",
