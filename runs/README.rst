@@ -137,8 +137,9 @@ crossings), `r12 <r12.rst>`_ (flat timing), `r14 <r14.rst>`_ (the top's tree eve
 `r17 <r17.rst>`_ (the top's whole sign-off on a rebuilt machine, cut off),
 `r18 <r18.rst>`_ (with r19 to r21, room in the west column and the north
 band), `r22 <r22.rst>`_ (the top's sign-off on run r21's layout, with flat
-timing) and `mutants <mutants.rst>`_
-(the survivors of the sign-off mutant runs).
+timing), `mutants <mutants.rst>`_
+(the survivors of the sign-off mutant runs) and `ECO bench <eco_bench.rst>`_
+(the ECO revision's bench, coverage and mutants).
 
 For runs r2 and r3 the slack is given after the clock tree and after
 global route with repair, and hold is the worst after routing repair at

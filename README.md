@@ -188,8 +188,9 @@ that must differ), early sign-off and the floorplan and scan check on each
 placed level, the layout checks (SLVT share, slice utilization, channels,
 free M7 tracks), the scan shift run through every chain at both levels,
 the RTL freeze, the patched sources of the ECO revision and the ECO cell
-count, each with broken copies that must fail, and the four-state reset run
-(and a broken copy of the RTL, which must fail). It takes about half an
+count, each with broken copies that must fail, the four-state reset run
+(and a broken copy of the RTL, which must fail), and the ECO revision's
+starve test (and the same test on the base RTL, which must fail). It takes about half an
 hour on 15 cores. As CI routes no slice, the ECO cell count is tested on
 copies of the placed slice.
 
@@ -206,6 +207,17 @@ The ECO revision of the slice adds the starvation guard to the select loop
 under `build/eco/`, which `designs/vrf_slice_eco.json` and
 `design_eco.json` name, and `make eco-synth-slice` synthesizes the patched
 slice.
+
+The ECO revision's bench is tb/ with the patches under `eco/tb/`, which
+`make eco-sources` applies beside the RTL's. It turns on the reference
+model's starvation guard (`starvation_guard`, off in the base bench) and
+adds the starve test, in which each diverged warp must issue within 8
+merges per diverged warp while the lower warps send without a gap.
+`SIM=.. eco/tb/run.sh OUT TEST` runs one of its tests, and with `base` as a
+third argument runs it on the base RTL under the base rule, where the
+starve test must fail. `signoff/vrf_slice_eco.toml` and
+`signoff/vrf_top_eco.toml` judge the ECO revision against the same limits
+as the base (runs record, ECO bench).
 
 The starvation-guard ECO may add, remove, resize or move at most 250 cells
 of the routed slice (`ECO_LIMIT`). `make eco-count ECO_DEF=ECO.def`
