@@ -1,6 +1,7 @@
 set macros {fakeregfile_128x64}
 set blocks {}
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
+# the DC clock gates take about 85 ps of enable setup, against 45 ps for the others of their drive
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICGx*DC_ASAP7*}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 
