@@ -39,6 +39,18 @@ set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+# scan flops load their SI pin throughout shift, as scan_en is held at 1, so hold at a D pin from the
+# functional inputs times nothing that is loaded; the kit's scan flop states that check without its SE condition.
+# In the functional mode these inputs have minimum delays above 0, and padding for shift would sit on their setup
+set scan_data_pins {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
+  if {[get_property $pin lib_pin_name] eq "D" && [string match SDF* [get_property [$pin instance] ref_name]]} {
+    lappend scan_data_pins $pin
+  }
+}
+set_false_path -hold -from [get_ports {op_valid op_data op_mask wr_valid wr_data wr_mask wr_map wr_dst}] \
+  -to $scan_data_pins
+
 # core reset
 # the tester holds rst_n steady through shift, and a release never raises opnd_valid, as out_valid is cleared
 # while rst_n is low (vrf_operand_out asserts it)
