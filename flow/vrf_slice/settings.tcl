@@ -55,7 +55,7 @@ set south_groups [concat [lrange $pair_ports 0 7] \
 set pair_region_exclude {u_regroup.* u_write_path.* u_bank_array.*}
 
 # power
-set pdn_m5_pitch 5.4
+set pdn_m5_pitch 2.7
 set pdn_m6_pitch 5.4
 set pdn_m6_band_pitch 10.8
 set pdn_macro_m5_pitch 2.7
