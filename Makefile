@@ -201,6 +201,14 @@ PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
 $(SLICE)/final.png: $(SLICE)/final.odb flow/common/picture.tcl
 	LEVEL=vrf_slice DEF=$(SLICE)/final.def IMAGE=$@ $(VIEW) flow/common/picture.tcl > $(SLICE)/logs/final.picture.log 2>&1
 
+$(SLICE)/final_cells.png: $(SLICE)/final.odb flow/common/picture.tcl
+	CELLS_ONLY=1 WIDTH=480 LEVEL=vrf_slice DEF=$(SLICE)/final.def IMAGE=$@ $(VIEW) flow/common/picture.tcl \
+	  > $(SLICE)/logs/final_cells.picture.log 2>&1
+
+$(TOP)/final_cells.png: $(TOP)/final.odb flow/common/picture.tcl
+	CELLS_ONLY=1 WIDTH=1200 LEVEL=vrf_top DEF=$(TOP)/final.def IMAGE=$@ $(VIEW) flow/common/picture.tcl \
+	  > $(TOP)/logs/final_cells.picture.log 2>&1
+
 $(TOP)/final.png: $(TOP)/final.odb flow/common/picture.tcl
 	LEVEL=vrf_top DEF=$(TOP)/final.def IMAGE=$@ $(VIEW) flow/common/picture.tcl > $(TOP)/logs/final.picture.log 2>&1
 

@@ -22,4 +22,13 @@ foreach net [$block getNets] {
   }
 }
 foreach row [$block getRows] { odb::dbRow_destroy $row }
-save_image -width 360 $::env(IMAGE)
+
+# without signal wires, cells, macros, channels and bands show
+if {[info exists ::env(CELLS_ONLY)] && $::env(CELLS_ONLY)} {
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+set width 360
+if {[info exists ::env(WIDTH)]} { set width $::env(WIDTH) }
+save_image -width $width $::env(IMAGE)
