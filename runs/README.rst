@@ -47,6 +47,12 @@ s18    global route  +15.6 / -38.0      0 / -5.7            7.4       36%, 8,120
 s19    global route  +17.3 / -51.9      0 / -3.8            7.4       34%, 4,676       80,177   12,032
 s20    global route  +11.7 / -98.9      0 / -4.5            7.2       30%, 0 edges     80,496   12,072
 s21    global route  +8.1 / +7.1        0 / 0               7.4       0 edges          80,551   12,071
+s22    route         -56.1 / -256.3     -14.9 / -37.2       8.2       not read         79,877   11,988
+s23    route         -42.0 / -171.6     -4.5 / -72.2        6.2       not read         80,073   12,017
+s24    route         -30.0 / -203.5     -4.5 / -10.6        6.4       not read         80,069   12,017
+s25    route, GDS    +12.6 / -35.4      0 / -10.1           8.3       1,742 edges      84,436   12,687
+s26    route, GDS    +12.8 / -28.0      0 / -6.3            8.5       185 edges        84,469   12,689
+s27    route, GDS    +13.1 / -32.0      0 / -11.3           6.5       886 edges        84,323   12,672
 t1     placement     -227.5             -44.6               -8.3      not routed       57,704   9,956
 t2     global route  -227.5 / -312.6    -44.6 / -88.5       -8.2      6%, 18,278       57,704   9,956
 t3     placement     -740.4             -809.0              8.8       16%, 194,329     84,257   12,084
@@ -90,6 +96,10 @@ r19    route         -111.8 / -303.5    -8.1 / -282.8       -13.8     0 edges   
 r20    clock tree    -301.1             -32.4               n/a       not routed       n/a      n/a
 r21    route, GDS    -166.7 / -304.9    -20.7 / -243.0      -130.6    0 edges          95,599   14,746
 =====  ============  =================  ==================  ========  ===============  =======  ==========
+
+Runs s22 to s27 are routed: their slack is given placed and at global
+route with repair, and each ended detailed routing with no router
+violation (the rebuilt slice of commit 6e6a489 had 5,541).
 
 Run t3's overflow is that of its first global route pass; the run was
 stopped there. Where no share of the die is given, the router found no
@@ -137,7 +147,8 @@ crossings), `r12 <r12.rst>`_ (flat timing), `r14 <r14.rst>`_ (the top's tree eve
 `r17 <r17.rst>`_ (the top's whole sign-off on a rebuilt machine, cut off),
 `r18 <r18.rst>`_ (with r19 to r21, room in the west column and the north
 band), `r22 <r22.rst>`_ (the top's sign-off on run r21's layout, with flat
-timing), `mutants <mutants.rst>`_
+timing), `s22 <s22.rst>`_ (with s23 to s27, the slice's macro pins, ports,
+clock gates and grid), `mutants <mutants.rst>`_
 (the survivors of the sign-off mutant runs) and `ECO bench <eco_bench.rst>`_
 (the ECO revision's bench, coverage and mutants).
 
