@@ -134,7 +134,7 @@ $(TOP)/$(1).inputs: $(TOP)/$(3) FORCE
 $(TOP)/$(1).odb: $(TOP)/$(1).inputs
 	$(TOP_ENV) $$(PNR) flow/vrf_top/$(2).tcl > $(TOP)/logs/$(1).log 2>&1
 endef
-$(eval $(call top_stage,2_1_floorplan,floorplan,1_synth.v,flow/common/regions.tcl))
+$(eval $(call top_stage,2_1_floorplan,floorplan,1_synth.v,flow/common/regions.tcl flow/common/macro_access.tcl))
 $(eval $(call top_stage,2_2_pdn,pdn,2_1_floorplan.odb))
 $(eval $(call top_stage,2_3_scan,scan_swap,2_2_pdn.odb))
 $(eval $(call top_stage,3_1_stitch,scan_stitch,2_3_scan.odb,flow/common/scan_chains.tcl))

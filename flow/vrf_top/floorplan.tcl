@@ -56,6 +56,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# no via on a stack macro pin: 0.1 um inside the pin edge and 0.3 um out
+source flow/common/macro_access.tcl
+block_macro_pin_vias $macros 0.1 0.3
+
 # pins in line with a slice pin: the same track and layer, on the die edge
 proc place_over {port iterm edge} {
   global dbu
