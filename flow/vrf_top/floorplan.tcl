@@ -83,7 +83,7 @@ foreach port $clock_ports {
   set offset [expr {$offset + 0.96}]
 }
 
-# operands below and writebacks above each slice, bit for bit over the slice pin they meet
+# operands below, writebacks and the slice's scan chains above each slice, bit for bit over the slice pin they meet
 set index 0
 foreach name $slice_names {
   set inst [$block findInst $name]

@@ -30,15 +30,14 @@ set reserved_layer M7
 set reserved_every 3
 
 # pins: west edge bands from north to south, each {patterns share of the edge}; the ops come first, level
-# with the stack rows that their pc is compared with. The bands below them have about 0.3 um of edge a pin, as
-# the router left its faults where the scan and branch bands had 0.19 um (run r3); a longer op band lengthened
-# the dispatch paths
+# with the stack rows that their pc is compared with, and the branch outcomes next, level with the stack's
+# macros. The bands below the ops have 0.3 um of edge a pin or more, as the router left its faults where the
+# scan and branch bands had 0.19 um (run r3); a longer op band lengthened the dispatch paths
 set west_groups {
   {op_*} 0.25
-  {scan_in[0:127] scan_out[0:127]} 0.25
-  {br_*} 0.17
-  {scan_in[128:159] scan_out[128:159] scan_en test_mode} 0.08
-  {apb_* pclk presetn} 0.25
+  {br_*} 0.25
+  {scan_in[128:159] scan_out[128:159] scan_en test_mode} 0.15
+  {apb_* pclk presetn} 0.35
 }
 set north_centre_ports {ld_*}
 # north data inputs whose port buffers are delay cells, and the cell
@@ -46,7 +45,8 @@ set port_hold_ports {wb_data* wb_map* wb_mask* wb_dst* ld_data* ld_mask* ld_warp
 set port_hold_cell HB4xp67_ASAP7_75t_L
 set north_centre_span 120.0
 set clock_ports {clk rst_n}
-set slice_north_buses {wb_valid wr_valid 1 wb_data wr_data 1024 wb_mask wr_mask 32 wb_map wr_map 144 wb_dst wr_dst 5}
+set slice_north_buses {wb_valid wr_valid 1 wb_data wr_data 1024 wb_mask wr_mask 32 wb_map wr_map 144 wb_dst wr_dst 5
+                       scan_in scan_in 32 scan_out scan_out 32}
 set slice_south_buses {opnd_valid 1 opnd_ready 1 opnd_a 1024 opnd_b 1024 opnd_mask 32 opnd_map 144
                        opnd_dst 5 opnd_pc 30 opnd_ctrl 41 opnd_beat 1}
 
