@@ -112,8 +112,102 @@ proc port_names {patterns} {
   }
   return $names
 }
-set_io_pin_constraint -pin_names [port_names $north_centre_ports] \
-  -region [format "top:%.3f-%.3f" [expr {$centre - $north_centre_span / 2}] [expr {$centre + $north_centre_span / 2}]]
+
+# pins already on the north edge, by layer: {layer {x ..}}; M7 takes none, every third track of it being kept
+# for the chip's buses
+set north_layers [lsearch -all -inline -not -exact $pin_layers $reserved_layer]
+proc north_pins {} {
+  global block north_layers
+  set edge [[$block getDieArea] yMax]
+  set taken [dict create]
+  foreach layer $north_layers { dict set taken $layer {} }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      if {[$bpin getPlacementStatus] eq "NONE"} { continue }
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {[$box yMax] != $edge || ![dict exists $taken $layer]} { continue }
+        dict lappend taken $layer [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  return $taken
+}
+
+# load returns evenly over the slices in their order: each pin takes the free track nearest its share of the
+# span east of the pin before, on the layer with fewer pins within 1 um of it
+set taken [north_pins]
+foreach layer $north_layers {
+  set tracks($layer) [lsort -integer -unique [[$block findTrackGrid [[$db getTech] findLayer $layer]] getGridX]]
+  set pitch($layer) [expr {[lindex $tracks($layer) 1] - [lindex $tracks($layer) 0]}]
+}
+set span_x0 [[[$block findInst [lindex $slice_names 0]] getBBox] xMin]
+set span_x1 [[[$block findInst [lindex $slice_names end]] getBBox] xMax]
+set step [expr {($span_x1 - $span_x0) / double([llength $load_ports])}]
+set window [expr {round(1.0 * $dbu)}]
+set reach [expr {round(10.0 * $dbu)}]
+set previous $span_x0
+set index 0
+foreach port $load_ports {
+  set target [expr {round($span_x0 + ($index + 0.5) * $step)}]
+  set best {}
+  foreach layer $north_layers {
+    set clear [expr {$load_pin_spacing * $pitch($layer)}]
+    set near {}
+    foreach other [dict get $taken $layer] {
+      if {abs($other - $target) < $reach} { lappend near $other }
+    }
+    set first [lsearch -bisect -integer $tracks($layer) $target]
+    set x {}
+    for {set offset 0} {$offset < 100 && $x eq ""} {incr offset} {
+      foreach position [list [expr {$first - $offset}] [expr {$first + 1 + $offset}]] {
+        set candidate [lindex $tracks($layer) $position]
+        if {$candidate eq "" || $candidate <= $previous || $candidate > $span_x1} { continue }
+        set free 1
+        foreach other $near {
+          if {abs($other - $candidate) < $clear} { set free 0 }
+        }
+        if {$free && ($x eq "" || abs($candidate - $target) < abs($x - $target))} { set x $candidate }
+      }
+    }
+    if {$x eq ""} { continue }
+    set crowd 0
+    foreach other $near {
+      if {abs($other - $x) < $window} { incr crowd }
+    }
+    set score [list [expr {$crowd * $pitch($layer)}] [expr {abs($x - $target)}] $layer $x]
+    if {$best eq "" || [lindex $score 0] < [lindex $best 0] ||
+        ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
+      set best $score
+    }
+  }
+  if {$best eq ""} { error "no free north track near [expr {$target / double($dbu)}] um for $port" }
+  lassign $best crowd distance layer x
+  place_pin -pin_name $port -layer $layer -location [list [expr {$x / double($dbu)}] $die_height] -force_to_die_boundary
+  dict lappend taken $layer $x
+  set previous $x
+  incr index
+}
+
+# densest 10 um of the north edge on each layer, against its tracks
+set taken [north_pins]
+set stretch [expr {10 * $dbu}]
+foreach layer $north_layers {
+  set xs [lsort -integer [dict get $taken $layer]]
+  set most 0
+  set at 0
+  set last 0
+  for {set first 0} {$first < [llength $xs]} {incr first} {
+    while {$last < [llength $xs] && [lindex $xs $last] < [lindex $xs $first] + $stretch} { incr last }
+    if {$last - $first > $most} {
+      set most [expr {$last - $first}]
+      set at [lindex $xs $first]
+    }
+  }
+  set track_count [expr {$stretch / $pitch($layer)}]
+  puts [format "north edge %s: %d pins, the densest 10 um from %.1f um has %d pins on %d tracks (%.1f tracks a pin)" \
+    $layer [llength $xs] [expr {$at / double($dbu)}] $most $track_count [expr {$track_count / double(max($most, 1))}]]
+}
 
 # west edge in bands from north to south, as the settings list them
 set top [expr {$die_height - $core_margin}]

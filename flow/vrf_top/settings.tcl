@@ -39,16 +39,28 @@ set west_groups {
   {scan_in[128:159] scan_out[128:159] scan_en test_mode} 0.15
   {apb_* pclk presetn} 0.35
 }
-set north_centre_ports {ld_*}
 # north data inputs whose port buffers are delay cells, and the cell
 set port_hold_ports {wb_data* wb_map* wb_mask* wb_dst* ld_data* ld_mask* ld_warp* ld_dst*}
 set port_hold_cell HB4xp67_ASAP7_75t_L
-set north_centre_span 120.0
 set clock_ports {clk rst_n}
 set slice_north_buses {wb_valid wr_valid 1 wb_data wr_data 1024 wb_mask wr_mask 32 wb_map wr_map 144 wb_dst wr_dst 5
                        scan_in scan_in 32 scan_out scan_out 32}
 set slice_south_buses {opnd_valid 1 opnd_ready 1 opnd_a 1024 opnd_b 1024 opnd_mask 32 opnd_map 144
                        opnd_dst 5 opnd_pc 30 opnd_ctrl 41 opnd_beat 1}
+
+# load returns west to east over the slices, in the order of the lane pairs that each slice writes them to, with
+# the control ports between pairs 7 and 8 as on the slice
+set load_ports {}
+for {set pair 0} {$pair < 16} {incr pair} {
+  for {set bit 0} {$bit < 64} {incr bit} { lappend load_ports "ld_data\[[expr {64 * $pair + $bit}]\]" }
+  foreach bit [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] { lappend load_ports "ld_mask\[$bit\]" }
+  if {$pair == 7} {
+    lappend load_ports ld_valid ld_ready
+    for {set bit 0} {$bit < 5} {incr bit} { lappend load_ports "ld_warp\[$bit\]" "ld_dst\[$bit\]" }
+  }
+}
+# a load pin keeps this many tracks from any other pin on its layer
+set load_pin_spacing 3
 
 # placement regions: the stack and dispatch in the upper west column, the registers below them
 set stack_cells {u_stack.* u_dispatch.*}
