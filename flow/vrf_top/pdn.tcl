@@ -51,14 +51,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
-# slices join at their M6 supply pins, the stack's macros at their M4 rails
+# slices join at their M6 supply pins
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells vrf_slice -halo {0 0 0 0}
 add_pdn_stripe -grid slices -layer M7 -width 0.032 -spacing $m7_spacing -pitch $m7_slice_pitch \
   -offset [m7_offset $slice_origin]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $v6_cut_pitch
 add_pdn_connect -grid slices -layers {M7 M8}
-define_pdn_grid -name stack -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {0.5 0.5 0.5 0.5}
+
+# the stack's macros have their own M5 straps over their M4 rails, closer than the core's, up to the M6 straps
+define_pdn_grid -name stack -voltage_domains CORE -macro -cells $macros -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid stack -layer M5 -width 0.12 -spacing 0.072 -pitch $stack_m5_pitch -offset 0.3
 add_pdn_connect -grid stack -layers {M4 M5}
+add_pdn_connect -grid stack -layers {M5 M6}
 
 pdngen
 

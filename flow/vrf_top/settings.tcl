@@ -89,9 +89,11 @@ set m8_spacing 1.0
 set m8_pitch 5.2
 set m8_offset 1.0
 
-# M5 straps where the top has cells; 2.7 um treats the clock buffers above the slices and the stack's macros
-# better, but takes routing tracks the top is short of
+# M5 straps where the top has cells; 2.7 um treats the clock buffers above the slices better, but takes routing
+# tracks the top is short of. The stack's macros have straps of their own at 2.7 um, as they draw their current
+# through their M4 rails alone
 set m5_pitch 5.4
+set stack_m5_pitch 2.7
 
 # M7 straps one track wide, because the next legal width covers a reserved track; the top's own signals use
 # M7 outside the slices only, so the straps over the slices stand twice as close
