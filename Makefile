@@ -22,7 +22,7 @@ TOP_SDC ?= constraints/vrf_top.func.sdc
 TOP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 TOP_BLOCKS := vrf_slice:$(SLICE)/vrf_slice_SS.lib:$(SLICE)/vrf_slice.lef
 TOP_FLOW := flow/common/stage.tcl flow/common/platform.tcl flow/vrf_top/settings.tcl
-TOP_PLACE_HOOKS := $(PNR_HOOKS)/vrf_top_place.tcl $(PNR_HOOKS)/vrf_top_repeaters.tcl
+TOP_PLACE_HOOKS := $(PNR_HOOKS)/vrf_top_place.tcl $(PNR_HOOKS)/vrf_top_repeaters.tcl $(PNR_HOOKS)/vrf_top_ports.tcl
 TOP_ENV = LEVEL=vrf_top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) NETLIST=$(TOP)/1_synth.v PNR_HOOKS=$(PNR_HOOKS)
 
 flow: grt-slice grt-top
@@ -157,7 +157,7 @@ $(eval $(call top_late_stage,final,finish,5_2_route.odb))
 TOP_CTS_ARGS := -max_skew 20
 $(TOP)/4_cts.inputs: $(TOP)/3_2_place.odb $(SLICE_ROUTED_VIEWS) FORCE
 	$(call stamp,$(TOP)/3_2_place.odb flow/vrf_top/cts.tcl flow/vrf_slice/clock_report.tcl flow/vrf_top/balance.tcl \
-	  $(TOP_FLOW) $(TOP_SDC) \
+	  $(PNR_HOOKS)/vrf_top_ports.tcl $(TOP_FLOW) $(TOP_SDC) \
 	  $(SLICE)/vrf_slice.lef $(SLICE_ROUTED_VIEWS))
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.inputs

@@ -32,6 +32,13 @@ set clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
+# the tree builder moves clock gates to their registers, up to 216 um from the scan_en buffer that placement gave
+# them (run r21), so scan_en and test_mode, held by case analysis, are buffered again by the hook's repair
+proc hook {step} {
+  uplevel #0 [list source $::env(PNR_HOOKS)/vrf_top_$step.tcl]
+}
+hook ports
+
 # setup repair only: hold is mended at global route, once the tree has been evened out on the routes, since the
 # router's tree repair leaves a tree with hold padding as it is
 repair_timing -setup

@@ -139,15 +139,14 @@ foreach {iterm end} $ends {
 puts "repeaters on slice pin nets: $repeaters for [expr {[llength $ends] / 2}] nets, in place of [llength $removed] buffers"
 hook repeaters
 
-# the test inputs stand under case analysis, which buffer_ports and repair pass over: each gets its port buffer
-# here, and repair sees them free, so that their nets to the four slices are buffered too
+# the test inputs stand under case analysis, which buffer_ports passes over: each gets its port buffer here, and
+# its buffer tree from the hook's repair
 buffer_ports
 foreach port $test_ports {
   lassign [centre [$block findBTerm $port]] x y
   insert_buffer -net [get_nets $port] -buffer_cell $test_port_buffer -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
     -buffer_name test_port -net_name test_port
 }
-unset_case_analysis [get_ports $test_ports]
 
 # each north-edge data input reaches its register next to its pin, and its delay counts from the registers' mean
 # arrival through the early derate while the register captures through the late one: with about 600 ps of tree
@@ -173,8 +172,8 @@ puts "north inputs with two delay cells: $port_hold"
 # the repeaters stand on straight lines over the slices until they are legalized
 detailed_placement
 estimate_parasitics -placement
+hook ports
 repair_design
-set_case_analysis 0 [get_ports $test_ports]
 repair_timing -setup
 detailed_placement
 check_placement
