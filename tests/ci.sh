@@ -39,6 +39,14 @@ broken_floorplan() {
       $CHECK checks/floorplan.tcl
 }
 
+# the broken case of the top's pin edges: one slice scan input moved to the west edge in a copy of the placed top
+broken_pin_edge() {
+  sed -f tests/cases/scan_pin_west.sed build/vrf_top/3_2_place.def > "$out/vrf_top_scan_west.def" &&
+    ! cmp -s build/vrf_top/3_2_place.def "$out/vrf_top_scan_west.def" &&
+    DEF="$out/vrf_top_scan_west.def" TARGETS=checks/targets/vrf_top.tcl SETTINGS=flow/vrf_top/settings.tcl \
+      LEFS=build/vrf_slice/vrf_slice.lef $CHECK checks/floorplan.tcl
+}
+
 # the broken case of the RTL freeze: a copy of the RTL with one line added to the regroup scheduler
 broken_freeze() {
   rm -rf "$out/freeze_case" && mkdir -p "$out/freeze_case" && cp -r rtl "$out/freeze_case/" &&
@@ -79,6 +87,7 @@ part floorplan_slice pass env DEF=build/vrf_slice/3_2_place.def TARGETS=checks/t
 part floorplan_top pass env DEF=build/vrf_top/3_2_place.def TARGETS=checks/targets/vrf_top.tcl \
   SETTINGS=flow/vrf_top/settings.tcl LEFS=build/vrf_slice/vrf_slice.lef $CHECK checks/floorplan.tcl
 part floorplan_broken "fail:macros in a wrong orientation" broken_floorplan
+part floorplan_top_broken "fail:1 of 180 pins scan_*\[[1-9][0-9]\] off the N edge" broken_pin_edge
 part layout_slice pass tests/layout_checks.sh vrf_slice build/vrf_slice/3_2_place.def
 part layout_top pass tests/layout_checks.sh vrf_top build/vrf_top/3_2_place.def
 part layout_broken pass tests/layout_checks.sh cases

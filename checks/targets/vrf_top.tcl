@@ -7,7 +7,10 @@ set target(macro_orient_by_name) {*u_stack_sram* {R0 MY}}
 set target(halo_um) 0.5
 
 # pins by interface edge
-set target(pin_edges) {op_* W br_* W apb_* W pclk W presetn W scan_* W test_mode W clk N rst_n N wb_* N ld_* N opnd_* S}
+# the slices' chains (bits 0 to 127) above their slices, the top's own chains (128 to 159) west
+set target(pin_edges) {op_* W br_* W apb_* W pclk W presetn W scan_en W test_mode W
+  {scan_*\[[0-9]\]} N {scan_*\[[1-9][0-9]\]} N {scan_*\[1[01][0-9]\]} N {scan_*\[12[0-7]\]} N
+  {scan_*\[12[89]\]} W {scan_*\[1[3-5][0-9]\]} W clk N rst_n N wb_* N ld_* N opnd_* S}
 set target(pin_order) {}
 
 # routing layers
