@@ -134,15 +134,15 @@ proc north_pins {} {
   return $taken
 }
 
-# load returns evenly over the slices in their order: each pin takes the free track nearest its share of the
+# load returns evenly over their span in their order: each pin takes the free track nearest its share of the
 # span east of the pin before, on the layer with fewer pins within 1 um of it
 set taken [north_pins]
 foreach layer $north_layers {
   set tracks($layer) [lsort -integer -unique [[$block findTrackGrid [[$db getTech] findLayer $layer]] getGridX]]
   set pitch($layer) [expr {[lindex $tracks($layer) 1] - [lindex $tracks($layer) 0]}]
 }
-set span_x0 [[[$block findInst [lindex $slice_names 0]] getBBox] xMin]
-set span_x1 [[[$block findInst [lindex $slice_names end]] getBBox] xMax]
+set span_x0 [[[$block findInst [lindex $load_span 0]] getBBox] xMin]
+set span_x1 [[[$block findInst [lindex $load_span end]] getBBox] xMax]
 set step [expr {($span_x1 - $span_x0) / double([llength $load_ports])}]
 set window [expr {round(1.0 * $dbu)}]
 set reach [expr {round(10.0 * $dbu)}]

@@ -48,8 +48,12 @@ set slice_north_buses {wb_valid wr_valid 1 wb_data wr_data 1024 wb_mask wr_mask 
 set slice_south_buses {opnd_valid 1 opnd_ready 1 opnd_a 1024 opnd_b 1024 opnd_mask 32 opnd_map 144
                        opnd_dst 5 opnd_pc 30 opnd_ctrl 41 opnd_beat 1}
 
-# load returns west to east over the slices, in the order of the lane pairs that each slice writes them to, with
-# the control ports between pairs 7 and 8 as on the slice
+# load returns west to east over the two middle slices, in the order of the lane pairs that each slice writes
+# them to, with the control ports between pairs 7 and 8 as on the slice. Each bit goes to the same pair of all
+# four slices, so its register is best placed midway between the middle two. Spread over all four slices, a far
+# pair's pin stood up to 450 um from a slice pin, and 36 wr_data ends missed at global route, the worst by 73 ps
+# (over the middle two, 4 ends, the worst by 22 ps)
+set load_span {u_slice1 u_slice2}
 set load_ports {}
 for {set pair 0} {$pair < 16} {incr pair} {
   for {set bit 0} {$bit < 64} {incr bit} { lappend load_ports "ld_data\[[expr {64 * $pair + $bit}]\]" }
