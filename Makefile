@@ -22,7 +22,7 @@ TOP_SDC ?= constraints/vrf_top.func.sdc
 TOP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 TOP_BLOCKS := vrf_slice:$(SLICE)/vrf_slice_SS.lib:$(SLICE)/vrf_slice.lef
 TOP_FLOW := flow/common/stage.tcl flow/common/platform.tcl flow/vrf_top/settings.tcl
-TOP_PLACE_HOOKS := $(PNR_HOOKS)/vrf_top_place.tcl $(PNR_HOOKS)/vrf_top_repeaters.tcl
+TOP_PLACE_HOOKS := $(PNR_HOOKS)/vrf_top_place.tcl $(PNR_HOOKS)/vrf_top_repeaters.tcl $(PNR_HOOKS)/vrf_top_ports.tcl
 TOP_ENV = LEVEL=vrf_top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) NETLIST=$(TOP)/1_synth.v PNR_HOOKS=$(PNR_HOOKS)
 
 # both levels through routing and extraction; under make -j2 the top's synthesis and placement run beside the
@@ -83,10 +83,10 @@ $(eval $(call slice_stage,2_1_floorplan,floorplan,1_synth.v,flow/common/regions.
 $(eval $(call slice_stage,2_2_pdn,pdn,2_1_floorplan.odb))
 $(eval $(call slice_stage,2_3_scan,scan_swap,2_2_pdn.odb))
 $(eval $(call slice_stage,3_1_stitch,scan_stitch,2_3_scan.odb,flow/common/scan_chains.tcl))
-$(eval $(call slice_stage,3_2_place,place,3_1_stitch.odb,flow/common/reports.tcl $(PNR_HOOKS)/vrf_slice_place.tcl \
-  $(PNR_HOOKS)/vrf_slice_ports.tcl))
+$(eval $(call slice_stage,3_2_place,place,3_1_stitch.odb,flow/common/reports.tcl $(PNR_HOOKS)/vrf_slice_place.tcl))
 $(eval $(call slice_stage,4_grt,grt,3_2_place.odb,flow/common/reports.tcl))
-$(eval $(call slice_stage,5_2_route,route,4_cts.odb,flow/vrf_slice/clock_report.tcl))
+$(eval $(call slice_stage,5_2_route,route,4_cts.odb,flow/vrf_slice/clock_report.tcl $(PNR_HOOKS)/vrf_slice_ports.tcl \
+  flow/common/ports.tcl))
 $(eval $(call slice_stage,final,finish,5_2_route.odb))
 
 # the tree's skew bound, which the tree builder otherwise trades for slack
@@ -140,7 +140,7 @@ $(TOP)/$(1).inputs: $(TOP)/$(3) FORCE
 $(TOP)/$(1).odb: $(TOP)/$(1).inputs
 	$(TOP_ENV) $$(PNR) flow/vrf_top/$(2).tcl > $(TOP)/logs/$(1).log 2>&1
 endef
-$(eval $(call top_stage,2_1_floorplan,floorplan,1_synth.v,flow/common/regions.tcl))
+$(eval $(call top_stage,2_1_floorplan,floorplan,1_synth.v,flow/common/regions.tcl flow/common/macro_access.tcl))
 $(eval $(call top_stage,2_2_pdn,pdn,2_1_floorplan.odb))
 $(eval $(call top_stage,2_3_scan,scan_swap,2_2_pdn.odb))
 $(eval $(call top_stage,3_1_stitch,scan_stitch,2_3_scan.odb,flow/common/scan_chains.tcl))
@@ -163,7 +163,7 @@ $(eval $(call top_late_stage,final,finish,5_2_route.odb))
 TOP_CTS_ARGS := -max_skew 20
 $(TOP)/4_cts.inputs: $(TOP)/3_2_place.odb $(SLICE_ROUTED_VIEWS) FORCE
 	$(call stamp,$(TOP)/3_2_place.odb flow/vrf_top/cts.tcl flow/vrf_slice/clock_report.tcl flow/vrf_top/balance.tcl \
-	  $(TOP_FLOW) $(TOP_SDC) \
+	  $(PNR_HOOKS)/vrf_top_ports.tcl $(TOP_FLOW) $(TOP_SDC) \
 	  $(SLICE)/vrf_slice.lef $(SLICE_ROUTED_VIEWS))
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.inputs
@@ -207,6 +207,14 @@ PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
 $(SLICE)/final.png: $(SLICE)/final.odb flow/common/picture.tcl
 	LEVEL=vrf_slice DEF=$(SLICE)/final.def IMAGE=$@ $(VIEW) flow/common/picture.tcl > $(SLICE)/logs/final.picture.log 2>&1
 
+$(SLICE)/final_cells.png: $(SLICE)/final.odb flow/common/picture.tcl
+	CELLS_ONLY=1 WIDTH=480 LEVEL=vrf_slice DEF=$(SLICE)/final.def IMAGE=$@ $(VIEW) flow/common/picture.tcl \
+	  > $(SLICE)/logs/final_cells.picture.log 2>&1
+
+$(TOP)/final_cells.png: $(TOP)/final.odb flow/common/picture.tcl
+	CELLS_ONLY=1 WIDTH=1200 LEVEL=vrf_top DEF=$(TOP)/final.def IMAGE=$@ $(VIEW) flow/common/picture.tcl \
+	  > $(TOP)/logs/final_cells.picture.log 2>&1
+
 $(TOP)/final.png: $(TOP)/final.odb flow/common/picture.tcl
 	LEVEL=vrf_top DEF=$(TOP)/final.def IMAGE=$@ $(VIEW) flow/common/picture.tcl > $(TOP)/logs/final.picture.log 2>&1
 
@@ -224,3 +232,4 @@ FORCE:
 include tools/equiv.mk
 include checks/eco_count.mk
 include checks/flow_gate.mk
+include eco/eco.mk

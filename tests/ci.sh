@@ -65,6 +65,14 @@ broken_floorplan() {
       $CHECK checks/floorplan.tcl
 }
 
+# the broken case of the top's pin edges: one slice scan input moved to the west edge in a copy of the placed top
+broken_pin_edge() {
+  sed -f tests/cases/scan_pin_west.sed build/vrf_top/3_2_place.def > "$out/vrf_top_scan_west.def" &&
+    ! cmp -s build/vrf_top/3_2_place.def "$out/vrf_top_scan_west.def" &&
+    DEF="$out/vrf_top_scan_west.def" TARGETS=checks/targets/vrf_top.tcl SETTINGS=flow/vrf_top/settings.tcl \
+      LEFS=build/vrf_slice/vrf_slice.lef $CHECK checks/floorplan.tcl
+}
+
 # the broken case of the RTL freeze: a copy of the RTL with one line added to the regroup scheduler
 broken_freeze() {
   rm -rf "$out/freeze_case" && mkdir -p "$out/freeze_case" && cp -r rtl "$out/freeze_case/" &&
@@ -88,8 +96,8 @@ missing_eco() {
 }
 
 # the broken cases of the flow gate, on the routed slice: a copy of its DEF, constraints or route report broken by
-# tests/cases/EDIT.sed and, where a second edit is named, a copy of the pending list without the row that allows
-# the miss
+# tests/cases/EDIT.sed and, where a second edit is named, a copy of the pending list without the row that would
+# allow the miss, if the list has one
 broken_gate() {
   local edit=$1 kind=$2 checks=$3 pending_edit=${4:-}
   local source pending=signoff/pending
@@ -111,8 +119,7 @@ broken_gate() {
   [ $? -eq 1 ] || { echo "tests/cases/$edit.sed changes nothing in $source"; return 1; }
   if [ -n "$pending_edit" ]; then
     pending=$out/$edit.pending
-    sed -f "tests/cases/$pending_edit.sed" signoff/pending > "$pending"
-    ! cmp -s signoff/pending "$pending" || { echo "tests/cases/$pending_edit.sed changes nothing"; return 1; }
+    sed -f "tests/cases/$pending_edit.sed" signoff/pending > "$pending" || return 1
   fi
   if [ $kind = SDC ]; then
     CHECKS="$checks" $MAKE gate-slice SLICE_SDC="$copy" GATE_PENDING="$pending"
@@ -129,6 +136,9 @@ missing_gate() {
 
 part rtl_freeze pass checks/rtl_freeze.sh check
 part rtl_freeze_broken "fail:RTL FREEZE FAIL: rtl/vrf_regroup.sv differs" broken_freeze
+part eco_sources pass $MAKE eco-sources
+part eco_patch_broken "fail:vrf_regroup.patch does not apply to the frozen sources" $MAKE eco-case-patch
+part eco_design_broken "fail:does not name the patched copies exactly" $MAKE eco-case-design
 
 # the slice through routing and its routed views, with the top's synthesis and placement beside it; the top's tree,
 # routing and extraction then run in the background, beside the parts that need only the routed slice or the
@@ -162,6 +172,7 @@ part floorplan_slice pass env DEF=build/vrf_slice/3_2_place.def TARGETS=checks/t
 part floorplan_top pass env DEF=build/vrf_top/3_2_place.def TARGETS=checks/targets/vrf_top.tcl \
   SETTINGS=flow/vrf_top/settings.tcl LEFS=build/vrf_slice/vrf_slice.lef $CHECK checks/floorplan.tcl
 part floorplan_broken "fail:macros in a wrong orientation" broken_floorplan
+part floorplan_top_broken "fail:1 of 180 pins scan_*\[[1-9][0-9]\] off the N edge" broken_pin_edge
 part layout_slice pass tests/layout_checks.sh vrf_slice build/vrf_slice/3_2_place.def
 part layout_top pass tests/layout_checks.sh vrf_top build/vrf_top/3_2_place.def
 part layout_broken pass tests/layout_checks.sh cases
@@ -175,6 +186,11 @@ part scan_top pass tests/scan/run.sh vrf_top "$out/scan_top"
 part scan_broken "fail:SCAN FAIL chain 5" tests/scan/run.sh vrf_slice "$out/scan_broken" tests/cases/scan_swap_inputs.sed
 part fourstate_good pass tests/fourstate/run.sh build/fourstate/good
 part fourstate_bad "fail:FOURSTATE FAIL" tests/fourstate/run.sh build/fourstate/bad tests/cases/fourstate_ungated_ready.sed
+
+# the ECO revision's starve test on build/eco, and the same test on the base RTL under the base rule, where a diverged
+# warp waits
+part eco_starve pass eco/tb/run.sh "$out/eco_starve" starve
+part eco_starve_base "fail:over the bound of 8" eco/tb/run.sh "$out/eco_starve_base" starve base
 
 part_end flow_top
 part gate_top pass $MAKE gate-top

@@ -1,6 +1,7 @@
 set macros {fakeregfile_128x64}
 set blocks {}
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
+# the DC clock gates take about 85 ps of enable setup, against 45 ps for the others of their drive
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICGx*DC_ASAP7*}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 
@@ -54,7 +55,7 @@ set south_groups [concat [lrange $pair_ports 0 7] \
 set pair_region_exclude {u_regroup.* u_write_path.* u_bank_array.*}
 
 # power
-set pdn_m5_pitch 5.4
+set pdn_m5_pitch 2.7
 set pdn_m6_pitch 5.4
 set pdn_m6_band_pitch 10.8
 set pdn_macro_m5_pitch 2.7

@@ -30,25 +30,41 @@ set reserved_layer M7
 set reserved_every 3
 
 # pins: west edge bands from north to south, each {patterns share of the edge}; the ops come first, level
-# with the stack rows that their pc is compared with. The bands below them have about 0.3 um of edge a pin, as
-# the router left its faults where the scan and branch bands had 0.19 um (run r3); a longer op band lengthened
-# the dispatch paths
+# with the stack rows that their pc is compared with, and the branch outcomes next, level with the stack's
+# macros. The bands below the ops have 0.3 um of edge a pin or more, as the router left its faults where the
+# scan and branch bands had 0.19 um (run r3); a longer op band lengthened the dispatch paths
 set west_groups {
   {op_*} 0.25
-  {scan_in[0:127] scan_out[0:127]} 0.25
-  {br_*} 0.17
-  {scan_in[128:159] scan_out[128:159] scan_en test_mode} 0.08
-  {apb_* pclk presetn} 0.25
+  {br_*} 0.25
+  {scan_in[128:159] scan_out[128:159] scan_en test_mode} 0.15
+  {apb_* pclk presetn} 0.35
 }
-set north_centre_ports {ld_*}
 # north data inputs whose port buffers are delay cells, and the cell
 set port_hold_ports {wb_data* wb_map* wb_mask* wb_dst* ld_data* ld_mask* ld_warp* ld_dst*}
 set port_hold_cell HB4xp67_ASAP7_75t_L
-set north_centre_span 120.0
 set clock_ports {clk rst_n}
-set slice_north_buses {wb_valid wr_valid 1 wb_data wr_data 1024 wb_mask wr_mask 32 wb_map wr_map 144 wb_dst wr_dst 5}
+set slice_north_buses {wb_valid wr_valid 1 wb_data wr_data 1024 wb_mask wr_mask 32 wb_map wr_map 144 wb_dst wr_dst 5
+                       scan_in scan_in 32 scan_out scan_out 32}
 set slice_south_buses {opnd_valid 1 opnd_ready 1 opnd_a 1024 opnd_b 1024 opnd_mask 32 opnd_map 144
                        opnd_dst 5 opnd_pc 30 opnd_ctrl 41 opnd_beat 1}
+
+# load returns west to east over the two middle slices, in the order of the lane pairs that each slice writes
+# them to, with the control ports between pairs 7 and 8 as on the slice. Each bit goes to the same pair of all
+# four slices, so its register is best placed midway between the middle two. Spread over all four slices, a far
+# pair's pin stood up to 450 um from a slice pin, and 36 wr_data ends missed at global route, the worst by 73 ps
+# (over the middle two, 4 ends, the worst by 22 ps)
+set load_span {u_slice1 u_slice2}
+set load_ports {}
+for {set pair 0} {$pair < 16} {incr pair} {
+  for {set bit 0} {$bit < 64} {incr bit} { lappend load_ports "ld_data\[[expr {64 * $pair + $bit}]\]" }
+  foreach bit [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] { lappend load_ports "ld_mask\[$bit\]" }
+  if {$pair == 7} {
+    lappend load_ports ld_valid ld_ready
+    for {set bit 0} {$bit < 5} {incr bit} { lappend load_ports "ld_warp\[$bit\]" "ld_dst\[$bit\]" }
+  }
+}
+# a load pin keeps this many tracks from any other pin on its layer
+set load_pin_spacing 3
 
 # placement regions: the stack and dispatch in the upper west column, the registers below them
 set stack_cells {u_stack.* u_dispatch.*}
@@ -77,9 +93,11 @@ set m8_spacing 1.0
 set m8_pitch 5.2
 set m8_offset 1.0
 
-# M5 straps where the top has cells; 2.7 um treats the clock buffers above the slices and the stack's macros
-# better, but takes routing tracks the top is short of
+# M5 straps where the top has cells; 2.7 um treats the clock buffers above the slices better, but takes routing
+# tracks the top is short of. The stack's macros have straps of their own at 2.7 um, as they draw their current
+# through their M4 rails alone
 set m5_pitch 5.4
+set stack_m5_pitch 2.7
 
 # M7 straps one track wide, because the next legal width covers a reserved track; the top's own signals use
 # M7 outside the slices only, so the straps over the slices stand twice as close

@@ -187,17 +187,18 @@ routing, fill, GDS and extraction at both levels, the flow gate and the
 equivalence with the RTL of each routed level, early sign-off and the
 floorplan and scan check on each placed level, the layout checks (SLVT
 share, slice utilization, channels, free M7 tracks), the scan shift run
-through every chain at both levels, the RTL freeze, the ECO cell count and
-the four-state reset run. Each check has broken copies that must fail. The
-flow runs as `make -j2`, so that the top's synthesis and placement run
-beside the slice's tree and routing, and the top's tree, routing and
-extraction run in the background beside the parts that need only the
-routed slice or the placed levels. On a shared machine with the flow
-already built, the parts beside the top's flow took 52 minutes and those
-after it 5 minutes. Built from scratch, the slice's flow took 10 minutes at
-four threads and the top's 59 minutes at six. A clean run should therefore
-take about an hour and a quarter on 15 cores, and has not been timed
-whole.
+through every chain at both levels, the RTL freeze, the patched sources of
+the ECO revision, the ECO cell count, the four-state reset run and the ECO
+revision's starve test. Each check has broken copies that must fail (the
+starve test runs on the base RTL for its case). The flow runs as
+`make -j2`, so that the top's synthesis and placement run beside the
+slice's tree and routing, and the top's tree, routing and extraction run in
+the background beside the parts that need only the routed slice or the
+placed levels. On a shared machine with the flow already built, the parts
+beside the top's flow took 52 minutes and those after it 5 minutes. Built
+from scratch, the slice's flow took 10 minutes at four threads and the
+top's 59 minutes at six. A clean run should therefore take about an hour
+and a quarter on 15 cores, and has not been timed whole.
 
 The flow gate (`make gate-slice`, `make gate-top`) reads a level's final
 database, constraints, extracted wires and route report in the router
@@ -226,6 +227,24 @@ three of them also leave out the slice's row of the pending list.
 The rest is run by hand: `make flat-timing` times the hierarchy flat, and
 `signoff run signoff/vrf_slice.toml` and `signoff run
 signoff/vrf_top.toml` judge the routed levels, one at a time.
+
+The ECO revision of the slice adds the starvation guard to the select loop
+(interface, section "The select loop"). Its RTL is kept as patches under
+`eco/` against the frozen RTL. `make eco-sources` applies them to copies
+under `build/eco/`, which `designs/vrf_slice_eco.json` and
+`design_eco.json` name, and `make eco-synth-slice` synthesizes the patched
+slice.
+
+The ECO revision's bench is tb/ with the patches under `eco/tb/`, which
+`make eco-sources` applies beside the RTL's. It turns on the reference
+model's starvation guard (`starvation_guard`, off in the base bench) and
+adds the starve test, in which each diverged warp must issue within 8
+merges per diverged warp while the lower warps send without a gap.
+`SIM=.. eco/tb/run.sh OUT TEST` runs one of its tests, and with `base` as a
+third argument runs it on the base RTL under the base rule, where the
+starve test must fail. `signoff/vrf_slice_eco.toml` and
+`signoff/vrf_top_eco.toml` judge the ECO revision against the same limits
+as the base (runs record, ECO bench).
 
 The starvation-guard ECO may add, remove, resize or move at most 250 cells
 of the routed slice (`ECO_LIMIT`). `make eco-count ECO_DEF=ECO.def`
