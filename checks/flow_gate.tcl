@@ -239,7 +239,6 @@ if {[selected wiring]} {
   if {[llength $unrouted] > 0} {
     verdict wiring FAIL "[grouped [llength $unrouted] {net}] with pins to join but no wire"
   } else {
-    set open_nets {}
     source $::env(PNR_HOOKS)/gate_wiring.tcl
     foreach line [lrange [split [string trim $wiring_text] \n] 0 19] { puts "  $line" }
     if {![string is integer -strict $wiring_faults]} {
@@ -265,9 +264,9 @@ if {[selected violations]} {
     set number 0
     while {[gets $channel line] >= 0} {
       incr number
+      if {[regexp {^\s+srcs:} $line]} { continue }
       if {[regexp {^violation type: (.+)$} $line -> kind]} {
         incr count
-      } elseif {[regexp {^\s+srcs:} $line]} {
       } elseif {[regexp {^\s+bbox = \([-0-9., ]+\) - \([-0-9., ]+\) on Layer (\S+)$} $line -> layer] && $kind ne ""} {
         if {![info exists kinds($kind,$layer)]} { set kinds($kind,$layer) 0 }
         incr kinds($kind,$layer)
