@@ -196,9 +196,10 @@ slice's tree and routing, and the top's tree, routing and extraction run in
 the background beside the parts that need only the routed slice or the
 placed levels. On a shared machine with the flow already built, the parts
 beside the top's flow took 52 minutes and those after it 5 minutes. Built
-from scratch, the slice's flow took 10 minutes at four threads and the
-top's 59 minutes at six. A clean run should therefore take about an hour
-and a quarter on 15 cores, and has not been timed whole.
+from scratch, the slice's flow took 10 minutes at four threads (22 on a
+busier machine) and the top's 59 minutes at six. A clean run should
+therefore take about an hour and a quarter on 15 cores, and has not been
+timed whole.
 
 The flow gate (`make gate-slice`, `make gate-top`) reads a level's final
 database, constraints, extracted wires and route report in the router
