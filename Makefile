@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: flow synth-slice floorplan-slice place-slice grt-slice route-slice final-slice abstract-slice early-slice synth-top floorplan-top place-top \
+.PHONY: eco-timing-slice flow synth-slice floorplan-slice place-slice grt-slice route-slice final-slice abstract-slice early-slice synth-top floorplan-top place-top \
   grt-top route-top final-top flat-timing ci FORCE
 
 # settings that only the present router takes, which the layout scripts source by their hook step
@@ -84,6 +84,11 @@ $(eval $(call slice_stage,4_grt,grt,3_2_place.odb,flow/common/reports.tcl))
 $(eval $(call slice_stage,5_2_route,route,4_cts.odb,flow/vrf_slice/clock_report.tcl $(PNR_HOOKS)/vrf_slice_ports.tcl \
   flow/common/ports.tcl))
 $(eval $(call slice_stage,final,finish,5_2_route.odb))
+
+# timing repair on the routed database, with extracted wires, by sizes, buffers and pin swaps, the touched nets
+# routed again; a stage of its own after routing, which the finish stage does not yet read
+$(eval $(call slice_stage,5_3_eco,eco,5_2_route.odb,$(PNR_HOOKS)/vrf_slice_eco.tcl))
+eco-timing-slice: $(SLICE)/5_3_eco.odb
 
 # the tree's skew bound, which the tree builder otherwise trades for slack
 SLICE_CTS_ARGS := -max_skew 20
