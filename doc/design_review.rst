@@ -122,7 +122,12 @@ First review
        ``op_mask`` pins at SS: on run r21's layout (run r22) it misses by
        162.0 ps, from a stack probe register through the decision and six
        BUFx12f repeaters (about 390 ps) and the slice's own hold padding
-       at its input (73 ps) into ``u_regroup.loaded_nonempty`` (open). The 16-lane elaboration is not
+       at its input (73 ps) into ``u_regroup.loaded_nonempty`` (open). The
+       slice's ``op_`` inputs now have a minimum delay of 75 ps from the
+       real path to the nearest slice, so that no hold padding sits on
+       them; the slice alone then misses by 20.0 ps at SS on the PC
+       compare behind ``op_data`` into the match registers (run r23,
+       against 108.2 ps in run r10; open). The 16-lane elaboration is not
        built: ``LANES`` is 32 (see the plan), so its latency test is
        open.
    * - R10
@@ -139,7 +144,10 @@ First review
        slice reads 0.733% and 0.705% (run r10) and the top 3.12% and 4.17%
        (run r11), both still over their shares. On run r21's layout the
        top reads 2.02% on VDD, within its share, and 3.36% on VSS, both
-       worst at the stack macros on the west edge (run r22; open)
+       worst at the stack macros on the west edge (run r22; open). With
+       M5 straps at 2.7 um the slice passes its share (run r23); the
+       stack macros now have straps of their own at the top, not yet
+       judged by sign-off
    * - R11
      - medium
      - A slice north band of 125 x 30 um with about 2,500 scan flops and
