@@ -83,6 +83,9 @@ t28    placement     -63.2              -2.1                9.8       not read  
 t29    global route  -40.1 / -111.8     -0.34 / -4.8        8.3       0 edges          80,831   12,604
 t30    global route  -49.5 / -229.9     -0.23 / -13.5       8.2       0 edges          80,855   12,612
 t31    placement     -37.2              -0.21               8.4       not routed       80,467   12,626
+t32    route, GDS    +3.8 / -199.6      0 / -9.8            -64.6     299 edges        86,672   13,271
+t33    clock tree    -98.3 / n/a        -0.1 / n/a          n/a       not routed       n/a      n/a
+t34    route, GDS    +19.4 / -203.6     0 / -31.1           -161.7    not read         n/a      n/a
 r2     route, GDS    -39.4 / -49.4      -12.4 / -16.9       0.6       33%, 231 edges   92,259   13,768
 r3     route, GDS    -238.1 / -309.4    -46.4 / -59.5       -111.7    0 edges          94,758   14,452
 r4     global route  -292.3 / -1,412.1  -48.1 / -385.2      -98.9     38,647 edges     98,385   14,824
@@ -148,7 +151,8 @@ crossings), `r12 <r12.rst>`_ (flat timing), `r14 <r14.rst>`_ (the top's tree eve
 `r18 <r18.rst>`_ (with r19 to r21, room in the west column and the north
 band), `r22 <r22.rst>`_ (the top's sign-off on run r21's layout, with flat
 timing), `s22 <s22.rst>`_ (with s23 to s27, the slice's macro pins, ports,
-clock gates and grid), `mutants <mutants.rst>`_
+clock gates and grid), `r23 <r23.rst>`_ (the slice's whole sign-off on run s27's layout),
+`t32 <t32.rst>`_ (with t33 and t34, the top's floorplan changes), `mutants <mutants.rst>`_
 (the survivors of the sign-off mutant runs) and `ECO bench <eco_bench.rst>`_
 (the ECO revision's bench, coverage and mutants).
 
