@@ -38,7 +38,13 @@ rebuilt       not applicable, no view is listed
 antenna       not applicable, the kit has no antenna rules
 ============  ==============================================================
 
-The one open item::
+When this record was written the run's timing audit (clocks, sdc,
+constrained, exceptions), which started at about 07:00 in both modes, and
+the goals, faults and the record had not reported, so the run has no
+verdict yet. The audit passed in run r10 on the same constraints but for
+the minimum input delays and the shift mode's hold exception.
+
+The one open item so far::
 
     OPEN  slack        35 of 36 items passed, 3456 s
         fail setup/func/SS: -0.019972 ns (at least 0), op_data[3] to
