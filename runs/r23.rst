@@ -38,13 +38,28 @@ rebuilt       not applicable, no view is listed
 antenna       not applicable, the kit has no antenna rules
 ============  ==============================================================
 
-When this record was written the run's timing audit (clocks, sdc,
-constrained, exceptions), which started at about 07:00 in both modes, and
-the goals, faults and the record had not reported, so the run has no
-verdict yet. The audit passed in run r10 on the same constraints but for
-the minimum input delays and the shift mode's hold exception.
+The timing audit ran from about 07:00 to 09:17 in both modes (11,740 s
+into the run) and ended the run::
 
-The one open item so far::
+    FAIL  constrained  18 of 19 items passed, 11733 s
+        fail port_hold: 1315 ports are timed against a clock for setup, with
+        hold cut (give an asynchronous one a set_max_delay): op_data[10], ...
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  goals        2 of 2 items passed
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL vrf_slice (not signed off): 26 passed; failed: constrained;
+    open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The failure is the shift mode's hold exception of commit 7ce599f: the
+audit takes the ``op_`` and ``wr_`` inputs as ports with their hold check
+cut. The exception goes, and the shift mode's hold at those inputs needs
+padding that stays off the functional setup paths; until then the item
+stands in ``signoff/pending``. The record's figures are committed in
+``runs/signoff.csv``.
+
+The open item::
 
     OPEN  slack        35 of 36 items passed, 3456 s
         fail setup/func/SS: -0.019972 ns (at least 0), op_data[3] to
@@ -55,9 +70,8 @@ The path is the PC compare of design review R9: ``op_data`` arrives 470 ps
 after the mean clock arrival, goes through its port buffer, an inverter
 with a fan-out of nine, an XOR and an OR tree (about 300 ps) into a match
 register that the tree clocks 47 ps ahead of the mean. Hold passes in both
-modes, and the shift mode's hold with it (run s25 had missed it by
-29.8 ps before the shift constraints left out the D pins' check from the
-functional inputs).
+modes, the shift mode's with the exception above (run s25 had missed it
+by 29.8 ps without it).
 
 Two attempts on the routed database followed, neither taken:
 
