@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: eco-timing-slice flow synth-slice floorplan-slice place-slice grt-slice route-slice final-slice abstract-slice \
+.PHONY: repair-routed-slice flow synth-slice floorplan-slice place-slice grt-slice route-slice final-slice abstract-slice \
   abstract-routed-slice early-slice synth-top floorplan-top place-top grt-top route-top final-top extract-top flat-timing \
   ci FORCE
 
@@ -93,7 +93,7 @@ $(eval $(call slice_stage,final,finish,5_2_route.odb))
 # timing repair on the routed database, with extracted wires, by sizes, buffers and pin swaps, the touched nets
 # routed again; a stage of its own after routing, which the finish stage does not yet read
 $(eval $(call slice_stage,5_3_eco,eco,5_2_route.odb,$(PNR_HOOKS)/vrf_slice_eco.tcl))
-eco-timing-slice: $(SLICE)/5_3_eco.odb
+repair-routed-slice: $(SLICE)/5_3_eco.odb
 
 # the tree's skew bound, which the tree builder otherwise trades for slack
 SLICE_CTS_ARGS := -max_skew 20
