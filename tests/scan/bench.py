@@ -83,6 +83,20 @@ def read_stitch_log(path, offset):
     return lengths, added
 
 
+# "scan chain K: N flops added ..." lines of an ECO's log
+def read_added(path):
+    added = {}
+    with open(path) as log:
+        for line in log:
+            match = re.match(r"scan chain (\d+): (\d+) flops? added\b", line)
+            if match:
+                chain = int(match.group(1))
+                added[chain] = added.get(chain, 0) + int(match.group(2))
+    if not added:
+        fail(f"{path} adds no flops to a chain")
+    return added
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -90,6 +104,8 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--resets", default="", help="active-low resets held high")
     parser.add_argument("--chains", action="append", required=True, metavar="LOG:OFFSET")
+    parser.add_argument("--added", action="append", default=[], metavar="LOG",
+                        help="log of an ECO that added flops to chains")
     parser.add_argument("--window", type=int, default=64)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -110,6 +126,9 @@ def main():
             if chain in lengths:
                 fail(f"chain {chain} is given twice")
             lengths[chain] = length
+    for path in args.added:
+        for chain, flops in read_added(path).items():
+            added[chain] = added.get(chain, 0) + flops
     for chain, flops in added.items():
         if chain not in lengths:
             fail(f"flops are added to chain {chain}, which no stitch log gives")

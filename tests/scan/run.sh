@@ -23,9 +23,13 @@ rm -rf "$out"
 mkdir -p "$out"
 start=$SECONDS
 
-# netlists of the placed databases; the top needs the slice's as well
+# netlists of the placed databases; the top needs the slice's as well. SCAN_DB names another database of the
+# level, such as a routed one after an ECO, and SCAN_ADDED the log of the flops that the ECO added to its chains
 for name in "${netlists[@]}"; do
   db=build/$name/3_2_place.odb
+  if [ "$name" = "$level" ] && [ -n "${SCAN_DB:-}" ]; then
+    db=$SCAN_DB
+  fi
   [ -f "$db" ] || fail "no database $db"
   if ! DB=$db NETLIST=$out/$name.placed.v $pnr tests/scan/netlist.tcl > "$out/$name.netlist.log" 2>&1; then
     tail -n 5 "$out/$name.netlist.log" >&2
@@ -61,6 +65,10 @@ if [ "$level" = vrf_top ]; then
   done
 fi
 chains+=(--chains "$(stitch_log "$level"):0")
+if [ -n "${SCAN_ADDED:-}" ]; then
+  [ -f "$SCAN_ADDED" ] || fail "no log $SCAN_ADDED"
+  chains+=(--added "$SCAN_ADDED")
+fi
 
 python3 tests/scan/bench.py --level "$level" --netlist "$out/$level.v" --sdc "constraints/$level.shift.sdc" \
   --resets "rst_n presetn" "${chains[@]}" --out "$out" | tee "$out/bench.log"
