@@ -239,3 +239,4 @@ include tools/equiv.mk
 include checks/eco_count.mk
 include checks/flow_gate.mk
 include eco/eco.mk
+include eco/layout.mk

@@ -1,0 +1,22 @@
+# the starvation guard on the routed base slice, in stages of its own, and the checks of its layout
+.PHONY: eco-slice
+
+ECO_LAYOUT := build/vrf_slice_eco
+ECO_LAYOUT_ENV = LEVEL=vrf_slice BUILD_DIR=$(ECO_LAYOUT) SDC=$(SLICE_SDC) BASE_DB=$(SLICE)/final.odb
+
+eco-slice: $(ECO_LAYOUT)/final.odb
+
+# the guard's cells, placed, routed and filled on the base's final database
+$(ECO_LAYOUT)/3_fill.inputs: $(SLICE)/final.odb FORCE
+	$(call stamp,$(SLICE)/final.odb eco/vrf_slice/guard.tcl $(SLICE_FLOW) $(SLICE_SDC))
+
+$(ECO_LAYOUT)/3_fill.odb: $(ECO_LAYOUT)/3_fill.inputs
+	$(ECO_LAYOUT_ENV) $(PNR) eco/vrf_slice/guard.tcl > $(ECO_LAYOUT)/logs/guard.log 2>&1
+
+# setup and hold repair of the guard on its extracted wires, routed and filled again
+$(ECO_LAYOUT)/final.inputs: $(ECO_LAYOUT)/3_fill.odb FORCE
+	$(call stamp,$(ECO_LAYOUT)/3_fill.odb eco/vrf_slice/repair.tcl flow/vrf_slice/clock_report.tcl $(SLICE_FLOW) \
+	  $(SLICE_SDC))
+
+$(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.inputs
+	$(ECO_LAYOUT_ENV) $(PNR) eco/vrf_slice/repair.tcl > $(ECO_LAYOUT)/logs/repair.log 2>&1
