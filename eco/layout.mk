@@ -1,5 +1,5 @@
 # the starvation guard on the routed base slice, in stages of its own, and the checks of its layout
-.PHONY: eco-slice
+.PHONY: eco-slice eco-timing-slice
 
 ECO_LAYOUT := build/vrf_slice_eco
 ECO_LAYOUT_ENV = LEVEL=vrf_slice BUILD_DIR=$(ECO_LAYOUT) SDC=$(SLICE_SDC) BASE_DB=$(SLICE)/final.odb
@@ -20,3 +20,17 @@ $(ECO_LAYOUT)/final.inputs: $(ECO_LAYOUT)/3_fill.odb FORCE
 
 $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.inputs
 	$(ECO_LAYOUT_ENV) $(PNR) eco/vrf_slice/repair.tcl > $(ECO_LAYOUT)/logs/repair.log 2>&1
+
+$(ECO_LAYOUT)/extract.inputs: $(ECO_LAYOUT)/final.odb FORCE
+	$(call stamp,$(ECO_LAYOUT)/final.odb flow/common/extract.tcl $(SLICE_FLOW))
+
+$(ECO_LAYOUT)/final.spef: $(ECO_LAYOUT)/extract.inputs
+	$(ECO_LAYOUT_ENV) $(PNR) flow/common/extract.tcl > $(ECO_LAYOUT)/logs/extract.log 2>&1
+
+# timing of the base and of the ECO on their extracted wires
+eco-timing-slice: $(SLICE)/final.spef $(ECO_LAYOUT)/final.spef
+	@for dir in $(SLICE) $(ECO_LAYOUT); do \
+	  LEVEL=vrf_slice BUILD_DIR=$$dir SDC=$(SLICE_SDC) $(PNR) eco/vrf_slice/timing.tcl > $$dir/logs/timing.log 2>&1 || \
+	    { echo "timing of $$dir did not run, see $$dir/logs/timing.log"; exit 1; }; \
+	  grep -E "^(stage|setup|loop|through)" $$dir/final_extracted.report.txt; \
+	done
