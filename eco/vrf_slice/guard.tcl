@@ -12,6 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 set warps 8
 set columns 16
 set added {}
+set added_names {}
 set flops {}
 
 proc named_net {name} {
@@ -43,6 +44,7 @@ proc add_cell {cell name output} {
   set inst [odb::dbInst_create $::block $master [string map {[ \\[ ] \\]} u_regroup.$name]]
   if {$inst eq "NULL"} { error "u_regroup.$name exists already" }
   lappend ::added $inst
+  dict set ::added_names [$inst getName] 1
   set net [odb::dbNet_create $::block [string map {[ \\[ ] \\]} u_regroup.$output]]
   if {$net eq "NULL"} { error "net u_regroup.$output exists already" }
   return [list $inst $net]
@@ -346,42 +348,36 @@ for {set warp 0} {$warp < $warps} {incr warp} {
 }
 
 # the group is still worked out from the kept lead, as in the RTL, so only the lead's loads outside the group's
-# cone move. An inverter in the cone that also feeds other logic keeps its loads there, and the others move to the
-# complement of the issue's lead; any other cell of that kind would need a copy, which is refused
-for {set warp 0} {$warp < $warps} {incr warp} {
-  set old [named_net u_regroup.lead\[$warp\]]
-  set complement ""
-  set issue ""
-  set moved 0
-  foreach iterm [$old getITerms] {
-    if {![$iterm isInputSignal]} { continue }
-    set inst [$iterm getInst]
-    if {![dict exists $cone [$inst getName]]} {
-      if {$issue eq ""} {
-        if {$complement eq ""} { set complement [issue_mux lead $warp] }
-        set issue [gate INVx2 issue_lead\[$warp\] A $complement]
-      }
-      move_load $iterm $issue
-      incr moved
-      continue
-    }
-    set outside {}
-    foreach output [$inst getITerms] {
-      set net [$output getNet]
-      if {![$output isOutputSignal] || $net eq "NULL" || [regexp $kept_nets [$net getName]]} { continue }
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![dict exists $cone [[$load getInst] getName]]} { lappend outside $load }
-      }
-    }
-    if {[llength $outside] == 0} { continue }
-    if {![regexp {^INV} [[$inst getMaster] getName]]} {
-      error "[$inst getName], a [[$inst getMaster] getName], takes [$old getName] into and out of the group's cone"
-    }
-    if {$complement eq ""} { set complement [issue_mux lead $warp] }
-    foreach load $outside { move_load $load $complement }
-    incr moved [llength $outside]
+# cone move. Repair leaves buffers and inverters of the lead inside the cone that also feed other logic; their
+# loads outside the cone move to the issue's lead, or to its complement behind an odd count of inverters. Any
+# other cell of that kind would need a copy, which is refused
+proc issue_lead {warp inverted} {
+  if {![dict exists $::issue_leads $warp,1]} { dict set ::issue_leads $warp,1 [issue_mux lead $warp] }
+  if {!$inverted && ![dict exists $::issue_leads $warp,0]} {
+    dict set ::issue_leads $warp,0 [gate INVx2 issue_lead\[$warp\] A [dict get $::issue_leads $warp,1]]
   }
-  puts "[$old getName]: $moved loads moved behind its mux"
+  return [dict get $::issue_leads $warp,$inverted]
+}
+set issue_leads {}
+for {set warp 0} {$warp < $warps} {incr warp} {
+  set work [list [named_net u_regroup.lead\[$warp\]] 0]
+  set moved 0
+  while {[llength $work] > 0} {
+    set work [lassign $work net inverted]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $cone [$inst getName]]} {
+        if {[dict exists $added_names [$inst getName]]} { continue }
+        move_load $iterm [issue_lead $warp $inverted]
+        incr moved
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        lappend work [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]
+      }
+    }
+  }
+  puts "u_regroup.lead\[$warp\]: $moved loads moved behind its mux"
 }
 
 # no cell behind those that stay on the lead may feed logic outside the group's cone
