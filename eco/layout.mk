@@ -1,5 +1,5 @@
 # the starvation guard on the routed base slice, in stages of its own, and the checks of its layout
-.PHONY: eco-slice eco-timing-slice
+.PHONY: eco-slice eco-timing-slice eco-scan-slice eco-case-scan-slice
 
 ECO_LAYOUT := build/vrf_slice_eco
 ECO_LAYOUT_ENV = LEVEL=vrf_slice BUILD_DIR=$(ECO_LAYOUT) SDC=$(SLICE_SDC) BASE_DB=$(SLICE)/final.odb
@@ -34,3 +34,21 @@ eco-timing-slice: $(SLICE)/final.spef $(ECO_LAYOUT)/final.spef
 	    { echo "timing of $$dir did not run, see $$dir/logs/timing.log"; exit 1; }; \
 	  grep -E "^(stage|setup|loop|through)" $$dir/final_extracted.report.txt; \
 	done
+
+# the ECO's routed netlist against the patched RTL
+EQUIV_ECO_NETLIST ?= $(ECO_LAYOUT)/final.v
+$(EQUIV_DIR)/vrf_slice_eco/synth.inputs: $(ECO)/sources.done
+$(eval $(call equiv_level,vrf_slice,slice-eco,$(ECO_SLICE_DESIGN),$(SLICE_SDC),$(SLICE_MACROS),,\
+  $(ECO_SLICE_RTL),,,$$(EQUIV_ECO_NETLIST),vrf_slice_eco))
+
+# scan shift through every chain of the ECO's netlist, the guard's chain six flops longer, and a copy with the
+# guard's chain cut, which must fail
+ECO_SCAN_CASE ?= tests/cases/eco_scan_guard_link.sed
+ECO_SCAN_ENV = SCAN_DB=$(ECO_LAYOUT)/final.odb SCAN_ADDED=$(ECO_LAYOUT)/logs/guard.log PNR="$(PNR)" \
+  GATE_SIM="$(GATE_SIM)"
+
+eco-scan-slice: $(ECO_LAYOUT)/final.odb
+	$(ECO_SCAN_ENV) tests/scan/run.sh vrf_slice $(ECO_LAYOUT)/scan
+
+eco-case-scan-slice: $(ECO_LAYOUT)/final.odb
+	$(ECO_SCAN_ENV) tests/scan/run.sh vrf_slice $(ECO_LAYOUT)/scan_case $(ECO_SCAN_CASE)
