@@ -161,7 +161,20 @@ proc driver {net} {
   return NULL
 }
 
-# the kept nets are held against change; they are released while the guard joins them, and held again after
+# the select loop's nets that the guard joins, by the names that the netlist reader keeps
+set kept_nets {^u_regroup\.(ready|lead|in_group)\\\[[0-9]+\\\]$}
+
+# synthesis or repair can merge or rebuild a kept net away, and the guard cannot join the loop without it, so
+# every missing one is listed before any edit
+set missing {}
+foreach name {ready lead in_group} {
+  for {set warp 0} {$warp < $warps} {incr warp} {
+    if {[$block findNet u_regroup.$name\[$warp\]] eq "NULL"} { lappend missing u_regroup.$name\[$warp\] }
+  }
+}
+if {[llength $missing] > 0} { error "kept nets missing on the base: [join $missing {, }]" }
+
+# kept nets that the base holds against change are released while the guard joins them, and held again after
 set kept {}
 foreach net [$block getNets] {
   if {[$net isDoNotTouch] && [regexp $kept_nets [$net getName]]} {
