@@ -149,7 +149,8 @@ crossings), `r12 <r12.rst>`_ (flat timing), `r14 <r14.rst>`_ (the top's tree eve
 band), `r22 <r22.rst>`_ (the top's sign-off on run r21's layout, with flat
 timing), `s22 <s22.rst>`_ (with s23 to s27, the slice's macro pins, ports,
 clock gates and grid), `e1 <e1.rst>`_ (the starvation guard as an ECO on
-the routed slice), `mutants <mutants.rst>`_
+the routed slice), `e2 <e2.rst>`_ (the guard step on the slice of the
+merged flow), `mutants <mutants.rst>`_
 (the survivors of the sign-off mutant runs) and `ECO bench <eco_bench.rst>`_
 (the ECO revision's bench, coverage and mutants).
 
