@@ -1,5 +1,5 @@
 Run e1: the starvation guard as an ECO on the routed slice
-=========================================================
+==========================================================
 
 ``make final-slice`` rebuilt the slice on commit 8664ad1 with four router
 threads, and ``make eco-slice`` added the starvation guard to its final
@@ -84,3 +84,10 @@ Open
   cannot make it up within the ECO's 250 cells.
 * Sign-off was not run on the ECO's layout, so DRC, LVS, antennas beyond
   the router's own check and IR drop are unchecked.
+* The base of this run holds the kept nets from the floorplan on (commit
+  8664ad1), which the flow of the signed-off slice does not. The guard
+  step therefore stops on the signed-off slice, where five kept nets are
+  missing.
+* The equivalence checks now read each layout's routed netlist
+  (``EQUIV_SLICE_NETLIST``, ``EQUIV_ECO_NETLIST``) in place of the
+  databases named by ``EQUIV_SLICE_DB`` and ``EQUIV_ECO_DB`` here.

@@ -1,5 +1,5 @@
 Run e2: the guard step on the slice of the merged flow
-=====================================================
+======================================================
 
 The slice was rebuilt on commit 6bd8cc6, the flow of commit 465eea3 with
 the scheduler's kept nets held by name in synthesis. All 24 nets reached
@@ -24,3 +24,7 @@ was then stopped:
 
 Not run on this base: the ECO's routing and repair, its extracted timing
 and the cell count of its final layout.
+
+The synthesis change of this run (commits 380cbf5 and 6bd8cc6) and the
+floorplan's hold on the kept nets (commit 8664ad1) are not part of the
+flow of the signed-off slice.
