@@ -225,9 +225,11 @@ route report or a script error fails the gate. Its broken copies are made
 from the routed slice by the sed scripts `tests/cases/gate_*.sed`, and
 three of them also leave out the slice's row of the pending list.
 
-The rest is run by hand: `make flat-timing` times the hierarchy flat, and
-`signoff run signoff/vrf_slice.toml` and `signoff run
-signoff/vrf_top.toml` judge the routed levels, one at a time.
+The rest is run by hand: `make flat-timing` times the hierarchy flat,
+`make repair-routed-slice` repairs the routed slice's timing on its
+extracted wires in a stage of its own (`5_3_eco`), which the finish stage
+does not yet read, and `signoff run signoff/vrf_slice.toml` and
+`signoff run signoff/vrf_top.toml` judge the routed levels, one at a time.
 
 The ECO revision of the slice adds the starvation guard to the select loop
 (interface, section "The select loop"). Its RTL is kept as patches under
@@ -257,3 +259,32 @@ short, not understood or without components stops the count with exit
 code 2.
 
 In CI the count runs on copies of the placed slice.
+
+`make eco-slice` adds the guard to the routed base slice
+(`build/vrf_slice/final.odb`) in stages of its own under
+`build/vrf_slice_eco/`. `eco/vrf_slice/guard.tcl` finds the select loop's
+kept nets (`u_regroup.ready`, `lead` and `in_group`, 24 in all) and the
+registers by name, adds the guard's gates and its six scan flops
+(`guard_count`, `guard_pointer`), puts muxes behind the kept lead and group
+nets, places and legalizes the new cells alone, joins them to a clock leaf
+and a scan chain of the scheduler, and routes and fills again (`1_guard`,
+`2_route`, `3_fill`). `eco/vrf_slice/repair.tcl` repairs setup and hold on
+the extracted wires, with only the guard's cells and nets free, and routes
+and fills once more (`4_repair`, `5_route`, `final`, with `final.v`). The
+checks of the ECO's layout are `make eco-timing-slice` (both layouts on
+extracted wires), `make equiv-slice-eco` (its routed netlist against the
+patched RTL), `make eco-scan-slice` (the scan shift through every chain,
+the guard's chain six flops longer) and
+`make eco-count ECO_DEF=build/vrf_slice_eco/final.def`.
+`make equiv-case-slice-eco EQUIV_CASE=tests/cases/eco_issue_lead_select.sed`
+and `make eco-case-scan-slice` run them on broken copies, which must fail.
+
+The guard step first looks up all 24 kept nets and stops with the list of
+those it cannot find. The base flow does not yet hold these nets against
+merging in synthesis or against repair, so the signed-off slice lacks five
+of them. Synthesis merges `ready[0]` and `lead[0]`, which are equal in the
+RTL, and `lead[4]`, `lead[6]` and `in_group[4]` are gone from the routed
+netlist. The ECO on the signed-off base is therefore open. It has been
+carried through only on slices rebuilt with the kept nets held by name
+(runs record, runs e1 and e2), and the flow that holds them has not been
+signed off.
