@@ -1,0 +1,54 @@
+# the starvation guard on the routed base slice, in stages of its own, and the checks of its layout
+.PHONY: eco-slice eco-timing-slice eco-scan-slice eco-case-scan-slice
+
+ECO_LAYOUT := build/vrf_slice_eco
+ECO_LAYOUT_ENV = LEVEL=vrf_slice BUILD_DIR=$(ECO_LAYOUT) SDC=$(SLICE_SDC) BASE_DB=$(SLICE)/final.odb
+
+eco-slice: $(ECO_LAYOUT)/final.odb
+
+# the guard's cells, placed, routed and filled on the base's final database
+$(ECO_LAYOUT)/3_fill.inputs: $(SLICE)/final.odb FORCE
+	$(call stamp,$(SLICE)/final.odb eco/vrf_slice/guard.tcl $(SLICE_FLOW) $(SLICE_SDC))
+
+$(ECO_LAYOUT)/3_fill.odb: $(ECO_LAYOUT)/3_fill.inputs
+	$(ECO_LAYOUT_ENV) $(PNR) eco/vrf_slice/guard.tcl > $(ECO_LAYOUT)/logs/guard.log 2>&1
+
+# setup and hold repair of the guard on its extracted wires, routed and filled again
+$(ECO_LAYOUT)/final.inputs: $(ECO_LAYOUT)/3_fill.odb FORCE
+	$(call stamp,$(ECO_LAYOUT)/3_fill.odb eco/vrf_slice/repair.tcl flow/vrf_slice/clock_report.tcl $(SLICE_FLOW) \
+	  $(SLICE_SDC))
+
+$(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.inputs
+	$(ECO_LAYOUT_ENV) $(PNR) eco/vrf_slice/repair.tcl > $(ECO_LAYOUT)/logs/repair.log 2>&1
+
+$(ECO_LAYOUT)/extract.inputs: $(ECO_LAYOUT)/final.odb FORCE
+	$(call stamp,$(ECO_LAYOUT)/final.odb flow/common/extract.tcl $(SLICE_FLOW))
+
+$(ECO_LAYOUT)/final.spef: $(ECO_LAYOUT)/extract.inputs
+	$(ECO_LAYOUT_ENV) $(PNR) flow/common/extract.tcl > $(ECO_LAYOUT)/logs/extract.log 2>&1
+
+# timing of the base and of the ECO on their extracted wires
+eco-timing-slice: $(SLICE)/final.spef $(ECO_LAYOUT)/final.spef
+	@for dir in $(SLICE) $(ECO_LAYOUT); do \
+	  LEVEL=vrf_slice BUILD_DIR=$$dir SDC=$(SLICE_SDC) $(PNR) eco/vrf_slice/timing.tcl > $$dir/logs/timing.log 2>&1 || \
+	    { echo "timing of $$dir did not run, see $$dir/logs/timing.log"; exit 1; }; \
+	  grep -E "^(stage|setup|loop|through)" $$dir/final_extracted.report.txt; \
+	done
+
+# the ECO's routed netlist against the patched RTL
+EQUIV_ECO_NETLIST ?= $(ECO_LAYOUT)/final.v
+$(EQUIV_DIR)/vrf_slice_eco/synth.inputs: $(ECO)/sources.done
+$(eval $(call equiv_level,vrf_slice,slice-eco,$(ECO_SLICE_DESIGN),$(SLICE_SDC),$(SLICE_MACROS),,\
+  $(ECO_SLICE_RTL),,,$$(EQUIV_ECO_NETLIST),vrf_slice_eco))
+
+# scan shift through every chain of the ECO's netlist, the guard's chain six flops longer, and a copy with the
+# guard's chain cut, which must fail
+ECO_SCAN_CASE ?= tests/cases/eco_scan_guard_link.sed
+ECO_SCAN_ENV = SCAN_DB=$(ECO_LAYOUT)/final.odb SCAN_ADDED=$(ECO_LAYOUT)/logs/guard.log PNR="$(PNR)" \
+  GATE_SIM="$(GATE_SIM)"
+
+eco-scan-slice: $(ECO_LAYOUT)/final.odb
+	$(ECO_SCAN_ENV) tests/scan/run.sh vrf_slice $(ECO_LAYOUT)/scan
+
+eco-case-scan-slice: $(ECO_LAYOUT)/final.odb
+	$(ECO_SCAN_ENV) tests/scan/run.sh vrf_slice $(ECO_LAYOUT)/scan_case $(ECO_SCAN_CASE)
