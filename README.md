@@ -10,13 +10,32 @@ issue. The top dispatches ops by per-warp credits, keeps each warp's
 reconvergence stack in two more macros, scatters load returns and holds the
 APB registers.
 
-![routed slice, run r8](doc/images/vrf_slice_route.png)
+![slice of run s27, cells and macros](doc/images/vrf_slice_cells.png)
 
 The specification is in doc/: the plan (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the design review (`doc/design_review.rst`) and the
 integration notes (`doc/integration.rst`). The runs record is in runs/.
 
 ## Status
+
+Nothing is signed off. The figures of this paragraph come from commit
+7e00262 and the runs it names. The slice's whole sign-off on run s27's
+layout (run r23) passed 26 checks, routing, drc, lvs, IR drop (with M5
+straps at 2.7 um), electrical, parasitics, gate-level simulation, mutants
+and the rest among them; it ended SIGNOFF FAIL on two items, which
+`signoff/pending` lists: setup at SS misses by 20.0 ps on the PC compare
+behind `op_data` (design review R9), and the shift mode's hold exception
+from the `op_` and `wr_` inputs fails the audit's port check. The slice's
+router violations went from 5,541 to none once V4 was kept off a strip
+along each macro's pin column (runs s22 to s27). The top on those changes
+(run t32) routes with 854 violations, all on its M7 supply straps over the
+slices' ends, and flat timing reads -156.9 ps of setup and -42.9 ps of
+hold at SS, and -96.3 ps on the R9 path (run r22: -303.0, -96.6 and
+-162.0 ps); its whole sign-off has not been run on it. The starvation
+guard's ECO scripts, bench and cell count are in place and proven on a
+routed base with the kept nets (run e1: 206 cells, equivalence and scan
+pass, setup -245.6 ps), but on the signed base five kept nets are missing,
+so the ECO on it is open. The older figures below are kept with their runs.
 
 Nothing is signed off. Both levels run from RTL to GDS through the make
 stages on the outline of this commit, dirty as both layouts still are, and
