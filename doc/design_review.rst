@@ -299,3 +299,16 @@ reading only; the last column says what covers each.
      - Pin density per layer is checked against the tracks in the
        floorplan check when the scan pins move.
      - Open: the top's pin change is judged in the top's next run
+   * - C5
+     - medium
+     - Once the operand output's clock gates open on register outputs (the
+       second change after the freeze), the output beat loads only with a
+       beat, so after reset ``opnd_beat``, ``opnd_mask`` and ``opnd_map``
+       stay unknown until the first operand leaves; the four-state run
+       reports them after reset and after the first ops. This case was found
+       by that run, not by reading.
+     - The beat's select takes ``~rst_n`` beside the register outputs, so
+       the beat loads while the core is in reset, as before the change.
+     - The four-state run (``tests/fourstate``) passes; the bench fails at
+       the first edge after reset if one of these outputs is unknown, and
+       does so with ``~rst_n`` inverted in the select

@@ -196,6 +196,15 @@ on register outputs alone (a beat present, or a beat arriving while one is
 held), and ``opnd_ready`` selects behind them, where a register's data pin
 takes it. The registers load in exactly the same cycles as before.
 
+A third change followed from the four-state run (no control output unknown
+after reset). With the gates opening on register outputs, the output beat
+no longer loaded while the core was in reset, so ``opnd_beat``,
+``opnd_mask`` and ``opnd_map`` stayed unknown until the first beat. The
+beat's select now also takes ``~rst_n`` on the side of the register
+outputs, away from ``opnd_ready``, so that the beat loads in reset as it
+did before the second change; the bench checks these outputs at the first
+edge after a reset of two edges or more.
+
 Inside a slice the data flows north to south. A north band of about 62.5 um
 holds the ``op_`` and ``wr_`` input registers, the write crossbar and the
 regroup scheduler, which takes a 38 um strip under the north edge, clear of

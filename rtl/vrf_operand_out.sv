@@ -52,7 +52,7 @@ module vrf_operand_out
   beat_t arriving;
   logic arrive;
   logic out_valid;
-  logic out_load;
+  logic out_fill;
   logic skid_load;
   logic out_open;
   logic skid_open;
@@ -83,7 +83,10 @@ module vrf_operand_out
 
   // output beat and skid beat
   assign arrive = go & beat_valid;
-  assign out_load = (skid_valid | arrive) & (~out_valid | opnd_ready);
+  // the output beat loads while it is free or being taken; in reset it loads too (its gate is open then and
+  // out_valid is 0), so that its control fields (opnd_beat, opnd_mask, opnd_map) are known once reset has acted;
+  // rst_n joins on the side of the register outputs, away from opnd_ready
+  assign out_fill = (skid_valid | arrive | ~rst_n) & (~out_valid | opnd_ready);
   assign skid_load = arrive & out_valid & ~opnd_ready;
   assign out_valid_next = skid_valid | arrive | (out_valid & ~opnd_ready);
   assign skid_valid_next = (skid_valid & ~opnd_ready) | skid_load;
@@ -122,7 +125,7 @@ module vrf_operand_out
   end
 
   always_ff @(posedge out_clk)
-    if (out_load)
+    if (out_fill)
       out_beat <= out_next;
 
   vrf_clock_gate u_skid_gate (

@@ -134,6 +134,7 @@ module vrf_tb;
   // reset tracking
   bit core_in_reset;
   int release_edges;
+  int reset_edges;
   bit judge;
   bit rst_moved;
   bit apb_in_reset;
@@ -214,9 +215,14 @@ module vrf_tb;
   always @(posedge clk) begin
     bit leaving;
     leaving = 0;
+    if (core_in_reset && rst_n === 1'b0) reset_edges++;
     if (core_in_reset && rst_n === 1'b1) begin
       release_edges++;
       if (release_edges == 3) leaving = 1;
+      // the operand outputs' control fields are known from the first edge after a reset of two edges or more,
+      // as the output beat loads while the core is in reset (no control output unknown after reset)
+      if (release_edges == 1 && reset_edges >= 2 && $isunknown({opnd_beat, opnd_mask, opnd_map}))
+        bench_fail("opnd_beat, opnd_mask or opnd_map unknown at the first edge after reset");
     end
     sample();
     if (trace) show();
@@ -488,6 +494,7 @@ module vrf_tb;
     if (clocks_on) begin
       core_in_reset = 1;
       release_edges = 0;
+      reset_edges = 0;
       model.reset_asserted();
       sched.core_reset();
       reset_floor = model.next_id;
