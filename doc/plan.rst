@@ -205,6 +205,18 @@ outputs, away from ``opnd_ready``, so that the beat loads in reset as it
 did before the second change; the bench checks these outputs at the first
 edge after a reset of two edges or more.
 
+A fourth change is for the PC compare behind ``op_data`` (design review
+R9), which the slice alone missed by 20.0 ps at SS (run r23). The match
+bits between two warps' entries are registered in two halves of the PC,
+15 bits each, so that each compare is a shallower tree behind the pins, and
+the halves join behind the registers in the head select, where the path to
+the select loop had about 70 ps to spare. This adds 448 registers (13,860
+against 13,412 in a slice), and the floorplan's strip for the scheduler
+grows from 38 to 42 um, so that the placed density around it stays under
+60% (59.2% in run s28). The tree then clocks the registers that take
+``op_`` inputs straight from the pins, and the window's entry gates, one or
+two buffers later than the rest (run s28).
+
 Inside a slice the data flows north to south. A north band of about 62.5 um
 holds the ``op_`` and ``wr_`` input registers, the write crossbar and the
 regroup scheduler, which takes a 38 um strip under the north edge, clear of

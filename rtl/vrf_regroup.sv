@@ -35,6 +35,8 @@ module vrf_regroup
   localparam int FIELD_DST = OP_DST_LSB - OP_PC_LSB;
   localparam int FIELD_NSRC = OP_NSRC_LSB - OP_PC_LSB;
   localparam int FIELD_CTRL = OP_CTRL_LSB - OP_PC_LSB;
+  // the pc compare is registered in two halves
+  localparam int PC_LO_BITS = PC_BITS / 2;
 
   // bit w is the or of the bits below w, in log2 steps
   function automatic logic [WARPS-1:0] below_or(input logic [WARPS-1:0] bits);
@@ -92,7 +94,8 @@ module vrf_regroup
 
   logic [ENTRIES-1:0] store_entry;
   logic [ENTRIES-1:0] entry_clock;
-  logic [ENTRIES-1:0] entry_equal;
+  logic [ENTRIES-1:0] entry_equal_lo;
+  logic [ENTRIES-1:0] entry_equal_hi;
   logic [FIELD_BITS-1:0] entry_field [ENTRIES];
   logic [LANES-1:0] entry_mask [ENTRIES];
 
@@ -146,7 +149,10 @@ module vrf_regroup
   // write that occupies it also rewrites its match bits
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     assign store_entry[e] = op_named[e / DEPTH] & tail[e / DEPTH][e % DEPTH] & ~occupied[e / DEPTH][e % DEPTH];
-    assign entry_equal[e] = op_pc == entry_field[e][0 +: PC_BITS];
+    // the compare is registered in two halves, each a shallower tree behind the late op_data, and the halves
+    // join behind the registers, where the head select reads them
+    assign entry_equal_lo[e] = op_pc[0 +: PC_LO_BITS] == entry_field[e][0 +: PC_LO_BITS];
+    assign entry_equal_hi[e] = op_pc[PC_BITS-1:PC_LO_BITS] == entry_field[e][PC_BITS-1:PC_LO_BITS];
 
     vrf_clock_gate u_gate (
       .clk     (clk),
@@ -177,21 +183,26 @@ module vrf_regroup
     assign same_head[a][a] = 1'b1;
 
     for (genvar b = a + 1; b < WARPS; b++) begin : g_match
-      logic [DEPTH*DEPTH-1:0] same;
+      logic [DEPTH*DEPTH-1:0] same_lo;
+      logic [DEPTH*DEPTH-1:0] same_hi;
       logic head_pair;
 
       always_ff @(posedge clk)
         for (int i = 0; i < DEPTH; i++)
-          for (int j = 0; j < DEPTH; j++)
-            same[i*DEPTH+j] <= (store_entry[a*DEPTH+i] & entry_equal[b*DEPTH+j])
-                               | (store_entry[b*DEPTH+j] & entry_equal[a*DEPTH+i])
-                               | (~store_entry[a*DEPTH+i] & ~store_entry[b*DEPTH+j] & same[i*DEPTH+j]);
+          for (int j = 0; j < DEPTH; j++) begin
+            same_lo[i*DEPTH+j] <= (store_entry[a*DEPTH+i] & entry_equal_lo[b*DEPTH+j])
+                                  | (store_entry[b*DEPTH+j] & entry_equal_lo[a*DEPTH+i])
+                                  | (~store_entry[a*DEPTH+i] & ~store_entry[b*DEPTH+j] & same_lo[i*DEPTH+j]);
+            same_hi[i*DEPTH+j] <= (store_entry[a*DEPTH+i] & entry_equal_hi[b*DEPTH+j])
+                                  | (store_entry[b*DEPTH+j] & entry_equal_hi[a*DEPTH+i])
+                                  | (~store_entry[a*DEPTH+i] & ~store_entry[b*DEPTH+j] & same_hi[i*DEPTH+j]);
+          end
 
       always_comb begin
         head_pair = 1'b0;
         for (int i = 0; i < DEPTH; i++)
           for (int j = 0; j < DEPTH; j++)
-            head_pair = head_pair | (head[a][i] & head[b][j] & same[i*DEPTH+j]);
+            head_pair = head_pair | (head[a][i] & head[b][j] & same_lo[i*DEPTH+j] & same_hi[i*DEPTH+j]);
       end
 
       assign same_head[a][b] = head_pair;

@@ -160,6 +160,41 @@ while {$lead > $macro_lead + $macro_lead_tolerance && $pads < 4} {
 detailed_placement
 puts [format "bank branch on %s behind %d buffers: macros lead the registers by %.1f ps" [$tap_net getName] $pads $lead]
 
+# the window's registers that take op_ and op_mask straight from the pins, and the clock gates of its entries, whose
+# enables come from op_data: their budgets count from the late mean clock arrival, while the register tree clocks them
+# ahead of it (about 50 ps for the registers and 160 ps for the gates in run r23) and the early derate takes about
+# 40 ps more; each leaf that reaches them gets buffers of its own, ahead of timing repair. The match registers take
+# one buffer only, since the select loop behind them starts there too. Paths out of the entries' registers had more
+# than 200 ps to spare (run s28)
+set late_capture {
+  {u_regroup.g_match_row*.same*} 1
+  {u_regroup.loaded_nonempty* u_regroup.loaded_pairs* u_regroup.tail* u_regroup.occupied*} 2
+  {u_regroup.g_entry*.u_gate.u_icg} 2
+}
+set late_capture_buffer BUFx2_ASAP7_75t_L
+foreach {patterns stages} $late_capture {
+  set skewed 0
+  set late_leaves [dict create]
+  foreach inst [$block getInsts] {
+    set late 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} { set late 1 }
+    }
+    if {!$late} { continue }
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { continue }
+    dict lappend late_leaves [[$pin getNet] getName] [get_pins "[$inst getName]/CLK"]
+  }
+  dict for {net pins} $late_leaves {
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell $late_capture_buffer -load_pins $pins -buffer_name clkbuf_late -net_name clk_late
+    }
+    incr skewed [llength $pins]
+  }
+  puts "clocked $stages buffers later: $skewed sinks of $patterns on [dict size $late_leaves] leaves"
+}
+detailed_placement
+
 # port budgets against the built tree
 set clock_tree_built 1
 read_sdc $::env(SDC)

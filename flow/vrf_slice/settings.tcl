@@ -18,7 +18,7 @@ set macro_even {u_even}
 set tap_distance 25.0
 set regroup_cells u_regroup.*
 set regroup_top_margin 3.0
-set regroup_height 38.0
+set regroup_height 42.0
 set routing_layers M2-M6
 set pin_layers {M3 M5}
 
