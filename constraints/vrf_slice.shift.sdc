@@ -39,17 +39,13 @@ set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# scan flops load their SI pin throughout shift, as scan_en is held at 1, so hold at a D pin from the
-# functional inputs times nothing that is loaded; the kit's scan flop states that check without its SE condition.
-# In the functional mode these inputs have minimum delays above 0, and padding for shift would sit on their setup
-set scan_data_pins {}
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
-  if {[get_property $pin lib_pin_name] eq "D" && [string match SDF* [get_property [$pin instance] ref_name]]} {
-    lappend scan_data_pins $pin
-  }
-}
-set_false_path -hold -from [get_ports {op_valid op_data op_mask wr_valid wr_data wr_mask wr_map wr_dst}] \
-  -to $scan_data_pins
+# the op_ and wr_ inputs come from the same top registers and wires in shift as in the functional mode, so their
+# real minimum paths are the same: the dispatch register's clock-to-output and the repeated wire to the nearest
+# slice take about 109 ps at FF, and the write register and multiplexer above the slice about 50 ps; 75 and 30 ps
+# leave the rest to the top's skew against the slice's registers, which the top's flat hold check proves in both
+# modes
+set_input_delay {*}$outside -min 75 [get_ports {op_valid op_data op_mask}]
+set_input_delay {*}$outside -min 30 [get_ports {wr_valid wr_data wr_mask wr_map wr_dst}]
 
 # core reset
 # the tester holds rst_n steady through shift, and a release never raises opnd_valid, as out_valid is cleared

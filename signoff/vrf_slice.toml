@@ -67,6 +67,23 @@ output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+# in shift the op_ and wr_ inputs come from the same top registers and wires as in the functional mode, so their
+# minimum delays are the same
+[[timing.port]]
+name = ["op_*"]
+modes = ["shift"]
+input_ns = [0.075, 5.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["wr_*"]
+modes = ["shift"]
+input_ns = [0.030, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
