@@ -29,16 +29,22 @@ edge        ports
 west        ``op_*``, ``br_*``, ``apb_*``, ``pclk``, ``presetn``,
             ``test_mode``, ``scan_en``, and ``scan_in`` and ``scan_out``
             bits 128 to 159
-north       ``clk`` and ``rst_n`` at the centre, ``ld_*`` at the centre,
-            ``wb_*`` of each slice directly above it, and ``scan_in`` and
-            ``scan_out`` bits ``32*s +: 32`` above slice ``s``
+north       ``clk`` and ``rst_n`` at the centre; ``ld_*`` over the two
+            middle slices, west to east in the order of the lane pairs
+            that they write (64 ``ld_data`` bits and two ``ld_mask`` bits a
+            pair), with ``ld_valid``, ``ld_ready``, ``ld_warp`` and
+            ``ld_dst`` between pairs 7 and 8, each load pin three tracks
+            from any other pin on its layer; ``wb_*`` of each slice
+            directly above it; and ``scan_in`` and ``scan_out`` bits
+            ``32*s +: 32`` above slice ``s``, in line with the slice pins
+            that they meet
 south       ``opnd_*`` of each slice, each pin in line with the slice pin
             that drives it
 ==========  ==============================================================
 
-Every signal pin is on M7 or below. M8 and M9 carry power only. The
-current floorplan still places every scan pin on the west edge (see *Slice
-budgets*).
+Every signal pin is on M7 or below. M8 and M9 carry power only. This is the
+pin placement of the top's floorplan from run t32 on; the runs before it
+had the load pins at the north centre and every scan pin on the west edge.
 
 Clocks
 ------
@@ -178,10 +184,9 @@ shift mode
 The ``rst_n`` budget holds only if the core reset synchronizer is placed
 near the north centre, where ``rst_n`` enters, and not in the west column.
 The scan budget holds only if the scan pins of each slice's chains stand on
-the north edge above that slice. The top's ``scan_out`` pins of the slice
-chains are on the west edge, about 560 um from the far slice, so each slice
-chain ends on a top flop beside its pin and the slice's ``scan_out`` is a
-full-cycle path to that flop.
+the north edge above that slice, as they do from run t32 on. Every chain
+starts and ends on a flop beside its pins, those through the slices on core
+flops, so the slice's ``scan_out`` is a full-cycle path to that flop.
 
 The slice gates ``opnd_valid`` with ``rst_n`` directly, which makes a path
 from the north edge to the south edge. Its timed sum (300 ps in, 400 ps
