@@ -53,6 +53,10 @@ s24    route         -30.0 / -203.5     -4.5 / -10.6        6.4       not read  
 s25    route, GDS    +12.6 / -35.4      0 / -10.1           8.3       1,742 edges      84,436   12,687
 s26    route, GDS    +12.8 / -28.0      0 / -6.3            8.5       185 edges        84,469   12,689
 s27    route, GDS    +13.1 / -32.0      0 / -11.3           6.5       886 edges        84,323   12,672
+s28    route, GDS    +15.9 / -11.7      0 / -0.05           8.7       6,414 edges      86,865   13,048
+s29    global route  +15.9 / -45.9      0 / -9.9            6.1       not read         86,865   13,048
+s30    global route  +5.2 / -210.7      0 / -240.0          -11.4     not read         85,346   12,730
+s31    global route  +5.2 / -106.3      0 / -54.4           6.0       not read         85,346   12,730
 t1     placement     -227.5             -44.6               -8.3      not routed       57,704   9,956
 t2     global route  -227.5 / -312.6    -44.6 / -88.5       -8.2      6%, 18,278       57,704   9,956
 t3     placement     -740.4             -809.0              8.8       16%, 194,329     84,257   12,084
@@ -100,9 +104,11 @@ r20    clock tree    -301.1             -32.4               n/a       not routed
 r21    route, GDS    -166.7 / -304.9    -20.7 / -243.0      -130.6    0 edges          95,599   14,746
 =====  ============  =================  ==================  ========  ===============  =======  ==========
 
-Runs s22 to s27 are routed: their slack is given placed and at global
+Runs s22 to s28 are routed: their slack is given placed and at global
 route with repair, and each ended detailed routing with no router
-violation (the rebuilt slice of commit 6e6a489 had 5,541).
+violation (the rebuilt slice of commit 6e6a489 had 5,541). Runs s29 to s31
+were stopped after global route; s28 and s29 share a placement, as do s30
+and s31.
 
 Run t3's overflow is that of its first global route pass; the run was
 stopped there. Where no share of the die is given, the router found no
@@ -152,7 +158,8 @@ crossings), `r12 <r12.rst>`_ (flat timing), `r14 <r14.rst>`_ (the top's tree eve
 band), `r22 <r22.rst>`_ (the top's sign-off on run r21's layout, with flat
 timing), `s22 <s22.rst>`_ (with s23 to s27, the slice's macro pins, ports,
 clock gates and grid), `r23 <r23.rst>`_ (the slice's whole sign-off on run s27's layout),
-`t32 <t32.rst>`_ (with t33 and t34, the top's floorplan changes), `e1 <e1.rst>`_ (the starvation
+`t32 <t32.rst>`_ (with t33 and t34, the top's floorplan changes), `s28 <s28.rst>`_ (with s29 to s31, the slice's input
+paths and reset outputs), `e1 <e1.rst>`_ (the starvation
 guard as an ECO on the routed slice), `e2 <e2.rst>`_ (the guard step on the slice of the merged
 flow), `mutants <mutants.rst>`_
 (the survivors of the sign-off mutant runs) and `ECO bench <eco_bench.rst>`_
