@@ -88,12 +88,11 @@ $(eval $(call slice_stage,3_2_place,place,3_1_stitch.odb,flow/common/reports.tcl
 $(eval $(call slice_stage,4_grt,grt,3_2_place.odb,flow/common/reports.tcl))
 $(eval $(call slice_stage,5_2_route,route,4_cts.odb,flow/vrf_slice/clock_report.tcl $(PNR_HOOKS)/vrf_slice_ports.tcl \
   flow/common/ports.tcl))
-$(eval $(call slice_stage,final,finish,5_2_route.odb))
-
-# timing repair on the routed database, with extracted wires, by sizes, buffers and pin swaps, the touched nets
-# routed again; a stage of its own after routing, which the finish stage does not yet read
+# the last setup misses mended on the routed database, with extracted wires: hold buffers out of their data pins
+# where hold has room, then sizes, buffers and pin swaps, the touched nets routed again; the finish stage reads it
 $(eval $(call slice_stage,5_3_eco,eco,5_2_route.odb,$(PNR_HOOKS)/vrf_slice_eco.tcl))
 repair-routed-slice: $(SLICE)/5_3_eco.odb
+$(eval $(call slice_stage,final,finish,5_3_eco.odb))
 
 # the tree's skew bound, which the tree builder otherwise trades for slack
 SLICE_CTS_ARGS := -max_skew 20

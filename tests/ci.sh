@@ -104,7 +104,7 @@ broken_gate() {
   case $kind in
     DEF) source=build/vrf_slice/final.def ;;
     SDC) source=constraints/vrf_slice.func.sdc ;;
-    DRC_REPORT) source=build/vrf_slice/5_2_route.drc.rpt ;;
+    DRC_REPORT) source=build/vrf_slice/5_3_eco.drc.rpt ;;
   esac
   [ -r "$source" ] || { echo "no $source to break"; return 1; }
   local copy=$out/$edit.${source##*.}
