@@ -125,10 +125,15 @@ First review
        at its input (73 ps) into ``u_regroup.loaded_nonempty`` (open). The
        slice's ``op_`` inputs now have a minimum delay of 75 ps from the
        real path to the nearest slice, so that no hold padding sits on
-       them; the slice alone then misses by 20.0 ps at SS on the PC
+       them; the slice alone then missed by 20.0 ps at SS on the PC
        compare behind ``op_data`` into the match registers (run r23,
-       against 108.2 ps in run r10; open). The 16-lane elaboration is not
-       built: ``LANES`` is 32 (see the plan), so its latency test is
+       against 108.2 ps in run r10). With the compare registered in two
+       halves and the capturing registers clocked later (run s28), the
+       slice missed by 12.2 ps on ``opnd_ready`` paths (run r24), and after
+       the repair stage on the routed slice its slack check passes with
+       +2.5 ps (run r25, checks alone). Flat timing at the top reads
+       -101.6 ps on this path (run t35; open). The 16-lane elaboration is
+       not built: ``LANES`` is 32 (see the plan), so its latency test is
        open.
    * - R10
      - medium

@@ -10,7 +10,7 @@ issue. The top dispatches ops by per-warp credits, keeps each warp's
 reconvergence stack in two more macros, scatters load returns and holds the
 APB registers.
 
-![slice of run s27, cells and macros](doc/images/vrf_slice_cells.png)
+![slice of run s28, cells and macros](doc/images/vrf_slice_cells.png)
 
 The specification is in doc/: the plan (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the design review (`doc/design_review.rst`) and the
@@ -18,173 +18,114 @@ integration notes (`doc/integration.rst`). The runs record is in runs/.
 
 ## Status
 
-Nothing is signed off. The figures of this paragraph come from commit
-7e00262 and the runs it names. The slice's whole sign-off on run s27's
-layout (run r23) passed 26 checks, routing, drc, lvs, IR drop (with M5
-straps at 2.7 um), electrical, parasitics, gate-level simulation, mutants
-and the rest among them; it ended SIGNOFF FAIL on two items, which
-`signoff/pending` lists: setup at SS misses by 20.0 ps on the PC compare
-behind `op_data` (design review R9), and the shift mode's hold exception
-from the `op_` and `wr_` inputs fails the audit's port check. The slice's
-router violations went from 5,541 to none once V4 was kept off a strip
-along each macro's pin column (runs s22 to s27). The top on those changes
-(run t32) routes with 854 violations, all on its M7 supply straps over the
-slices' ends, and flat timing reads -156.9 ps of setup and -42.9 ps of
-hold at SS, and -96.3 ps on the R9 path (run r22: -303.0, -96.6 and
--162.0 ps); its whole sign-off has not been run on it. The starvation
-guard's ECO scripts, bench and cell count are in place and proven on a
-routed base with the kept nets (run e1: 206 cells, equivalence and scan
-pass, setup -245.6 ps), but on the signed base five kept nets are missing,
-so the ECO on it is open. The older figures below are kept with their runs.
+Nothing is signed off. The figures of this section come from commit
+24520bd and the runs named; the runs record (runs/) has the lines behind
+each.
 
-Nothing is signed off. Both levels run from RTL to GDS through the make
-stages on the outline of this commit, dirty as both layouts still are, and
-`signoff/pending` lists every open item with its figure.
+**Slice.** Run s28 is the slice of this commit's RTL and flow up to
+detailed routing: the window's match bits are registered in two PC halves,
+the scheduler's strip is 42 um tall, and the tree clocks the registers that
+take `op_` inputs from the pins and the window's entry gates one or two
+buffers later (runs s28 to s31). Global route read -11.7 ps against
+-32.0 ps in run s27, detailed routing ended with no violation, the flow
+gate passed 8 of 8 checks on its extracted wires, and its routed netlist is
+proven equal to the RTL. Run r24, the slice's whole recorded sign-off on
+that layout (`signoff run signoff/vrf_slice.toml --record -j 10`),
+passed 26 checks (routing with no violation, drc, lvs, IR drop of
+0.52% and 0.54% against 0.6%, electrical, clocks, sdc, exceptions,
+gate-level simulation, mutants, bench and the rest) and ended SIGNOFF FAIL
+on two items: `constrained`, whose own items all passed (the shift mode now
+keeps the functional minimum delays at the `op_` and `wr_` inputs in place
+of run r23's hold exception) and which failed only because the pending list
+still held its row, now removed; and `slack`, open at -12.2 ps at SS on 17
+of 32,370 ends, the worst the operand output's beat registers behind
+`opnd_ready` with hold buffers on their data pins.
 
-The slice's south band is 27 um taller than before (88.44 um, in a
-139.86 x 286.47 um slice), because the two read crossbars must carry about
-2,048 column bits across the slice's centre line whatever the placement;
-at 61.44 um its M4 was 121% full there (runs s19 to s21). With the taller
-band no gcell edge is short at global route, and the slice routes to GDS
-(run r8). Its first recorded sign-off (run r10) passes 21 checks, the
-timing audit, equivalence, gate-level simulation and mutants among them.
-Open there are routing, drc and lvs (5,442 router markers, 4,742 of them at
-the macros' pin edges, where the kit's abstract of `fakeregfile_128x64`
-puts each M4 pin 0.024 um from the end of a supply rail), setup (-108.2 ps
-at SS on registers behind `op_mask`), IR drop (0.733% against 0.6%) and
-one slew and one port buffer. The block follows at 693.36 x 346.68 um.
+The flow now ends with a repair stage on the routed database
+(`flow/vrf_slice/eco.tcl`, stage `5_3_eco`, which the finish stage reads):
+it takes one hold buffer out of the data pin of a near-miss for each 20 ps
+of hold slack there and sizes cells on the extracted wires, then routes the
+touched nets again. On the repaired layout, which `make final-slice` rebuilds bit for bit,
+the sign-off's checks slack (36 of 36 items: setup +2.5 ps at SS, hold
++6.3 ps at FF), lvs, drc, routing, IR drop, equiv, gatesim, electrical,
+parasitics and corners passed (run r25, an `--only` run, which is no
+sign-off). The whole sign-off has not been run on the
+repaired layout; `signoff/pending` holds no slice row, since each check
+passed on one of the two layouts, so that run decides.
 
-At the top, global placement had left cells over the slices, and repair
-buffered their nets round a slice before the last legalization moved the
-cells back. Legalizing after global placement and after the repeaters, and
-holding the `op_` nets to the slices on M6 and M7, takes the top's placed
-worst slack to -40.1 ps with every `op_` end met (run t29, against
--329.9 ps in run t24). Through the tree and routing, the routes run longer
-than the tree's estimate round the slices and through the north band, and
-the registers' clock arrivals spread from 16 to about 105 ps at global
-route. Run r9 then added about 40,000 hold buffers and ended with 923,921
-router violations. The route stage now evens the tree out on the global
-routes (50 ps of spread) and puts each slice's clock pin back to the lead
-that the tree built (run r14: 28,003 violations, 21,756 of them in the
-crowded west column). The flow of this commit widens the west column from
-46.656 to 84.672 um within the same die, holds the slices' scan input nets
-to M6 and M7, gives the north data inputs delay cells as port buffers and
-spreads the repeater stages over the north band's height (runs r18 to
-r21): the top routes with 2,160 router violations left, most of them at
-the stack macros' pin edge, where the kit's abstract puts each M4 pin
-0.024 um from the end of a supply rail, as in the slice.
+**Top.** Run t35 rebuilt the top on run s28's slice with the top's flow
+unchanged: 854 router violations, all on the VDD and VSS M7 straps and V7
+cuts where the top's M7 straps meet the slices' denser ones at the slices'
+north and south edges; -215.0 ps of setup and -112.2 ps of hold at global
+route; flat timing -224.5 ps of setup and -68.7 ps of hold at SS, +39.7 ps
+and -54.8 ps at FF, and -101.6 ps on the far slice's dispatch path (design
+review R9), against -156.9, -42.9, +47.6, -31.2 and -96.3 ps in run t32.
+The top's tree (560 to 716 ps at SS) is the cause of most of it: the load
+scatter's registers behind the north inputs are clocked far from the mean
+that the port budgets count from. The top's whole sign-off has not been
+run since run r22; its timing audit traces each of its 16,104 ports alone
+and ran over two hours in its first mode there.
 
-Run r22 is the top's whole sign-off on that layout, rebuilt from the
-committed files. By the time of this commit it had passed 13
-checks (lock, size, structure, design, equivalence, bench, coverage, rtl,
-placement, gate-level simulation, mutants, grid and corners) and had left
-slack, electrical and parasitics open; its timing audit was still running,
-and it had not yet reported crossings, power, routing, drc, lvs, ir, levels
-or the record. Runs of single checks on the same layout read 35 shorts and
-one open net in lvs (run r17, on run r14's layout: 348 shorts), 1,419
-rule violations in the router check, 857 of them at the stack macros' pin
-edge and 561 at the load-return pins, and 2.02%
-of drop on VDD, within the top's 2.4%, and 3.36% on VSS, both worst at the
-stack macros on the west edge (run r11: 3.12% and 4.17%). Setup misses by
-294.4 ps at SS on the scan path from a west-edge `scan_in` port to the far
-slice's chain, and hold by 90.7 ps, on scan hops into the load scatter's
-registers; the runs record has the lines.
-
-Flat timing of both routed levels on that layout (run r22) reads -303.0 ps
-of setup at SS and -65.6 ps at FF, both on the scan path from a west-edge
-`scan_in` port to the far slice's chain (the specification's 40% scan
-budget leaves 508 ps for 660 um and the slice's own input logic), and
--96.6 ps of hold, on scan hops into the load scatter's registers. The far
-slice's dispatch path (design review R9) misses by 162.0 ps.
-
-The figures below name their runs. Runs s21, r8, r10, t29 and r9 to r22 are
-on the RTL of commit a530374, which the RTL freeze (commit a148f0c) keeps,
-and on the slice outline of commit 9239377. Runs r21 and r22 are the
-layout of commit 6e6a489, which HEAD keeps; the CI figures are those of
-`make ci` on a clean clone of commit b468468 (22 of 22 parts passed in
-50 minutes, beside a sign-off run).
+**ECO.** The starvation guard's RTL patch, bench, cell count and layout
+scripts are in place and were carried through on a base that kept the
+select loop's nets (run e1: 206 cells, equivalence and scan pass, setup
+-245.6 ps). The slice of this commit lacks five of the 24 kept nets
+(`ready[0]`, `ready[7]`, `lead[0]`, `lead[6]`, `lead[7]`: synthesis merges
+`lead[0]` into the equal `ready[0]`, and the others are gone from the
+routed netlist), so the guard step stops on it, and the ECO on that base is
+open.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| warp ops per cycle, sustained workload | at least 1.0 | 1.0 | r10 bench `test=workload` |
-| one warp alone, ops per cycle (R3) | 1.0 | 1.0 | r10 bench `test=window` |
-| operand latency without conflicts | at most 5 cycles | 4 | r10 bench |
-| bench runs passing (Verilator, sign-off) | all | 13 of 13 (slice), 14 of 14 (top) | r10; CI |
-| bench on the routed netlist (gatesim) | all | 20 of 20 items (slice), 20 of 20 (top) | r10, r22 |
-| mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 and 16 of 20; slice 30 of 30 and 18 of 20 | CI; runs record, mutants |
-| coverage of lines and branches | 90% | 100% at both levels | runs record, mutants; r10 |
-| layout netlist equal to the RTL | proven | slice and top proven on their routed netlists | CI |
-| final netlist equal to the synthesized one (sign-off equiv, rtl) | proven | slice proven; top proven with `scan_en` at 0, `scan_out` not compared | r10, r22 |
-| slice cells at synthesis (`LANES` = 32) | estimate 70,000 | 68,635 first (71b274e), 64,108 at s12 | s1, s12 |
-| top's own cells at synthesis | estimate 30,000 | 41,922 first (d6d1754), 45,313 at t8 | t1, t8 |
-| cells as placed, four slices and top | estimate 310,000 | 403,035 (4 x 80,551 + 80,831) | s21, t29 |
-| block outline | 2:1, long edges N and S | 693.36 x 346.68 um, 2.000:1 | layout check, CI |
-| slice outline, utilization of cells and macros | 56% at start | 139.86 x 286.47 um, 53.2% placed | s21 |
-| channels between slices | at most 12 um | 10.476 um | layout check, CI |
-| SLVT share of cells | at most 35% | 0% at both levels | layout check, CI |
-| every third M7 track free at the top | free | 3,612 of 10,834 reserved, none used | layout check, CI |
-| placed worst setup slack at SS, slice | -42 ps or better | +8.1 ps | s21 |
-| select loop slack in hand, slice, placed | at least 85 ps | 139.2 ps | s21 |
-| placed worst setup slack at SS, top | -42 ps or better | -40.1 ps, every `op_` end met | t29 |
-| slice global route | no overflow | 0 gcell edges short; centre lines at 79% (south) and 84% (north) of the M4 tracks | s21 |
-| top global route | no overflow | 0 edges short, -111.8 ps | t29 |
-| density around the scheduler, slice | under 60% | 58.7% | s21 |
-| slice routed setup at SS (sign-off) | 0 or better | -108.2 ps, 1,691 of 31,474 ends (missed) | r10 |
-| slice routed hold, both modes (sign-off) | 0 or better | met | r10 |
-| slice router markers (sign-off) | none | 5,442, 4,742 of them at macro pin edges (missed) | r10 |
-| slice timing audit (clocks, sdc, constrained, exceptions) | pass | pass | r10 |
-| slice static IR drop | at most 0.6% | 0.733% (VDD), 0.705% (VSS) (missed) | r10 |
+| warp ops per cycle, sustained workload | at least 1.0 | 1.0 | r24 bench `test=workload` |
+| one warp alone, ops per cycle | 1.0 | 1.0 | r24 bench `test=window` |
+| operand latency without conflicts | at most 5 cycles | 4 | r24 bench |
+| bench runs passing | all | 13 of 13 (slice), 14 of 14 (top) | r24; CI |
+| bench on the routed netlist (gatesim) | all | 20 of 20 items (slice) | r24 |
+| mutants | the sign-off's bars | pass at both levels | r24; CI |
+| coverage of lines and branches | 90% | pass (3 of 3 items) | r24 |
+| routed netlist equal to the RTL | proven | slice (s28); both levels in CI | `make equiv-slice`, CI |
+| four-state reset run | no control output unknown after reset | pass | `tests/fourstate`, CI |
+| density around the scheduler, slice | under 60% | 59.2% | s28, floorplan check |
+| slice router violations | none | 0 | s28 |
+| slice LVS, DRC, routing, IR, electrical | pass | pass on both layouts; IR 0.52% / 0.54% | r24, r25 |
+| slice setup / hold at SS and FF (sign-off) | 0 or better | +2.5 / +6.3 ps after the repair stage; -12.2 / +6.4 ps before it (missed) | r25 (`--only`); r24 |
+| slice timing audit (clocks, sdc, constrained, exceptions) | pass | pass; `constrained` failed only on a stale pending row, now removed | r24 |
+| top router violations | none | 854, all on M7 and V7 supply shapes (missed) | t35 |
+| top setup / hold at global route, SS | 0 or better | -215.0 / -112.2 ps (missed) | t35 |
+| flat setup / hold, func, SS | 0 or better | -224.5 / -68.7 ps (missed) | t35 |
+| flat setup / hold, func, FF | 0 or better | +39.7 / -54.8 ps (hold missed) | t35 |
+| far slice's dispatch path (R9), flat, SS | 0 or better | -101.6 ps (missed) | t35 |
 | top static IR drop, bump sources | at most 2.4% | 2.02% (VDD), 3.36% (VSS) (missed) | r22 |
-| top routed setup / hold at SS (sign-off, slices by their views) | 0 or better | -294.4 / -90.7 ps (missed) | r22 |
-| top routed setup / hold at FF (sign-off) | 0 or better | -60.4 / -57.5 ps (missed) | r22 |
-| top LVS (sign-off) | clean | 35 shorts, 1 open (missed) | r22 |
-| top routed | no violations | 2,160 router violations; sign-off's check 1,419 and 1 open (missed) | r21, r22 |
-| flat setup, func, SS / FF | 0 or better | -303.0 / -65.6 ps (missed) | r22 |
-| flat hold, func, SS / FF | 0 or better | -96.6 / -53.1 ps (missed) | r22 |
-| far slice's dispatch path (R9), flat, SS | 0 or better | -162.0 ps (missed) | r22 |
-| scan chains, shift run | every chain returns its pattern | 32 of 32 (slice), 160 of 160 (top) | `tests/scan/run.sh`, CI, r22 |
-| RTL freeze | declared, checked | commit a148f0c, 20 files by their hashes | CI |
+| top LVS, DRC, audit, record | pass | not run on t35; r22's findings in `signoff/pending` | r22 |
+| scan chains, shift run | every chain returns its pattern | 32 of 32 (slice), 160 of 160 (top) | CI |
+| RTL freeze | declared, checked | 20 files by their hashes, written again with each change after the freeze, which the plan lists | CI |
 
-Closed: the interface and plan, the reference model and the
-self-checking bench, the full RTL at 32 lanes, constraints in both modes at
-both levels with early sign-off passing on the placed databases, the 2:1
-outline, placed timing within 5% of the period at both levels, global route
-of both levels with no short edge, scan chains stitched at both levels and
-a shift simulation through every chain, clock trees at both levels,
-equivalence of the layout netlists with the RTL, the four-state reset run,
-the layout checks (floorplan and scan targets, SLVT share, slice
-utilization, channels, free M7 tracks), each of which fails on a broken
-copy in `make ci`, timing views of the routed slice written one corner a
-session for the top's tree, detailed routing and the GDS of both levels,
-flat timing of the two routed levels with the far slice's dispatch path,
-and the RTL freeze at commit a148f0c (the outline at freeze is in the plan,
-*Floorplan*), which `make ci` checks and which a copy with one line added
-fails.
+Closed: the interface and plan, the reference model and the self-checking
+bench, the full RTL at 32 lanes, constraints in both modes at both levels,
+the 2:1 outline, scan chains at both levels with a shift simulation
+through every chain, clock trees, detailed routing and the GDS of both
+levels, equivalence of the routed netlists with the RTL, the four-state
+reset run, the layout checks (each with broken copies in `make ci`), timing
+views of the routed slice written one corner a session, flat timing across
+the hierarchy, the RTL freeze with its check, and at the slice every
+sign-off check but a whole run on the repaired layout.
 
 Open:
 
-- the slice's router markers at the macro pins, which the kit's macro
-  abstract forces, and its 700 other markers, its setup at SS and its IR
-  drop (run r10);
-- the top's 2,160 router violations, most at the stack macros' pin edge
-  for the same reason, with the DRC and LVS findings that follow them
-  (runs r21, r22);
-- the top's setup, on the scan path from the west edge to the far slice and
-  on the far slice's dispatch path (R9), and its hold, on scan hops and
-  north inputs (run r22);
-- the rest of the top's whole sign-off (run r22): its timing audit
-  (clocks, sdc, constrained, exceptions), the deck's drc, crossings,
-  power, levels and the record; the drop on VSS (3.36% against 2.4%), the
-  slew at the load scatter's clock gates and one open net;
-- the R9 test at 16 lanes, which is not built;
+- the slice's whole recorded sign-off on the repaired layout: run r24, on
+  the layout before the repair stage, left slack open at -12.2 ps and
+  failed on a stale pending row; run r25's checks on the repaired layout
+  pass, but the timing audit (about 2 h 11 min in run r24) and the record
+  were not run on it;
+- at the top: the M7 and V7 supply violations at the slices' edges, setup
+  and hold against a tree of 560 to 716 ps, the R9 path, the VSS drop at
+  the stack macros, and the rest of its whole sign-off (runs t35, r22);
+- the starvation-guard ECO, which needs a base that keeps the select loop's
+  nets;
+- the R9 test at 16 lanes, which is not built (`LANES` stays at 32);
 - mutant survivors that no port-level test can reach, each with its reason
   in the runs record (mutants).
-
-`LANES` stays at 32. The slice's count is within 10% of its estimate at 32
-lanes; 16 lanes would halve the issue rate below the 1.0 goal and leave the
-storage unchanged. The top is over its estimate by the stack's register
-rows (7,850 flops) and the writeback and load registers (5,908), which the
-lane count does not change.
 
 ## Tools
 
@@ -216,9 +157,14 @@ the background beside the parts that need only the routed slice or the
 placed levels. On a shared machine with the flow already built, the parts
 beside the top's flow took 52 minutes and those after it 5 minutes. Built
 from scratch, the slice's flow took 10 minutes at four threads (22 on a
-busier machine) and the top's 59 minutes at six. A clean run should
-therefore take about an hour and a quarter on 15 cores, and has not been
-timed whole.
+busier machine) and the top's 59 minutes at six. The last CI run on
+record (on commit b54f0fc, clean) passed 43 of 45 parts in 80 minutes and
+failed two, both fixed since: the four-state run (the operand outputs'
+unknown fields, design review C5) and the early sign-off's constrained
+check (the shift mode's hold exception, run r23). The parts for the
+changed slice (four-state run, flow gate, equivalence, scan shift, early
+sign-off, ECO sources and starve test, floorplan check) were run here on
+run s28's slice; the whole `make ci` of this commit has not been run here.
 
 The flow gate (`make gate-slice`, `make gate-top`) reads a level's final
 database, constraints, extracted wires and route report in the router
@@ -244,11 +190,12 @@ route report or a script error fails the gate. Its broken copies are made
 from the routed slice by the sed scripts `tests/cases/gate_*.sed`, and
 three of them also leave out the slice's row of the pending list.
 
-The rest is run by hand: `make flat-timing` times the hierarchy flat,
-`make repair-routed-slice` repairs the routed slice's timing on its
-extracted wires in a stage of its own (`5_3_eco`), which the finish stage
-does not yet read, and `signoff run signoff/vrf_slice.toml` and
-`signoff run signoff/vrf_top.toml` judge the routed levels, one at a time.
+The slice's flow ends with a repair stage on the routed database
+(`make repair-routed-slice`, stage `5_3_eco`), which the finish stage
+reads; the flow gate reads that stage's route report. The rest is run by
+hand: `make flat-timing` times the hierarchy flat, and
+`signoff run signoff/vrf_slice.toml` and `signoff run signoff/vrf_top.toml`
+judge the routed levels, one at a time.
 
 The ECO revision of the slice adds the starvation guard to the select loop
 (interface, section "The select loop"). Its RTL is kept as patches under
@@ -300,10 +247,10 @@ and `make eco-case-scan-slice` run them on broken copies, which must fail.
 
 The guard step first looks up all 24 kept nets and stops with the list of
 those it cannot find. The base flow does not yet hold these nets against
-merging in synthesis or against repair, so the signed-off slice lacks five
-of them. Synthesis merges `ready[0]` and `lead[0]`, which are equal in the
-RTL, and `lead[4]`, `lead[6]` and `in_group[4]` are gone from the routed
-netlist. The ECO on the signed-off base is therefore open. It has been
-carried through only on slices rebuilt with the kept nets held by name
-(runs record, runs e1 and e2), and the flow that holds them has not been
-signed off.
+merging in synthesis or against repair, so the routed slice of run s28
+lacks five of them. Synthesis merges `lead[0]` into `ready[0]`, which is
+equal to it in the RTL, and `ready[0]`, `ready[7]`, `lead[6]` and `lead[7]`
+are gone from the routed netlist. The ECO on the base is therefore open. It has been carried
+through only on slices rebuilt with the kept nets held by name (runs
+record, runs e1 and e2), and the flow that holds them has not been signed
+off.
