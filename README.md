@@ -161,10 +161,14 @@ busier machine) and the top's 59 minutes at six. The last CI run on
 record (on commit b54f0fc, clean) passed 43 of 45 parts in 80 minutes and
 failed two, both fixed since: the four-state run (the operand outputs'
 unknown fields, design review C5) and the early sign-off's constrained
-check (the shift mode's hold exception, run r23). The parts for the
-changed slice (four-state run, flow gate, equivalence, scan shift, early
-sign-off, ECO sources and starve test, floorplan check) were run here on
-run s28's slice; the whole `make ci` of this commit has not been run here.
+check (the shift mode's hold exception, run r23). A clean run of
+`.ci/run` on commit b710415 (from 20:04, on an otherwise idle machine)
+passed the 41 parts before the top's flow, the slice's flow among them
+(1,498 s, rebuilding run r25's slice bit for bit), the flow gate and its
+broken cases, both levels' early sign-off, the four-state run and the scan
+shift; it was stopped at 21:30 during the top's detailed routing, so
+`flow_top`, `gate_top`, `equiv_top` and `equiv_broken` were not seen to
+pass on this commit.
 
 The flow gate (`make gate-slice`, `make gate-top`) reads a level's final
 database, constraints, extracted wires and route report in the router
