@@ -239,3 +239,4 @@ include checks/eco_count.mk
 include checks/flow_gate.mk
 include eco/eco.mk
 include eco/layout.mk
+include flow/handoff.mk

@@ -213,17 +213,25 @@ both resets held steady (high).
 Views
 -----
 
-Each level is delivered with the views below, once it is routed. The
-flow builds them at both levels (runs r8 and r9), but neither level is
-signed off, so none is released yet.
+Each level is delivered with the views below, once it is routed.
+``make handoff`` builds both levels and copies each one's routed database,
+DEF, GDS, netlist and extracted parasitics, the slice's abstract and its
+timing views of the routed layout, and the constraints of both modes to
+``build/handoff/base/``, with a manifest of their SHA-256 checksums. The
+kit's extraction rules are typical only, so one parasitics file serves
+every corner, as it does at sign-off. The constraints source the sign-off
+command's SDC procedures (below), which a reader of them needs too. Which
+level is signed off, and on which run, the README says.
 
 =====================  ==========================================  ========
 view                   contents                                    level
 =====================  ==========================================  ========
 netlist                the routed gate netlist                     both
-LEF                    outline, pins, obstructions                 both
+database, DEF          the routed layout                           both
+SPEF                   extracted parasitics, typical rules         both
+LEF                    outline, pins, obstructions                 slice
 GDS                    the layout, with the macros merged          both
-Liberty                one view per corner (SS, TT, FF), written   both
+Liberty                one view per corner (SS, TT, FF), written   slice
                        from the constraints without the clock
                        port's driver
 SDC                    ``constraints/vrf_top.func.sdc`` and        top
