@@ -87,11 +87,14 @@ set m9_group 5
 set m9_width 2.0
 set m9_pitch 4.1
 
-# M8 straps of both rails in turn across the whole die
+# M8 straps of both rails in turn across the whole die. The offset leaves the slices' south and north edges
+# (y 6.48 and 292.95 um) in gaps between straps, 0.265 um from the nearest: a strap across an edge made the
+# core's and the slices' M7 straps of its rail end 0.032 um apart on it, each with its own V7 array, which broke
+# the M7 end-of-line and the V7 spacing rules at every such strap (runs t32 and t35: 854 violations)
 set m8_width 1.6
 set m8_spacing 1.0
 set m8_pitch 5.2
-set m8_offset 1.0
+set m8_offset 2.275
 
 # M5 straps where the top has cells; 2.7 um treats the clock buffers above the slices better, but takes routing
 # tracks the top is short of. The stack's macros have straps of their own at 2.7 um, as they draw their current
