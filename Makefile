@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: repair-routed-slice flow synth-slice floorplan-slice place-slice grt-slice route-slice final-slice abstract-slice \
+.PHONY: repair-routed-slice repair-routed-top flow synth-slice floorplan-slice place-slice grt-slice route-slice final-slice abstract-slice \
   abstract-routed-slice early-slice synth-top floorplan-top place-top grt-top route-top final-top extract-top flat-timing \
   ci FORCE
 
@@ -163,7 +163,10 @@ $(TOP)/$(1).odb: $(TOP)/$(1).inputs
 endef
 $(eval $(call top_late_stage,5_2_route,route,4_cts.odb,flow/vrf_slice/clock_report.tcl flow/vrf_top/balance.tcl \
   $(PNR_HOOKS)/vrf_top_route_clock.tcl))
-$(eval $(call top_late_stage,final,finish,5_2_route.odb))
+# hold mended on the extracted wires of the routed database, the touched nets routed again; the finish stage reads it
+$(eval $(call top_late_stage,5_3_eco,eco,5_2_route.odb))
+repair-routed-top: $(TOP)/5_3_eco.odb
+$(eval $(call top_late_stage,final,finish,5_3_eco.odb))
 
 TOP_CTS_ARGS := -max_skew 20
 $(TOP)/4_cts.inputs: $(TOP)/3_2_place.odb $(SLICE_ROUTED_VIEWS) FORCE
@@ -239,4 +242,3 @@ include checks/eco_count.mk
 include checks/flow_gate.mk
 include eco/eco.mk
 include eco/layout.mk
-include flow/handoff.mk

@@ -4,9 +4,9 @@
 
 GATE_PENDING ?= signoff/pending
 
-# the slice's last detailed route is that of the repair stage on the routed database
+# each level's last detailed route is that of its repair stage on the routed database
 gate-slice:
 	$(SLICE_ENV) PENDING=$(GATE_PENDING) DRC_REPORT=$${DRC_REPORT:-$(SLICE)/5_3_eco.drc.rpt} $(PNR) checks/flow_gate.tcl
 
 gate-top:
-	$(TOP_LATE_ENV) PENDING=$(GATE_PENDING) $(PNR) checks/flow_gate.tcl
+	$(TOP_LATE_ENV) PENDING=$(GATE_PENDING) DRC_REPORT=$${DRC_REPORT:-$(TOP)/5_3_eco.drc.rpt} $(PNR) checks/flow_gate.tcl

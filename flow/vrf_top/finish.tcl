@@ -1,6 +1,6 @@
 set clock_tree_built 1
 source flow/common/stage.tcl
-open_stage 5_2_route
+open_stage 5_3_eco
 
 # fillers: every row is filled, as the DRC deck wants
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

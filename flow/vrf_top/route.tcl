@@ -45,17 +45,14 @@ close $channel
 restore_slice_leads clk slow $built_leads BUFx4_ASAP7_75t_L
 report_clock_tree clk $build/5_1_grt.balanced.txt
 
-# timing repair on routed wires, hold with the scan enable free as after the tree, then the touched nets again
-set hold_margin 6.0
+# setup repair on routed wires; the constraints are read again on them first, so that the port budgets' reference
+# register is chosen on these wires (on run t35's routes its arrival moved by under 1 ps). No hold repair of its
+# own follows: the router's setup repair pads the hold misses it meets (run t37: 4,181 buffers), and run t35's
+# separate hold repair here read a clock gate's branch up to twice as slow as extracted (73 ps against 35 ps at FF
+# from the load scatter's gate to its first buffer), padding north inputs that then missed setup by 215 ps. The
+# repair stage on the routed database takes padding back out of setup misses where extracted hold allows
+read_sdc $::env(SDC)
 repair_timing -setup
-# hold padding may take the kit's delay cells, each as slow as three or four small buffers in less area; setup
-# repair never takes them
-set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-unset_case_analysis [get_ports $scan_enable]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
