@@ -1,0 +1,63 @@
+Runs t36 and t37: the top's supply straps and its repair on the routed database
+===============================================================================
+
+Run t36 rebuilt the top from its floorplan with one change, the M8 straps'
+offset (``m8_offset`` 1.0 to 2.275 um, commit 0b16e28): with the old offset a
+VSS M8 strap crossed each slice's south edge (y 6.48 um) and another its
+north edge (y 292.95 um), and on each the core's and the slices' M7 VSS
+straps ended 0.032 um apart, each grid with its own V7 array. pdngen alone
+on run t35's floorplan showed the new offset leaving both edges in gaps
+between M8 straps, 0.265 um from the nearest, with every M7 strap ending on
+an M8 strap of its own grid. Run t36 was stopped during its global route
+repair, as run t37 carries the same floorplan and power grid.
+
+Run t37 is run t36 with the route stage and a new repair stage on the routed
+database (commit 52e88eb; the scripts' comments were reworded after the
+run):
+
+- global route reads the constraints again before its setup repair and runs
+  no hold repair of its own. The router's setup repair still padded the
+  hold misses it met (4,181 buffers);
+- the repair stage (``flow/vrf_top/eco.tcl``, stage ``5_3_eco``) extracts
+  the routed wires, walks back from the data pin of each end within 20 ps
+  of a setup miss over single-fanout buffers and delay cells, and takes out
+  the hold buffers among them, one for each 35 ps of hold slack over a
+  10 ps margin; then it sizes and routes the touched nets again.
+
+Why: on run t35's layout, global route read the load scatter's gated clock
+branch as 73 ps from the gate to its first buffer at FF, where the
+extracted wires give 35 ps, and hold repair padded the north inputs for it:
+``ld_data[472]`` reached its register through two delay cells and ten hold
+buffers, with 148 ps of hold slack left at FF in flat timing and a setup
+miss of 224.5 ps at SS. A trial of the repair stage on run t35's routed
+database that also repaired hold on the extracted wires (scan enable free,
+10 ps margin) found 7,567 ends, added 21,426 buffers and left hold at
+-70.6 ps, so the stage repairs no hold.
+
+=======================  ===================  ===================
+figure                   run t35              run t37
+=======================  ===================  ===================
+placed WNS               -5.9 ps              +6.3 ps
+after the tree           -71.9 ps             -69.6 ps
+global route, hold       -215.0, -112.2 ps    -180.9, -93.7 ps
+register clock at SS     560 to 716 ps        589 to 727 ps
+router violations        854                  0
+repair stage, extracted  n/a                  -219.7 / -49.2 ps routed, -180.5 / -49.2 ps after (608 buffers out before 335 ends)
+=======================  ===================  ===================
+
+Flat timing of the two routed levels (``make flat-timing``)::
+
+    FLAT TIMING func SS: setup -168.0 ps (TNS -37.3 ns), hold -56.6 ps, 4 slices by path FAIL
+    FLAT TIMING func FF: setup 33.8 ps (TNS 0.0 ns), hold -52.1 ps, 4 slices by path FAIL
+    FLAT TIMING shift SS: setup 503.3 ps (TNS 0.0 ns), hold -56.6 ps, 4 slices by path FAIL
+    FLAT TIMING shift FF: setup 667.4 ps (TNS 0.0 ns), hold -52.1 ps, 4 slices by path FAIL
+    R9 FAR-SLICE DISPATCH func SS: -83.6 ps through the op_ inputs of u_slice3, from u_stack.g_probe[3].top_hit_q[2]$_DFF_P_/QN FAIL
+
+against -224.5, -68.7, +39.7, -54.8 and -101.6 ps in run t35. The worst setup
+ends are still the load scatter's, now behind logic: on the extracted wires
+of run t35 with the same stage, ``ld_warp[3]`` reached ``ld_ready_q``
+through two delay cells (172 ps at SS), five hold buffers inside the logic
+(where the walk stops) and a register clocked 73 ps before the reference
+register that the port budgets count from. The top's clock tree, which
+spreads its registers over 139 ps at SS on the global routes against 18 ps
+as built, stays the cause of most of what is open.
