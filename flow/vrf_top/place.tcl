@@ -150,8 +150,10 @@ foreach port $test_ports {
 
 # each north-edge data input reaches its register next to its pin, and its delay counts from the registers' mean
 # arrival through the early derate while the register captures through the late one: with about 600 ps of tree
-# that wants some 80 ps of padding at SS. Its port buffer becomes two delay cells here, while the north band still
-# has room for them (hold repair after global routing found the rows there packed)
+# that wants some 80 ps of padding at SS. Its port buffer becomes a delay cell here, while the north band still
+# has room for it (hold repair after global routing found the rows there packed). One cell takes about 80 ps at SS
+# and 35 ps at FF; two (runs t32 to t37) took 165 ps at SS, beyond the need, on paths such as ld_warp[3] to
+# load_send[3] that missed setup by 168 ps in run t37, and the repairs may not take them out
 set port_hold 0
 foreach port [get_ports $port_hold_ports] {
   set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction==input"]
@@ -159,15 +161,10 @@ foreach port [get_ports $port_hold_ports] {
   set buffer [get_cells -of_objects $loads]
   if {![string match input* [get_name $buffer]]} { continue }
   replace_cell $buffer $port_hold_cell
-  set inst [$block findInst [get_name $buffer]]
-  lassign [$inst getLocation] x y
-  set out [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]
-  insert_buffer -net $out -buffer_cell $port_hold_cell -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-    -buffer_name port_hold -net_name port_hold
   incr port_hold
 }
-set_dont_touch [get_cells {input* port_hold*} -filter "ref_name==$port_hold_cell"]
-puts "north inputs with two delay cells: $port_hold"
+set_dont_touch [get_cells {input*} -filter "ref_name==$port_hold_cell"]
+puts "north inputs with a delay cell: $port_hold"
 
 # the repeaters stand on straight lines over the slices until they are legalized
 detailed_placement
