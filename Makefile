@@ -163,7 +163,8 @@ $(TOP)/$(1).odb: $(TOP)/$(1).inputs
 endef
 $(eval $(call top_late_stage,5_2_route,route,4_cts.odb,flow/vrf_slice/clock_report.tcl flow/vrf_top/balance.tcl \
   $(PNR_HOOKS)/vrf_top_route_clock.tcl))
-# hold mended on the extracted wires of the routed database, the touched nets routed again; the finish stage reads it
+# hold padding taken out of setup misses on the extracted wires of the routed database, then sizes, the touched
+# nets routed again; the finish stage reads it
 $(eval $(call top_late_stage,5_3_eco,eco,5_2_route.odb))
 repair-routed-top: $(TOP)/5_3_eco.odb
 $(eval $(call top_late_stage,final,finish,5_3_eco.odb))
@@ -242,3 +243,4 @@ include checks/eco_count.mk
 include checks/flow_gate.mk
 include eco/eco.mk
 include eco/layout.mk
+include flow/handoff.mk

@@ -93,6 +93,7 @@ t34    route, GDS    +19.4 / -203.6     0 / -31.1           -161.7    not read  
 t35    route, GDS    -5.9 / -215.0      -0.01 / -63.6       -112.2    316 edges        86,152   13,334
 t36    placement     +6.3 (stopped)     0                   n/a       not routed       86,143   13,265
 t37    route, GDS    +6.3 / -180.9      0 / -33.0           -93.7     1,080 edges      86,143   13,265
+t38    route, GDS    +25.0 / -80.5      0 / -6.0            -82.6     290 edges        80,172   12,649
 r2     route, GDS    -39.4 / -49.4      -12.4 / -16.9       0.6       33%, 231 edges   92,259   13,768
 r3     route, GDS    -238.1 / -309.4    -46.4 / -59.5       -111.7    0 edges          94,758   14,452
 r4     global route  -292.3 / -1,412.1  -48.1 / -385.2      -98.9     38,647 edges     98,385   14,824
@@ -163,7 +164,8 @@ timing), `s22 <s22.rst>`_ (with s23 to s27, the slice's macro pins, ports,
 clock gates and grid), `r23 <r23.rst>`_ (the slice's whole sign-off on run s27's layout),
 `t32 <t32.rst>`_ (with t33 and t34, the top's floorplan changes), `s28 <s28.rst>`_ (with s29 to s31, the slice's input
 paths and reset outputs), `t35 <t35.rst>`_ (the top on run s28's slice), `r24 <r24.rst>`_ (with r25, the slice's sign-off on run s28's
-layout and on its repair), `t37 <t37.rst>`_ (with t36, the top's M8 straps and its repair on the routed database),
+layout and on its repair), `r26 <r26.rst>`_ (the slice's whole sign-off on the repaired layout, SIGNOFF PASS),
+`t37 <t37.rst>`_ (with t36 and t38, the top's M8 straps, its repair on the routed database and its north inputs' delay cells),
 `e1 <e1.rst>`_ (the starvation
 guard as an ECO on the routed slice), `e2 <e2.rst>`_ (the guard step on the slice of the merged
 flow), `mutants <mutants.rst>`_

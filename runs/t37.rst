@@ -1,5 +1,5 @@
-Runs t36 and t37: the top's supply straps and its repair on the routed database
-===============================================================================
+Runs t36 to t38: the top's supply straps, its repair on the routed database and its north inputs
+=================================================================================================
 
 Run t36 rebuilt the top from its floorplan with one change, the M8 straps'
 offset (``m8_offset`` 1.0 to 2.275 um, commit 0b16e28): with the old offset a
@@ -61,3 +61,47 @@ through two delay cells (172 ps at SS), five hold buffers inside the logic
 register that the port budgets count from. The top's clock tree, which
 spreads its registers over 139 ps at SS on the global routes against 18 ps
 as built, stays the cause of most of what is open.
+
+Run t38
+-------
+
+Run t38 is run t37 with one delay cell in place of two on each north data
+input (``wb_data``, ``wb_map``, ``wb_mask``, ``wb_dst``, ``ld_data``,
+``ld_mask``, ``ld_warp``, ``ld_dst``; commit 7f655e7), rebuilt from
+placement. The two cells took 165 ps at SS (80.8 and 84.8 ps on
+``ld_warp[3]`` in run t37's flat timing), where the early and late derates
+on about 600 ps of tree want some 80 ps, and no repair may take them out.
+One cell takes about 80 ps at SS and 35 ps at FF.
+
+=======================  ===================  ===================
+figure                   run t37              run t38
+=======================  ===================  ===================
+placed WNS               +6.3 ps              +25.0 ps
+after the tree           -69.6 ps             -46.1 ps
+global route, hold       -180.9, -93.7 ps     -80.5, -82.6 ps
+register clock at SS     589 to 727 ps        618 to 671 ps
+router violations        0                    0
+repair stage, extracted  -219.7 / -49.2 ps    -43.2 / -87.0 ps routed,
+                         routed, -180.5 /     -27.4 / -87.0 ps after
+                         -49.2 ps after       (no buffer out, 53 cells
+                                              sized)
+cells placed             86,143               80,172
+=======================  ===================  ===================
+
+Flat timing of the two routed levels::
+
+    FLAT TIMING func SS: setup -45.6 ps (TNS -1.8 ns), hold -66.5 ps, 4 slices by path FAIL
+    FLAT TIMING func FF: setup 118.3 ps (TNS 0.0 ns), hold -40.2 ps, 4 slices by path FAIL
+    FLAT TIMING shift SS: setup 519.9 ps (TNS 0.0 ns), hold -66.5 ps, 4 slices by path FAIL
+    FLAT TIMING shift FF: setup 675.3 ps (TNS 0.0 ns), hold -40.2 ps, 4 slices by path FAIL
+    R9 FAR-SLICE DISPATCH func SS: -17.7 ps through the op_ inputs of u_slice3, from u_stack.g_probe[3].top_hit_q[6]$_DFF_P_/QN FAIL
+
+The worst setup ends are now the load scatter's clock-gate enable
+(``u_scatter.u_load_gate.u_icg/ENA``, -45.6 ps) and the stack's probe
+registers (``below_hit_q``, about -37 ps); the worst hold ends are scan
+hops into the APB registers and the stack (``u_regs.ops[120]/SI``,
+-66.5 ps at SS; ``u_regs.snap_ops[122]/SI``, -40.2 ps at FF). The hold
+padding that the router's setup repairs add did not reach them, global
+route runs no hold repair of its own, and the repair stage on the routed
+database repairs none. The top's sign-off was
+not run on this layout.

@@ -18,58 +18,46 @@ integration notes (`doc/integration.rst`). The runs record is in runs/.
 
 ## Status
 
-Nothing is signed off. The figures of this section come from commit
-24520bd and the runs named; the runs record (runs/) has the lines behind
-each.
+The slice is signed off; the top is not. The figures of this section come
+from the runs named, of commits 7c5de31 (the slice) and 7f655e7 (the top's
+flow); the runs record (runs/) has the lines behind each.
 
-**Slice.** Run s28 is the slice of this commit's RTL and flow up to
-detailed routing: the window's match bits are registered in two PC halves,
-the scheduler's strip is 42 um tall, and the tree clocks the registers that
-take `op_` inputs from the pins and the window's entry gates one or two
-buffers later (runs s28 to s31). Global route read -11.7 ps against
--32.0 ps in run s27, detailed routing ended with no violation, the flow
-gate passed 8 of 8 checks on its extracted wires, and its routed netlist is
-proven equal to the RTL. Run r24, the slice's whole recorded sign-off on
-that layout (`signoff run signoff/vrf_slice.toml --record -j 10`),
-passed 26 checks (routing with no violation, drc, lvs, IR drop of
-0.52% and 0.54% against 0.6%, electrical, clocks, sdc, exceptions,
-gate-level simulation, mutants, bench and the rest) and ended SIGNOFF FAIL
-on two items: `constrained`, whose own items all passed (the shift mode now
-keeps the functional minimum delays at the `op_` and `wr_` inputs in place
-of run r23's hold exception) and which failed only because the pending list
-still held its row, now removed; and `slack`, open at -12.2 ps at SS on 17
-of 32,370 ends, the worst the operand output's beat registers behind
-`opnd_ready` with hold buffers on their data pins.
+**Slice: SIGNOFF PASS.** Run r26, the slice's whole recorded sign-off
+(`signoff run signoff/vrf_slice.toml --record -j 10` on commit 7c5de31),
+ended `SIGNOFF PASS vrf_slice: 28 passed` on the layout that
+`make final-slice` builds: run s28's routed slice after the repair stage on
+the routed database (`flow/vrf_slice/eco.tcl`, stage `5_3_eco`). Setup is
++2.5 ps at SS and hold +6.3 ps at FF; IR drop 0.523% (VDD) and 0.542%
+(VSS) against 0.6%; no router violation, no LVS short or open, no DRC
+marker beyond a stock block's; bench 13 of 13, gate-level simulation 20 of
+20, mutants 30 of 30, coverage, equivalence, clocks, constraints and the
+timing audit all pass. Nothing in the slice's RTL, constraints or flow
+has changed since that commit. The margins at both bounds are thin, so any
+change to the slice needs the whole run again.
 
-The flow now ends with a repair stage on the routed database
-(`flow/vrf_slice/eco.tcl`, stage `5_3_eco`, which the finish stage reads):
-it takes one hold buffer out of the data pin of a near-miss for each 20 ps
-of hold slack there and sizes cells on the extracted wires, then routes the
-touched nets again. On the repaired layout, which `make final-slice` rebuilds bit for bit,
-the sign-off's checks slack (36 of 36 items: setup +2.5 ps at SS, hold
-+6.3 ps at FF), lvs, drc, routing, IR drop, equiv, gatesim, electrical,
-parasitics and corners passed (run r25, an `--only` run, which is no
-sign-off). The whole sign-off has not been run on the
-repaired layout; `signoff/pending` holds no slice row, since each check
-passed on one of the two layouts, so that run decides.
-
-**Top.** Run t35 rebuilt the top on run s28's slice with the top's flow
-unchanged: 854 router violations, all on the VDD and VSS M7 straps and V7
-cuts where the top's M7 straps meet the slices' denser ones at the slices'
-north and south edges; -215.0 ps of setup and -112.2 ps of hold at global
-route; flat timing -224.5 ps of setup and -68.7 ps of hold at SS, +39.7 ps
-and -54.8 ps at FF, and -101.6 ps on the far slice's dispatch path (design
-review R9), against -156.9, -42.9, +47.6, -31.2 and -96.3 ps in run t32.
-The top's tree (560 to 716 ps at SS) is the cause of most of it: the load
-scatter's registers behind the north inputs are clocked far from the mean
-that the port budgets count from. The top's whole sign-off has not been
-run since run r22; its timing audit traces each of its 16,104 ports alone
-and ran over two hours in its first mode there.
+**Top.** Run t38 rebuilt the top on the signed slice with three changes of
+its flow: the M8 straps moved off the slices' north and south edges (the
+854 M7 and V7 supply violations of runs t32 and t35 are gone, and detailed
+routing ends with no violation), a repair stage on the routed database
+(`flow/vrf_top/eco.tcl`, stage `5_3_eco`) that takes hold buffers out of
+setup misses where the extracted wires leave hold room, with global route
+no longer running a hold repair of its own, and one delay cell in place of
+two on each north data input. Flat timing of the routed levels
+(`make flat-timing`) reads -45.6 ps of setup (TNS -1.8 ns) and -66.5 ps of
+hold at SS, +118.3 ps and -40.2 ps at FF, and -17.7 ps on the far slice's
+dispatch path (design review R9), against -224.5, -68.7, +39.7, -54.8 and
+-101.6 ps in run t35. On the repair stage's extracted wires 7,579 ends
+miss hold by up to 87 ps, most of them scan hops between registers on
+different branches of the top's tree; the tree, which spreads the top's
+registers over 52 ps at SS on the routes against 18 ps as built, is the
+cause of most of what is open. The top's whole sign-off has not been run
+since run r22: its timing audit traces each of its 16,104 ports alone and
+ran over two hours in its first mode there.
 
 **ECO.** The starvation guard's RTL patch, bench, cell count and layout
 scripts are in place and were carried through on a base that kept the
 select loop's nets (run e1: 206 cells, equivalence and scan pass, setup
--245.6 ps). The slice of this commit lacks five of the 24 kept nets
+-245.6 ps). The signed slice lacks five of the 24 kept nets
 (`ready[0]`, `ready[7]`, `lead[0]`, `lead[6]`, `lead[7]`: synthesis merges
 `lead[0]` into the equal `ready[0]`, and the others are gone from the
 routed netlist), so the guard step stops on it, and the ECO on that base is
@@ -77,27 +65,28 @@ open.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| warp ops per cycle, sustained workload | at least 1.0 | 1.0 | r24 bench `test=workload` |
-| one warp alone, ops per cycle | 1.0 | 1.0 | r24 bench `test=window` |
-| operand latency without conflicts | at most 5 cycles | 4 | r24 bench |
-| bench runs passing | all | 13 of 13 (slice), 14 of 14 (top) | r24; CI |
-| bench on the routed netlist (gatesim) | all | 20 of 20 items (slice) | r24 |
-| mutants | the sign-off's bars | pass at both levels | r24; CI |
-| coverage of lines and branches | 90% | pass (3 of 3 items) | r24 |
-| routed netlist equal to the RTL | proven | slice (s28); both levels in CI | `make equiv-slice`, CI |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r26 |
+| warp ops per cycle, sustained workload | at least 1.0 | 1.0 | r26 bench `test=workload` |
+| one warp alone, ops per cycle | 1.0 | 1.0 | r26 bench `test=window` |
+| operand latency without conflicts | at most 5 cycles | 4 | r26 bench |
+| bench runs passing | all | 13 of 13 (slice), 14 of 14 (top) | r26; CI |
+| bench on the routed netlist (gatesim) | all | 20 of 20 items (slice) | r26 |
+| mutants | the sign-off's bars | 30 of 30 (slice); pass at both levels in CI | r26; CI |
+| coverage of lines and branches | 90% | pass (3 of 3 items) | r26 |
+| routed netlist equal to the RTL | proven | slice (r26); both levels in CI | r26, CI |
 | four-state reset run | no control output unknown after reset | pass | `tests/fourstate`, CI |
 | density around the scheduler, slice | under 60% | 59.2% | s28, floorplan check |
-| slice router violations | none | 0 | s28 |
-| slice LVS, DRC, routing, IR, electrical | pass | pass on both layouts; IR 0.52% / 0.54% | r24, r25 |
-| slice setup / hold at SS and FF (sign-off) | 0 or better | +2.5 / +6.3 ps after the repair stage; -12.2 / +6.4 ps before it (missed) | r25 (`--only`); r24 |
-| slice timing audit (clocks, sdc, constrained, exceptions) | pass | pass; `constrained` failed only on a stale pending row, now removed | r24 |
-| top router violations | none | 854, all on M7 and V7 supply shapes (missed) | t35 |
-| top setup / hold at global route, SS | 0 or better | -215.0 / -112.2 ps (missed) | t35 |
-| flat setup / hold, func, SS | 0 or better | -224.5 / -68.7 ps (missed) | t35 |
-| flat setup / hold, func, FF | 0 or better | +39.7 / -54.8 ps (hold missed) | t35 |
-| far slice's dispatch path (R9), flat, SS | 0 or better | -101.6 ps (missed) | t35 |
+| slice setup / hold at SS and FF (sign-off) | 0 or better | +2.5 / +6.3 ps | r26 |
+| slice LVS, DRC, routing, electrical | pass | pass, no router violation | r26 |
+| slice static IR drop | at most 0.6% | 0.523% (VDD), 0.542% (VSS) | r26 |
+| slice timing audit (clocks, sdc, constrained, exceptions) | pass | pass | r26 |
+| top router violations | none | 0 (router's count; the sign-off's routing check not run on it) | t38 |
+| top setup / hold at global route, SS | 0 or better | -80.5 / -82.6 ps (missed) | t38 |
+| flat setup / hold, func, SS | 0 or better | -45.6 / -66.5 ps (missed) | t38 |
+| flat setup / hold, func, FF | 0 or better | +118.3 / -40.2 ps (hold missed) | t38 |
+| far slice's dispatch path (R9), flat, SS | 0 or better | -17.7 ps (missed) | t38 |
 | top static IR drop, bump sources | at most 2.4% | 2.02% (VDD), 3.36% (VSS) (missed) | r22 |
-| top LVS, DRC, audit, record | pass | not run on t35; r22's findings in `signoff/pending` | r22 |
+| top LVS, DRC, audit, record | pass | not run on t38; r22's findings in `signoff/pending` | r22 |
 | scan chains, shift run | every chain returns its pattern | 32 of 32 (slice), 160 of 160 (top) | CI |
 | RTL freeze | declared, checked | 20 files by their hashes, written again with each change after the freeze, which the plan lists | CI |
 
@@ -105,24 +94,25 @@ Closed: the interface and plan, the reference model and the self-checking
 bench, the full RTL at 32 lanes, constraints in both modes at both levels,
 the 2:1 outline, scan chains at both levels with a shift simulation
 through every chain, clock trees, detailed routing and the GDS of both
-levels, equivalence of the routed netlists with the RTL, the four-state
-reset run, the layout checks (each with broken copies in `make ci`), timing
-views of the routed slice written one corner a session, flat timing across
-the hierarchy, the RTL freeze with its check, and at the slice every
-sign-off check but a whole run on the repaired layout.
+levels with no router violation, equivalence of the routed netlists with
+the RTL, the four-state reset run, the layout checks (each with broken
+copies in `make ci`), timing views of the routed slice written one corner a
+session, flat timing across the hierarchy, the RTL freeze with its check,
+the hand-off target (`make handoff`, integration notes, section "Views"),
+and the slice's sign-off (run r26, SIGNOFF PASS).
 
 Open:
 
-- the slice's whole recorded sign-off on the repaired layout: run r24, on
-  the layout before the repair stage, left slack open at -12.2 ps and
-  failed on a stale pending row; run r25's checks on the repaired layout
-  pass, but the timing audit (about 2 h 11 min in run r24) and the record
-  were not run on it;
-- at the top: the M7 and V7 supply violations at the slices' edges, setup
-  and hold against a tree of 560 to 716 ps, the R9 path, the VSS drop at
-  the stack macros, and the rest of its whole sign-off (runs t35, r22);
+- the top's timing: hold on the extracted wires (7,579 ends, worst -87 ps
+  in the repair stage's reading; -66.5 ps flat at SS), setup -45.6 ps flat
+  at SS and the R9 path at -17.7 ps (run t38), with the top's clock tree
+  as the main cause;
+- the top's whole sign-off: its timing audit (over two hours in its first
+  mode in run r22), and LVS, DRC, IR (VSS 3.36% in run r22, at the stack
+  macros) and routing as the sign-off reads them, none run on run t38's
+  layout;
 - the starvation-guard ECO, which needs a base that keeps the select loop's
-  nets;
+  nets, and the guard's setup (-245.6 ps in run e1);
 - the R9 test at 16 lanes, which is not built (`LANES` stays at 32);
 - mutant survivors that no port-level test can reach, each with its reason
   in the runs record (mutants).
@@ -194,9 +184,11 @@ route report or a script error fails the gate. Its broken copies are made
 from the routed slice by the sed scripts `tests/cases/gate_*.sed`, and
 three of them also leave out the slice's row of the pending list.
 
-The slice's flow ends with a repair stage on the routed database
-(`make repair-routed-slice`, stage `5_3_eco`), which the finish stage
-reads; the flow gate reads that stage's route report. The rest is run by
+Each level's flow ends with a repair stage on the routed database
+(`make repair-routed-slice`, `make repair-routed-top`, stage `5_3_eco`),
+which the finish stage reads; the flow gate reads that stage's route
+report. `make handoff` copies what chip integration takes of each routed
+level to `build/handoff/base/` (integration notes, section "Views"). The rest is run by
 hand: `make flat-timing` times the hierarchy flat, and
 `signoff run signoff/vrf_slice.toml` and `signoff run signoff/vrf_top.toml`
 judge the routed levels, one at a time.
