@@ -105,3 +105,18 @@ padding that the router's setup repairs add did not reach them, global
 route runs no hold repair of its own, and the repair stage on the routed
 database repairs none. The top's sign-off was
 not run on this layout.
+
+Two readings of run t38's hold, not yet acted on. In the repair stage's
+own timing (slices by their views), 7,579 ends miss hold, 5,863 of them
+data pins in the load scatter; there the port budgets count from the
+reference register that the constraints chose when they were read, before
+any parasitics, and on the extracted wires that register
+(``u_scatter.g_slice[1].result_data[129]``, 519 ps at SS) is clocked about
+90 ps before the top's registers that ``scan_in`` and the north inputs
+reach. In flat timing the constraints are read after the parasitics, and
+the reference is a slice register (``u_slice2`` ``skid_beat[643]``, 539 ps
+early arrival); the worst hold ends are ``scan_in`` ports into the top's
+APB and stack registers, clocked at about 610 ps, -66.5 ps at SS. The
+top's sign-off, which counts the mean over the top's own registers, was
+not run on this layout.
+
