@@ -131,8 +131,10 @@ First review
        halves and the capturing registers clocked later (run s28), the
        slice missed by 12.2 ps on ``opnd_ready`` paths (run r24), and after
        the repair stage on the routed slice its slack check passes with
-       +2.5 ps (run r25, checks alone). Flat timing at the top reads
-       -101.6 ps on this path (run t35; open). The 16-lane elaboration is
+       +2.5 ps (run r25, checks alone), and the slice's whole sign-off
+       passes on that layout (run r26). Flat timing at the top reads
+       -101.6 ps on this path in run t35 and -17.7 ps in run t38
+       (open). The 16-lane elaboration is
        not built: ``LANES`` is 32 (see the plan), so its latency test is
        open.
    * - R10
