@@ -120,3 +120,11 @@ APB and stack registers, clocked at about 610 ps, -66.5 ps at SS. The
 top's sign-off, which counts the mean over the top's own registers, was
 not run on this layout.
 
+The sign-off's ir check alone on run t38's layout
+(``signoff run signoff/vrf_top.toml --only ir -j 4``, its own output
+folder) read 2.15% on VDD, within 2.4%, and 3.09% on VSS, against 2.4%,
+both worst at the stack macros (run r22: 2.02% and 3.36%)::
+
+    OPEN  ir           1 of 2 items passed, 3303 s
+        fail drop/VSS: 3.0854 % (at most 2.4), 21.6 mV at u_stack.u_stack_sram1.u_macro (4.72, 227.184)
+

@@ -85,7 +85,7 @@ open.
 | flat setup / hold, func, SS | 0 or better | -45.6 / -66.5 ps (missed) | t38 |
 | flat setup / hold, func, FF | 0 or better | +118.3 / -40.2 ps (hold missed) | t38 |
 | far slice's dispatch path (R9), flat, SS | 0 or better | -17.7 ps (missed) | t38 |
-| top static IR drop, bump sources | at most 2.4% | 2.02% (VDD), 3.36% (VSS) (missed) | r22 |
+| top static IR drop, bump sources | at most 2.4% | 2.15% (VDD), 3.09% (VSS) (missed) | t38, `signoff run --only ir` |
 | top LVS, DRC, audit, record | pass | not run on t38; r22's findings in `signoff/pending` | r22 |
 | scan chains, shift run | every chain returns its pattern | 32 of 32 (slice), 160 of 160 (top) | CI |
 | RTL freeze | declared, checked | 20 files by their hashes, written again with each change after the freeze, which the plan lists | CI |
@@ -108,9 +108,9 @@ Open:
   at SS and the R9 path at -17.7 ps (run t38), with the top's clock tree
   as the main cause;
 - the top's whole sign-off: its timing audit (over two hours in its first
-  mode in run r22), and LVS, DRC, IR (VSS 3.36% in run r22, at the stack
-  macros) and routing as the sign-off reads them, none run on run t38's
-  layout;
+  mode in run r22), the VSS drop at the stack macros (3.09% against 2.4%
+  on run t38's layout, the sign-off's ir check alone), and LVS, DRC and
+  routing as the sign-off reads them, not run on run t38's layout;
 - the starvation-guard ECO, which needs a base that keeps the select loop's
   nets, and the guard's setup (-245.6 ps in run e1);
 - the R9 test at 16 lanes, which is not built (`LANES` stays at 32);
