@@ -288,3 +288,9 @@ fa6c7e5) passed all eleven parts in 48 min 42 s, ``early_top`` in 1,031 s.
 From commit c311aae the two sign-off parts also run the mutants. A run of
 commit 95f1483, partly beside another, passed all eleven parts in
 59 min 1 s, with ``signoff_slice`` at 368 s and ``signoff_top`` at 881 s.
+
+A clean run of ``.ci/run`` on commit 7d18021 (fresh clone, empty HOME,
+01:00 to 02:32) passed all 45 parts; its top flow (2,379 s) rebuilt run
+t38's top with the same ``final.def`` checksum. The run on commit 7c5de31
+had failed when the machine's disk filled, not on a test.
+

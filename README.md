@@ -147,18 +147,15 @@ the background beside the parts that need only the routed slice or the
 placed levels. On a shared machine with the flow already built, the parts
 beside the top's flow took 52 minutes and those after it 5 minutes. Built
 from scratch, the slice's flow took 10 minutes at four threads (22 on a
-busier machine) and the top's 59 minutes at six. The last CI run on
-record (on commit b54f0fc, clean) passed 43 of 45 parts in 80 minutes and
-failed two, both fixed since: the four-state run (the operand outputs'
-unknown fields, design review C5) and the early sign-off's constrained
-check (the shift mode's hold exception, run r23). A clean run of
-`.ci/run` on commit b710415 (from 20:04, on an otherwise idle machine)
-passed the 41 parts before the top's flow, the slice's flow among them
-(1,498 s, rebuilding run r25's slice bit for bit), the flow gate and its
-broken cases, both levels' early sign-off, the four-state run and the scan
-shift; it was stopped at 21:30 during the top's detailed routing, so
-`flow_top`, `gate_top`, `equiv_top` and `equiv_broken` were not seen to
-pass on this commit.
+busier machine) and the top's 59 minutes at six. A clean run of `.ci/run` on commit 7d18021 (a fresh clone, an empty HOME,
+from 01:00 to 02:32, partly beside one sign-off check) passed all 45 parts
+(`ci: 45 passed, 0 failed`); its top flow took 2,379 s and rebuilt run
+t38's top bit for bit (the same `final.def` checksum), and the top's flow
+gate passed 8 of 8 checks, setup and hold by the pending row. The commits
+after it change the Makefile only by the hand-off target's include and a
+comment, and otherwise records, docs and the pending list's IR row. The CI
+of commit 7c5de31 failed because the machine's
+disk was full, not on a test.
 
 The flow gate (`make gate-slice`, `make gate-top`) reads a level's final
 database, constraints, extracted wires and route report in the router
