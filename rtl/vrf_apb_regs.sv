@@ -17,6 +17,7 @@ module vrf_apb_regs
   input  logic [GLOBAL_WARPS-1:0] op_done,
   input  logic snap_request_sync,
   input  logic snap_clear_sync,
+  input  logic apb_reset_sync_n,
   output logic snap_ack,
 
   // APB side
@@ -60,8 +61,8 @@ module vrf_apb_regs
   logic [SLICES-1:0][APB_DATA_BITS-1:0] issues;
   logic [SLICES-1:0][APB_DATA_BITS-1:0] ops;
 
-  // a reset overrides the copy below, so the copy need not wait for it
-  assign copy = snap_request_sync & ~snap_ack;
+  // no copy while the core domain is in reset, so that a core reset alone leaves the snapshot as it is
+  assign copy = snap_request_sync & ~snap_ack & rst_n;
   assign wipe = copy & snap_clear_sync;
 
   always_comb begin
@@ -95,22 +96,26 @@ module vrf_apb_regs
     end
   end
 
-  // snapshot registers, written at the copy and cleared by the core reset
+  // snapshot registers, written at the copy and cleared only while both domains are in reset, when no APB
+  // transfer can read them
+  logic snap_rst_n;
   logic snap_clk;
   logic [STATUS_BITS-1:0] snap_status;
   logic [SLICES-1:0][APB_DATA_BITS-1:0] snap_issues;
   logic [SLICES-1:0][APB_DATA_BITS-1:0] snap_ops;
 
+  assign snap_rst_n = rst_n | apb_reset_sync_n;
+
   vrf_clock_gate u_snap_gate (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (snap_rst_n),
     .enable  (copy),
     .scan_en (scan_en),
     .gclk    (snap_clk)
   );
 
   always_ff @(posedge snap_clk) begin
-    if (!rst_n) begin
+    if (!snap_rst_n) begin
       snap_status <= '0;
       snap_issues <= '0;
       snap_ops <= '0;
@@ -125,9 +130,9 @@ module vrf_apb_regs
   logic setup;
   logic access;
   logic [WORD_BITS-1:0] word;
-  logic snap_written;
+  logic snap_setup;
+  logic snap_armed;
   logic snap_write;
-  logic start;
   logic busy;
   logic [APB_DATA_BITS-1:0] scratch;
   logic [WORDS-1:0][APB_DATA_BITS-1:0] readable;
@@ -138,9 +143,9 @@ module vrf_apb_regs
   assign setup = apb_psel & ~apb_penable;
   assign access = apb_psel & apb_penable;
   assign word = apb_paddr[APB_ADDR_BITS-1:2];
-  assign busy = start | snap_request | snap_ack_sync;
-  assign snap_written = access & apb_pwrite & (word == WORD_BITS'(SNAP_WORD)) & ~busy;
-  assign snap_write = snap_written & apb_pwdata[REQUEST_BIT];
+  assign busy = snap_request | snap_ack_sync;
+  assign snap_setup = setup & apb_pwrite & (word == WORD_BITS'(SNAP_WORD)) & ~busy;
+  assign snap_write = access & snap_armed & apb_pwdata[REQUEST_BIT];
 
   logic [1:0] unused_byte_bits;
   assign unused_byte_bits = apb_paddr[1:0];
@@ -170,12 +175,13 @@ module vrf_apb_regs
     end
   end
 
-  // the clear bit settles a cycle ahead of the request, so both cross cleanly
+  // the clear bit is taken in the setup phase, a cycle ahead of the request, so both cross cleanly. The
+  // request rises at the write's own edge, so it lasts a whole pclk period even when an APB reset follows
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       error_q <= 1'b0;
       scratch <= '0;
-      start <= 1'b0;
+      snap_armed <= 1'b0;
       snap_request <= 1'b0;
       snap_clear <= 1'b0;
     end else begin
@@ -185,11 +191,11 @@ module vrf_apb_regs
       if (access & apb_pwrite & (word == WORD_BITS'(SCRATCH_WORD))) begin
         scratch <= apb_pwdata;
       end
-      if (snap_written) begin
+      if (snap_setup) begin
         snap_clear <= apb_pwdata[CLEAR_BIT];
       end
-      start <= snap_write;
-      snap_request <= start | (snap_request & ~snap_ack_sync);
+      snap_armed <= snap_setup;
+      snap_request <= snap_write | (snap_request & ~snap_ack_sync);
     end
   end
 

@@ -246,6 +246,7 @@ module vrf_top
   logic snap_clear_sync;
   logic snap_ack;
   logic snap_ack_sync;
+  logic apb_reset_sync_n;
 
   vrf_apb_regs u_regs (
     .clk               (clk),
@@ -259,6 +260,7 @@ module vrf_top
     .op_done           (slice_op_done),
     .snap_request_sync (snap_request_sync),
     .snap_clear_sync   (snap_clear_sync),
+    .apb_reset_sync_n  (apb_reset_sync_n),
     .snap_ack          (snap_ack),
     .pclk              (pclk),
     .presetn           (apb_rst_n),
@@ -282,6 +284,15 @@ module vrf_top
     .clk (clk),
     .d   ({snap_clear, snap_request}),
     .q   ({snap_clear_sync, snap_request_sync})
+  );
+
+  // the APB domain's reset, for the snapshot registers' clear
+  vrf_sync #(
+    .WIDTH (1)
+  ) u_apb_reset_sync (
+    .clk (clk),
+    .d   (apb_rst_n),
+    .q   (apb_reset_sync_n)
   );
 
   vrf_sync #(
