@@ -9,7 +9,15 @@ synth = "build/eco/vrf_slice/1_synth.v"
 def = "build/eco/vrf_slice/final.def"
 gds = "build/eco/vrf_slice/final.gds"
 
-# the [frozen] table against the base routed slice goes here, with its start, keep and layers
+# the floorplan, macros, pins, clock tree and the grid's rails are those of the routed base slice. M2 to M6 carry
+# signal wires beside the straps, and the ECO reroutes the nets it joins, so only M1 is held whole; the straps on
+# the other layers are judged by the grid and ir checks. The guard's own flops join the clock tree.
+[frozen]
+start = "build/vrf_slice/final.def"
+keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
+layers = ["M1"]
+except = ["u_regroup.guard_*"]
+reason = "the guard's three count and three pointer flops are new sinks of the clock tree"
 
 [[mode]]
 name = "func"
@@ -36,7 +44,7 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [[timing.port]]
 name = ["op_*"]
 modes = ["func"]
-input_ns = [0.0, 0.470]
+input_ns = [0.075, 0.470]
 output_ns = [0.0, 0.450]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
@@ -44,7 +52,7 @@ load_ff = 10.0
 [[timing.port]]
 name = ["wr_*"]
 modes = ["func"]
-input_ns = [0.0, 0.420]
+input_ns = [0.030, 0.420]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
@@ -67,6 +75,23 @@ load_ff = 10.0
 name = ["scan_*", "test_mode"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# in shift the op_ and wr_ inputs come from the same top registers and wires as in the functional mode, so their
+# minimum delays are the same
+[[timing.port]]
+name = ["op_*"]
+modes = ["shift"]
+input_ns = [0.075, 5.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["wr_*"]
+modes = ["shift"]
+input_ns = [0.030, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
