@@ -116,6 +116,9 @@ port              dir    bits   description
 ``br_fall_pc``    in     32     first PC of the fall-through path
 ================  =====  =====  ===============================================
 
+Bits of ``br_taken`` outside ``br_report`` are ignored. The scheduler
+reports each thread at most once before the block decides (see *Outcomes*).
+
 Writeback (``wb_``)
 ~~~~~~~~~~~~~~~~~~~
 
@@ -237,10 +240,13 @@ status and all eight counters into the snapshot registers. With ``clear``
 set as well, the live status and counters are cleared in the same ``clk``
 cycle as the copy, so no event is lost between two snapshots. A write to
 ``SNAP`` while ``busy`` is 1 is ignored. ``STATUS``, ``ISSUES*`` and
-``OPS*`` read the snapshot registers, which change only at a copy and read
-zero after a core reset. While ``busy`` is 1 they read zero. An event reaches its counter up to two cycles
-after it is seen at the ports, so a copy may leave out the events of its
-last two cycles; they are counted in the next.
+``OPS*`` read the snapshot registers, which change only at a copy. While
+``busy`` is 1 they read zero. A core reset alone leaves them unchanged, so
+they read the last snapshot while the core domain is in reset and after it.
+They are cleared while both domains are in reset together, and read zero
+until the first copy after that. An event reaches its counter up to two
+cycles after it is seen at the ports, so a copy may leave out the events of
+its last two cycles; they are counted in the next.
 
 ====  ==============  ===========================================================
 bit   name            set when
@@ -250,8 +256,9 @@ bit   name            set when
 ====  ==============  ===========================================================
 
 ``ISSUES`` counts the A/B beats that a slice's ``opnd_`` port transferred,
-one per issue, and ``OPS`` the ops that the slice completed or retired.
-Both wrap at 2^32.
+one per issue, and ``OPS`` the ops that the slice completed or retired. An
+op is counted at the select edge that completes or retires it, and reaches
+the counter up to two cycles later. Both wrap at 2^32.
 
 Issue
 -----
@@ -388,8 +395,8 @@ Each slice has one write per cycle. A result that transfers at ``wb_`` at
 edge T, or a load that transfers at ``ld_`` at edge T, waits in a register
 of the top. Each cycle, for each slice, one waiting write is sent to the
 slice. When both a writeback and a load wait for one slice, the one that was
-not sent at the last such conflict goes; the writeback goes at the first
-conflict after reset. ``wb_ready[s]`` is 1 when the slice's writeback
+not sent at the last such conflict on that slice goes; the writeback goes at
+the first conflict on each slice after reset. ``wb_ready[s]`` is 1 when the slice's writeback
 register is empty or is being sent in that cycle, and ``ld_ready`` likewise
 for the load register.
 
@@ -466,9 +473,11 @@ that row.
 An op that transfers at E0 and pops a row is issued with the popped mask.
 After a pop, ``op_ready`` of that warp stays 0 until the row below the new
 top has been refilled from the stack memory, which takes at most five
-cycles when every slice pops in one cycle. An op that pops a second row
-waits in the top until the row below is refilled, and again for each
-further row. While it waits, ``op_ready`` of every warp of its slice is 0.
+cycles from the edge at which the popping op transferred, when every slice
+pops in one cycle. An op that pops a second row waits in the top until the
+row below is refilled, and again for each further row, so each further row
+that it pops adds at most five cycles to its wait. While it waits,
+``op_ready`` of every warp of its slice is 0.
 
 The scheduler sends a warp's ops in program order, keeps to the path order
 above, and sends no op of a warp after a branch op until it has sent the
@@ -484,14 +493,16 @@ synchronizers.
 
 While the core domain is in reset, ``op_ready``, ``br_ready``, ``wb_ready``,
 ``ld_ready`` and ``opnd_valid`` are 0, from the edge of ``rst_n`` on. The
-windows, credits, stacks, waiting writes, output beats, status and counters
-are cleared; the register contents of the macros are kept. The whole core
+windows, credits, stacks, waiting writes, output beats, live status and
+counters are cleared. The snapshot registers and the register contents of
+the macros are kept. The whole core
 domain leaves reset on one edge, and every ready is 1 in the first cycle
 after it.
 
 While the APB domain is in reset, ``apb_pready`` is 0 and ``SCRATCH`` and
-``SNAP`` are cleared. A snapshot started before the reset completes in the
-``clk`` domain and is not reported. Either domain can be reset alone; the
+``SNAP`` are cleared. A snapshot whose ``SNAP`` write completed before the
+reset still copies into the snapshot registers, and with ``clear`` set it
+clears the live status and counters. Only ``SNAP`` does not show it. Either domain can be reset alone; the
 other keeps running, and a handshake in progress ends cleanly.
 
 Slice ports
