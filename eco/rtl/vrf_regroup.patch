@@ -1,6 +1,14 @@
 --- a/rtl/vrf_regroup.sv
 +++ b/rtl/vrf_regroup.sv
-@@ -109,6 +109,8 @@
+@@ -98,6 +98,7 @@
+   logic [ENTRIES-1:0] entry_equal_hi;
+   logic [FIELD_BITS-1:0] entry_field [ENTRIES];
+   logic [LANES-1:0] entry_mask [ENTRIES];
++  logic [ENTRIES-1:0] entry_full;
+ 
+   logic [WARPS-1:0] same_head [WARPS];
+ 
+@@ -112,6 +113,8 @@
  
    (* keep *) logic [WARPS-1:0] lead;
    (* keep *) logic [WARPS-1:0] in_group;
@@ -9,13 +17,13 @@
    logic [WARPS-1:0] overlap [WARPS];
    logic [WARPS-1:0] complete;
    logic [WARPS-1:0] retire;
-@@ -121,6 +123,17 @@
+@@ -124,6 +127,17 @@
    logic step;
    logic any_ready;
  
 +  logic merge;
 +  logic guard;
-+  logic loaded_full;
++  logic [WARPS-1:0] head_full;
 +  logic [WARPS-1:0] diverged;
 +  logic [WARPS-1:0] after_pointer;
 +  logic [WARPS-1:0] diverged_after;
@@ -27,7 +35,25 @@
    logic [FIELD_BITS-1:0] lead_field;
    logic [1:0] lead_last;
    logic [1:0] issue_last;
-@@ -223,11 +236,50 @@
+@@ -164,14 +178,17 @@
+ 
+     logic [FIELD_BITS-1:0] field;
+     logic [LANES-1:0] mask;
++    logic full;
+ 
+     always_ff @(posedge entry_clock[e]) begin
+       field <= op_data[OP_BITS-1:OP_PC_LSB];
+       mask <= op_mask;
++      full <= &op_mask;
+     end
+ 
+     assign entry_field[e] = field;
+     assign entry_mask[e] = mask;
++    assign entry_full[e] = full;
+   end
+ 
+   // pc match bits between entries of two warps
+@@ -234,11 +251,53 @@
      for (int w = 0; w < WARPS; w++)
        in_group[w] = ready[w] & |(lead & same_head[w]);
  
@@ -36,11 +62,14 @@
 +  // group, and takes its select from registers, so that it joins the loop at
 +  // the group without lengthening it
 +  assign merge = step & any_ready;
-+  assign loaded_full = &loaded_pairs;
 +
++  // pairs are cleared whole, so a head keeps all 32 threads pending while its
++  // entry's mask is full and every pair is pending, which a head loaded at the
++  // last edge always has
 +  always_comb
 +    for (int w = 0; w < WARPS; w++) begin
-+      diverged[w] = ready[w] & ~(pending_loaded[w] ? loaded_full : &pending_kept[w]);
++      head_full[w] = |(read_head[w] & entry_full[w*DEPTH +: DEPTH]);
++      diverged[w] = ready[w] & ~(head_full[w] & (pending_loaded[w] | &pending_kept[w]));
 +      after_pointer[w] = 3'(w) > guard_pointer;
 +    end
 +
@@ -79,7 +108,7 @@
        selected[c] = candidate[c] & ~below_or(candidate[c]);
        for (int w = 0; w < WARPS; w++)
          taken[w][c] = selected[c][w];
-@@ -239,7 +291,7 @@
+@@ -250,7 +309,7 @@
      for (int w = 0; w < WARPS; w++) begin
        for (int u = 0; u < WARPS; u++)
          overlap[w][u] = (u < w) & |(pending[w] & pending[u]);
@@ -88,7 +117,7 @@
        retire[w] = head_valid[w] & ~ready[w];
      end
  
-@@ -333,7 +385,7 @@
+@@ -344,7 +403,7 @@
    always_comb begin
      lead_field = '0;
      for (int w = 0; w < WARPS; w++)
