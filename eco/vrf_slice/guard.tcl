@@ -11,6 +11,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set warps 8
 set columns 16
+set depth 4
 set added {}
 set added_names {}
 set flops {}
@@ -111,9 +112,31 @@ proc all_of {name nets} {
   error "all_of takes up to four nets"
 }
 
-# an or on the select path: NOR gates over groups of up to three, NAND gates over those and an OR of the rest,
-# short levels where an OR4 tree takes two long ones
-proc any_soon {name nets} {
+# an and of many nets in levels of up to five inputs, evenly grouped, the last gate strong for a wide load
+proc all_wide {name nets {level 0}} {
+  set count [llength $nets]
+  if {$count == 1} { return [lindex $nets 0] }
+  set groups [expr {($count + 4) / 5}]
+  set outputs {}
+  set first 0
+  for {set group 0} {$group < $groups} {incr group} {
+    set size [expr {$count / $groups + ($group < $count % $groups)}]
+    set part [lrange $nets $first [expr {$first + $size - 1}]]
+    incr first $size
+    set cell AND${size}x1
+    if {$groups == 1} { set cell [dict get {2 AND2x6 3 AND3x4 4 AND4x2 5 AND5x2} $size] }
+    set pins {}
+    foreach pin {A B C D E} net $part {
+      if {$net ne ""} { lappend pins $pin $net }
+    }
+    lappend outputs [gate $cell [expr {$groups == 1 ? $name : "${name}_$level\[$group\]"}] {*}$pins]
+  }
+  return [all_wide $name $outputs [expr {$level + 1}]]
+}
+
+# an or on the select path: NOR gates over groups of up to three and NAND gates over those, short levels where an
+# OR4 tree takes two long ones. The NAND outputs are returned, for a gate that takes them as separate terms
+proc some_soon {name nets} {
   set count [llength $nets]
   set groups [expr {($count + 2) / 3}]
   set none {}
@@ -127,12 +150,18 @@ proc any_soon {name nets} {
   for {set first 0} {$first < $groups} {incr first 3} {
     lappend some [not_all ${name}_some\[[expr {$first / 3}]\] [lrange $none $first [expr {$first + 2}]]]
   }
-  return [any_of $name $some]
+  return $some
 }
 
-# the slice's reset, behind the port's buffers
-proc reset_net {} {
-  set net [[$::block findBTerm rst_n] getNet]
+proc any_soon {name nets} {
+  return [any_of $name [some_soon $name $nets]]
+}
+
+# an input port's net behind the port's buffers
+proc port_net {port} {
+  set bterm [$::block findBTerm $port]
+  if {$bterm eq "NULL"} { error "no port $port" }
+  set net [$bterm getNet]
   while {[llength [$net getITerms]] == 1} {
     set inst [[lindex [$net getITerms] 0] getInst]
     if {![regexp {^BUF} [[$inst getMaster] getName]]} { break }
@@ -161,13 +190,13 @@ proc driver {net} {
   return NULL
 }
 
-# the select loop's nets that the guard joins, by the names that the netlist reader keeps
+# the select loop's kept nets, by the names that the netlist reader keeps
 set kept_nets {^u_regroup\.(ready|lead|in_group)\\\[[0-9]+\\\]$}
 
-# synthesis or repair can merge or rebuild a kept net away, and the guard cannot join the loop without it, so
-# every missing one is listed before any edit
+# the guard joins the loop at the lead and the group. Synthesis or repair can merge or rebuild such a net away,
+# and the guard cannot join the loop without it, so every missing one is listed before any edit
 set missing {}
-foreach name {ready lead in_group} {
+foreach name {lead in_group} {
   for {set warp 0} {$warp < $warps} {incr warp} {
     if {[$block findNet u_regroup.$name\[$warp\]] eq "NULL"} { lappend missing u_regroup.$name\[$warp\] }
   }
@@ -212,11 +241,23 @@ set count_n {}
 set pointer_n {}
 for {set bit 0} {$bit < 3} {incr bit} { lappend count_n [flop guard_count\[$bit\]] }
 for {set bit 0} {$bit < 3} {incr bit} { lappend pointer_n [flop guard_pointer\[$bit\]] }
-set reset [reset_net]
+set reset [port_net rst_n]
 set reset_high [gate INVx1 guard_reset A $reset]
 
+# ready heads by their kept nets, or from their registers where synthesis or repair has not kept the net
+set loaded_nonempty_n [register_complement u_regroup.loaded_nonempty]
+set ready {}
+for {set warp 0} {$warp < $warps} {incr warp} {
+  set net [$block findNet u_regroup.ready\[$warp\]]
+  if {$net eq "NULL"} {
+    set net [gate OAI21x1 guard_ready\[$warp\] A1 [register_complement u_regroup.loaded\[$warp\]] \
+      A2 $loaded_nonempty_n B [register_complement u_regroup.ready_kept\[$warp\]]]
+    puts "u_regroup.ready\[$warp\] formed from its registers"
+  }
+  lappend ready $net
+}
+
 # merge
-set ready [lmap warp {0 1 2 3 4 5 6 7} { named_net u_regroup.ready\[$warp\] }]
 set issue_valid [gate INVx1 guard_issue_valid A [register_complement u_regroup.iss_valid]]
 set step [gate AOI21x1 guard_step A1 $issue_valid A2 [register_complement u_regroup.iss_last] \
   B [register_complement u_operand_out.go]]
@@ -237,23 +278,40 @@ for {set bit 0} {$bit < 3} {incr bit} {
   lappend count_next [gate AND2x2 guard_count_next\[$bit\] A $toggled B $reset]
 }
 
-# diverged heads: pairs pending in some columns and not in all
-set pairs_n {}
-for {set pair 0} {$pair < $columns} {incr pair} {
-  lappend pairs_n [register_complement u_regroup.loaded_pairs\[$pair\]]
+# full masks of the window entries, one flag each behind the entry's clock gate
+set mask {}
+for {set bit 0} {$bit < 2 * $columns} {incr bit} { lappend mask [port_net op_mask\[$bit\]] }
+set full_mask [all_wide guard_full_mask $mask]
+set flags {}
+set flags_n {}
+for {set entry 0} {$entry < $warps * $depth} {incr entry} {
+  lassign [add_cell SDFHx1 g_entry\[$entry\].full g_entry\[$entry\].full_n] flag flag_n
+  [$flag findITerm D] connect $full_mask
+  [$flag findITerm QN] connect $flag_n
+  lappend flags $flag
+  lappend flags_n $flag_n
 }
-set loaded_gap [any_soon guard_loaded_gap $pairs_n]
+
+# diverged heads: pending threads neither none nor all 32. A head whose entry holds a full mask lacks threads
+# only once a pair has been issued, which a head loaded at the last edge cannot have
 set diverged {}
 for {set warp 0} {$warp < $warps} {incr warp} {
   set kept_n {}
   for {set column 0} {$column < $columns} {incr column} {
     lappend kept_n [register_complement u_regroup.pending_kept\[$warp\]\[$column\]]
   }
-  set kept_gap [any_soon guard_kept_gap\[$warp\] $kept_n]
+  lassign [some_soon guard_kept_gap\[$warp\] $kept_n] kept_gap_low kept_gap_high
+  set entry [expr {$warp * $depth}]
+  set entry_gap {}
+  foreach {low high} {0 1 2 3} {
+    lappend entry_gap [gate OA22x2 guard_mask_gap\[$warp\]\[[expr {$low / 2}]\] \
+      A1 [register_complement u_regroup.read_head\[$warp\]\[$low\]] A2 [lindex $flags_n [expr {$entry + $low}]] \
+      B1 [register_complement u_regroup.read_head\[$warp\]\[$high\]] B2 [lindex $flags_n [expr {$entry + $high}]]]
+  }
   set loaded_n [register_complement u_regroup.pending_loaded\[$warp\]]
-  set loaded [gate INVx1 guard_loaded\[$warp\] A $loaded_n]
-  lappend diverged [gate AO33x2 diverged\[$warp\] A1 [lindex $ready $warp] A2 $loaded A3 $loaded_gap \
-    B1 [lindex $ready $warp] B2 $loaded_n B3 $kept_gap]
+  set head_ready [lindex $ready $warp]
+  lappend diverged [gate AO333x2 diverged\[$warp\] A1 $head_ready A2 [lindex $entry_gap 0] A3 [lindex $entry_gap 1] \
+    B1 $head_ready B2 $loaded_n B3 $kept_gap_low C1 $head_ready C2 $loaded_n C3 $kept_gap_high]
 }
 
 # guard: the eighth merge with a diverged warp. A diverged warp is ready, so the step stands for the merge here,
@@ -420,7 +478,7 @@ while {[llength $work] > 0} {
 }
 
 foreach net $kept { $net setDoNotTouch 1 }
-puts "guard: [llength $added] cells, [llength $flops] of them registers"
+puts "guard: [llength $added] cells, [expr {[llength $flops] + [llength $flags]}] of them registers"
 set channel [open $build/1_guard.cells w]
 foreach inst $added { puts $channel [$inst getName] }
 close $channel
@@ -446,7 +504,25 @@ proc peer_mean {inst} {
   if {[llength $xs] == 0} { return {} }
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
-set unplaced $added
+# each entry's flag stays at the mean of the entry's mask registers, which sit beside the pending pairs and
+# under leaves of the entry's clock gate
+set entry_registers {}
+dict for {name inst} $registers {
+  if {[regexp {^u_regroup\.g_entry\[([0-9]+)\]\.mask\[} $name -> entry]} { dict lappend entry_registers $entry $inst }
+}
+if {[dict size $entry_registers] != [llength $flags]} { error "[dict size $entry_registers] entries for [llength $flags] flags" }
+set anchored {}
+foreach flag $flags entry [lsort -integer [dict keys $entry_registers]] {
+  set members [dict get $entry_registers $entry]
+  set xs [lmap inst $members { lindex [$inst getLocation] 0 }]
+  set ys [lmap inst $members { lindex [$inst getLocation] 1 }]
+  $flag setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $flag setPlacementStatus PLACED
+  dict set anchored [$flag getName] 1
+}
+set movable [lmap inst $added { if {[dict exists $anchored [$inst getName]]} { continue }; set inst }]
+
+set unplaced $movable
 while {[llength $unplaced] > 0} {
   set left {}
   foreach inst $unplaced {
@@ -462,7 +538,7 @@ while {[llength $unplaced] > 0} {
   set unplaced $left
 }
 for {set pass 0} {$pass < 4} {incr pass} {
-  foreach inst $added { $inst setLocation {*}[peer_mean $inst] }
+  foreach inst $movable { $inst setLocation {*}[peer_mean $inst] }
 }
 
 # legalize the guard alone: every other placed cell is locked meanwhile, and a free site beside each cell of the
@@ -525,6 +601,11 @@ foreach inst $flops {
   foreach pin {CLK SE} { [$inst findITerm $pin] connect [[$neighbour findITerm $pin] getNet] }
   puts "[$inst getName]: clock [[[$inst findITerm CLK] getNet] getName] and scan enable of [$neighbour getName]"
 }
+foreach flag $flags entry [lsort -integer [dict keys $entry_registers]] {
+  set neighbour [nearest {*}[$flag getLocation] [dict get $entry_registers $entry]]
+  foreach pin {CLK SE} { [$flag findITerm $pin] connect [[$neighbour findITerm $pin] getNet] }
+  puts "[$flag getName]: clock [[[$flag findITerm CLK] getNet] getName] and scan enable of [$neighbour getName]"
+}
 
 # scan chain: its flops from scan input to output and the inverters that repair put between them, traced back
 # from the output through buffers and inverters
@@ -554,35 +635,55 @@ proc scan_chain {index} {
   }
 }
 
-# the guard's flops go into a chain ahead of the regroup register nearest to them, so that the chain gains six
-# flops and keeps its inversion
+# flops go into a chain ahead of the regroup register nearest to them, the guard's registers as one group and the
+# flags of each warp as another, so that each chain gains an even count of flops and keeps its inversion
 set inner {}
 for {set index 0} {$index < $scan_chains} {incr index} {
   set chain [lindex [scan_chain $index] 0]
   foreach inst [lrange $chain 1 end] { dict set inner $inst $index }
 }
-set xs [lmap inst $flops { lindex [$inst getLocation] 0 }]
-set ys [lmap inst $flops { lindex [$inst getLocation] 1 }]
 set linked {}
 foreach inst $neighbours {
   if {[dict exists $inner $inst]} { lappend linked $inst }
 }
-set next [nearest [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $linked]
-set chain_index [dict get $inner $next]
-lassign [scan_chain $chain_index] chain inverters
-set link [[$next findITerm SI] getNet]
-[$next findITerm SI] disconnect
-foreach inst $flops {
-  [$inst findITerm SI] connect $link
-  set link [[$inst findITerm QN] getNet]
+# a chain that has not gained flops yet is taken where one passes within 20 um of the nearest register, to keep
+# the chains even
+set lengthened {}
+proc join_chain {group} {
+  set x [expr {[tcl::mathop::+ {*}[lmap inst $group { lindex [$inst getLocation] 0 }]] / [llength $group]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap inst $group { lindex [$inst getLocation] 1 }]] / [llength $group]}]
+  set next [nearest $x $y $::linked]
+  lassign [$next getLocation] next_x next_y
+  set reach [expr {abs($next_x - $x) + abs($next_y - $y) + 20 * $::dbu}]
+  set candidates {}
+  foreach inst $::linked {
+    lassign [$inst getLocation] cx cy
+    if {![dict exists $::lengthened [dict get $::inner $inst]] && abs($cx - $x) + abs($cy - $y) <= $reach} {
+      lappend candidates $inst
+    }
+  }
+  if {[llength $candidates] > 0} { set next [nearest $x $y $candidates] }
+  set chain_index [dict get $::inner $next]
+  dict set ::lengthened $chain_index 1
+  lassign [scan_chain $chain_index] chain inverters
+  set link [[$next findITerm SI] getNet]
+  [$next findITerm SI] disconnect
+  foreach inst $group {
+    [$inst findITerm SI] connect $link
+    set link [[$inst findITerm QN] getNet]
+  }
+  [$next findITerm SI] connect $link
+  lassign [scan_chain $chain_index] longer inverters_after
+  if {[llength $longer] != [llength $chain] + [llength $group] || $inverters_after != $inverters} {
+    error "chain $chain_index: [llength $longer] flops and $inverters_after inverters, from [llength $chain] and $inverters"
+  }
+  puts "scan chain $chain_index: [llength $group] flops added ahead of [$next getName], [llength $longer] in all,\
+    $inverters inverters between flops"
 }
-[$next findITerm SI] connect $link
-lassign [scan_chain $chain_index] longer inverters_after
-if {[llength $longer] != [llength $chain] + [llength $flops] || $inverters_after != $inverters} {
-  error "chain $chain_index: [llength $longer] flops and $inverters_after inverters, from [llength $chain] and $inverters"
+join_chain $flops
+for {set warp 0} {$warp < $warps} {incr warp} {
+  join_chain [lrange $flags [expr {$warp * $depth}] [expr {($warp + 1) * $depth - 1}]]
 }
-puts "scan chain $chain_index: [llength $flops] flops added ahead of [$next getName], [llength $longer] in all,\
-  $inverters inverters between flops"
 
 global_connect
 foreach inst $added {
