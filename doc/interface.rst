@@ -298,9 +298,11 @@ alone. All other behaviour is that of the base revision.
 A merge is a select edge that makes an issue, because at least one head has
 a pending mask that is not empty. A select edge that only retires empty
 heads is not a merge. A warp is diverged when its head's pending mask is
-not empty and at least one of the 16 columns holds no pending pair of that
-warp. Divergence is judged by columns, not threads, so a head loaded with a
-full mask is not diverged until part of it has been issued.
+neither empty nor all 32 threads. A head whose active mask holds some but
+not all of the 32 threads is diverged until its op completes, even when every
+lane pair holds a pending thread (an active mask of ``5555_5555``, for
+example). A head loaded with a full mask is diverged once part of it has been
+issued.
 
 Each slice keeps two 3-bit registers for the guard:
 
