@@ -11,13 +11,14 @@ gds = "build/eco/vrf_slice/final.gds"
 
 # the floorplan, macros, pins, clock tree and the grid's rails are those of the routed base slice. M2 to M6 carry
 # signal wires beside the straps, and the ECO reroutes the nets it joins, so only M1 is held whole; the straps on
-# the other layers are judged by the grid and ir checks. The guard's own flops join the clock tree.
+# the other layers are judged by the grid and ir checks. The guard's own flops and the window entries' full flags
+# join the clock tree.
 [frozen]
 start = "build/vrf_slice/final.def"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
 layers = ["M1"]
-except = ["u_regroup.guard_*"]
-reason = "the guard's three count and three pointer flops are new sinks of the clock tree"
+except = ["u_regroup.guard_*", "u_regroup.g_entry*full*"]
+reason = "the guard's three count and three pointer flops and the 32 window entries' full flags are new sinks of the clock tree"
 
 [[mode]]
 name = "func"
