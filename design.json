@@ -65,6 +65,7 @@
       "+test=window",
       "+test=parity",
       "+test=reconverge",
+      "+test=outcome_order",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=apb",

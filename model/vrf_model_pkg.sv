@@ -360,12 +360,12 @@ package vrf_model_pkg;
       b = pins.opnd_b[index*DATA_BITS +: DATA_BITS];
       if (pins.opnd_beat[index] != head.c_beat)
         return $sformatf("opnd_beat %0d, due: %s", pins.opnd_beat[index], head.describe());
-      if (pins.opnd_map[index*MAP_ALL_BITS +: MAP_ALL_BITS] != head.map)
-        return $sformatf("opnd_map %h, due %h: %s", pins.opnd_map[index*MAP_ALL_BITS +: MAP_ALL_BITS],
-                         head.map, head.describe());
       if (pins.opnd_mask[index*LANES +: LANES] != head.mask)
         return $sformatf("opnd_mask %h, due %h: %s", pins.opnd_mask[index*LANES +: LANES], head.mask,
                          head.describe());
+      if (pins.opnd_map[index*MAP_ALL_BITS +: MAP_ALL_BITS] != head.map)
+        return $sformatf("opnd_map %h, due %h: %s", pins.opnd_map[index*MAP_ALL_BITS +: MAP_ALL_BITS],
+                         head.map, head.describe());
       if (pins.opnd_pc[index*PC_BITS +: PC_BITS] != head.pc)
         return $sformatf("opnd_pc %h, due %h", pins.opnd_pc[index*PC_BITS +: PC_BITS], head.pc);
       if (pins.opnd_dst[index*REG_BITS +: REG_BITS] != head.dst)
@@ -678,13 +678,14 @@ package vrf_model_pkg;
     endfunction
   endclass
 
-  // an outcome decided at one edge, which acts on the state at the next
-  class vrf_decision;
-    bit push;
-    bit [LANES-1:0] row_mask;
-    bit [31:0] row_rpc;
-    bit row_path;
-    bit [LANES-1:0] active;
+  // an outcome taken at one edge, decided at the next once the ops of that edge have acted
+  class vrf_taken_outcome;
+    int warp;
+    bit [31:0] report;
+    bit [31:0] taken;
+    bit [31:0] rpc;
+    bit [31:0] taken_pc;
+    bit [31:0] fall_pc;
   endclass
 
   class vrf_history;
@@ -719,7 +720,9 @@ package vrf_model_pkg;
     longint hold_until[SLICES];
     longint arrived_at[GLOBAL_WARPS];
     longint outcome_at[GLOBAL_WARPS];
-    vrf_decision staged[GLOBAL_WARPS];
+    longint deep_pop_until[GLOBAL_WARPS];
+    longint op_at[GLOBAL_WARPS];
+    vrf_taken_outcome received;
     longint overflows;
     longint reports;
     int reached[string];
@@ -809,8 +812,10 @@ package vrf_model_pkg;
         refill_until[g] = 0;
         arrived_at[g] = -1;
         outcome_at[g] = -1;
-        staged[g] = null;
+        deep_pop_until[g] = -1;
+        op_at[g] = -1;
       end
+      received = null;
       ld_full = 0;
       ld_ready_due = 1;
       op_ready_due = '1;
@@ -876,7 +881,7 @@ package vrf_model_pkg;
       send_writes();
       take_writes(pins);
       take_ops(pins);
-      apply_decisions();
+      decide_received();
       take_outcome(pins);
       due_readies();
       record(pins.now);
@@ -1086,14 +1091,14 @@ package vrf_model_pkg;
           pops++;
         end
         if (pops > 0) refill_until[g] = cycle + REFILL_EDGES;
+        if (pops > 1) deep_pop_until[g] = cycle + REFILL_EDGES * pops;
         if (pops > 0 || discarded) arrived_at[g] = cycle;
         if (discarded) reached[pops > 0 ? "pop then first arrival" : "first arrival"]++;
         if (pops > 0) reached[pops > 1 ? "pops of two or more rows" : "pop of one row"]++;
-        if (staged[g] != null) reached["op at the edge after its outcome"]++;
+        op_at[g] = cycle;
+        if (received != null && received.warp == g && (pops > 0 || discarded))
+          reached["arrival at the edge after its outcome"]++;
         if (pins.br_valid && pins.br_ready && pins.br_warp == g) reached["op at the edge of an outcome"]++;
-        // the document does not say whether such an outcome is judged against the mask before or after the arrival
-        if (outcome_at[g] == cycle - 1 && (pops > 0 || discarded))
-          fail($sformatf("stimulus: an op of warp %0d arrived at the edge after an outcome of its warp", g));
         last_id[s] = op.id;
         last_discarded[s] = discarded;
         last_pops[s] = pops;
@@ -1125,31 +1130,25 @@ package vrf_model_pkg;
       depth[g]++;
     endfunction
 
-    function void stage(int g, bit push, bit [31:0] rpc, bit path, bit [LANES-1:0] running);
-      vrf_decision d;
-      d = new;
-      d.push = push;
-      d.row_mask = active[g];
-      d.row_rpc = rpc;
-      d.row_path = path;
-      d.active = running;
-      staged[g] = d;
+    function void act(int g, bit push, bit [31:0] rpc, bit path, bit [LANES-1:0] running);
+      if (op_at[g] == cycle) reached["op at the edge after its outcome"]++;
+      if (push) push_row(g, active[g], rpc, path);
+      active[g] = running;
     endfunction
 
     function void arrive_at_once(int g, bit [LANES-1:0] running, bit [31:0] rpc);
       if (depth[g] > 0 && row_rpc[g][depth[g]-1][31:2] == rpc[31:2] && row_path[g][depth[g]-1]) begin
         reached["arrival at once in its row"]++;
-        stage(g, 0, rpc, 1, running);
+        act(g, 0, rpc, 1, running);
       end else if (depth[g] == STACK_ROWS) begin
         reached["overflow"]++;
         overflows++;
       end else begin
         reached["arrival at once with a push"]++;
-        stage(g, 1, rpc, 1, running);
+        act(g, 1, rpc, 1, running);
       end
     endfunction
 
-    // the status counts at the edge of the outcome; the mask and stack change for ops from the edge after next
     function void decide(int g, bit [31:0] rpc, bit [31:0] taken_pc, bit [31:0] fall_pc);
       bit [LANES-1:0] taken;
       bit [LANES-1:0] other;
@@ -1171,38 +1170,44 @@ package vrf_model_pkg;
         overflows++;
       end else begin
         reached["divergence"]++;
-        stage(g, 1, rpc, 0, taken);
-      end
-    endfunction
-
-    function void apply_decisions();
-      for (int g = 0; g < GLOBAL_WARPS; g++) begin
-        if (staged[g] == null) continue;
-        if (staged[g].push) push_row(g, staged[g].row_mask, staged[g].row_rpc, staged[g].row_path);
-        active[g] = staged[g].active;
-        staged[g] = null;
+        act(g, 1, rpc, 0, taken);
       end
     endfunction
 
     function void take_outcome(vrf_pins pins);
+      if (!(pins.br_valid && pins.br_ready)) return;
+      received = new;
+      received.warp = pins.br_warp;
+      received.report = pins.br_report;
+      received.taken = pins.br_taken;
+      received.rpc = pins.br_rpc;
+      received.taken_pc = pins.br_taken_pc;
+      received.fall_pc = pins.br_fall_pc;
+      outcome_at[received.warp] = cycle;
+    endfunction
+
+    // The outcome of the last edge meets the warp as every op up to this edge left it, pops of several rows
+    // included, and so acts on the ops from the next edge on.
+    function void decide_received();
       int g;
       bit [LANES-1:0] mask;
-      if (!(pins.br_valid && pins.br_ready)) return;
-      g = pins.br_warp;
-      outcome_at[g] = cycle;
+      if (received == null) return;
+      g = received.warp;
       mask = active[g];
-      if ((pins.br_report & ~mask) != 0) begin
+      if (cycle <= deep_pop_until[g]) reached["outcome behind a pop of two or more rows"]++;
+      if ((received.report & ~mask) != 0) begin
         reached["stray report"]++;
         reports++;
       end
-      if ((got_report[g] | (pins.br_report & mask)) != mask) reached["outcome in pieces"]++;
-      got_report[g] |= pins.br_report & mask;
-      got_taken[g] |= pins.br_taken & pins.br_report & mask;
+      if ((got_report[g] | (received.report & mask)) != mask) reached["outcome in pieces"]++;
+      got_report[g] |= received.report & mask;
+      got_taken[g] |= received.taken & received.report & mask;
       if ((got_report[g] & mask) == mask) begin
-        decide(g, pins.br_rpc, pins.br_taken_pc, pins.br_fall_pc);
+        decide(g, received.rpc, received.taken_pc, received.fall_pc);
         got_report[g] = '0;
         got_taken[g] = '0;
       end
+      received = null;
     endfunction
 
     function void due_readies();

@@ -615,14 +615,11 @@ module vrf_tb;
     endcase
   endtask
 
-  task automatic snapshot(input bit clear, output bit [31:0] status);
+  // one snapshot, read out but not yet checked against the model
+  task automatic snapshot_read(input bit clear, output bit [31:0] copied[12], output realtime finished);
     bit [31:0] data;
-    bit [31:0] issues[SLICES];
-    bit [31:0] ops[SLICES];
-    bit [31:0] copied[12];
     bit [31:0] probe;
     int probe_word;
-    realtime finished;
     int polls;
     apb_write(ADDR_SNAP, {30'd0, clear, 1'b1});
     polls = 0;
@@ -644,6 +641,12 @@ module vrf_tb;
     for (int r = 3; r < 12; r++) apb_read(12'(4*r), copied[r], 1);
     if (probe_word >= 0 && probe != 0 && probe != copied[probe_word])
       bench_fail($sformatf("apb: %h read %h as busy fell, then %h", 12'(4*probe_word), probe, copied[probe_word]));
+  endtask
+
+  function automatic void snapshot_check(bit clear, bit [31:0] copied[12], realtime finished);
+    bit [31:0] issues[SLICES];
+    bit [31:0] ops[SLICES];
+    bit [31:0] status;
     status = copied[3];
     for (int s = 0; s < SLICES; s++) begin
       issues[s] = copied[4 + s];
@@ -651,6 +654,14 @@ module vrf_tb;
     end
     model.snapshot(snap_written, finished, clear, status, issues, ops);
     if (model.failed) bench_fail(model.fault);
+  endfunction
+
+  task automatic snapshot(input bit clear, output bit [31:0] status);
+    bit [31:0] copied[12];
+    realtime finished;
+    snapshot_read(clear, copied, finished);
+    snapshot_check(clear, copied, finished);
+    status = copied[3];
   endtask
 
   task automatic cycles(int count);
@@ -815,6 +826,7 @@ module vrf_tb;
       "window": test_window();
       "parity": test_parity();
       "reconverge": test_reconverge();
+      "outcome_order": test_outcome_order();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "apb": test_apb();

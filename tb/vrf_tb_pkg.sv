@@ -339,6 +339,7 @@ package vrf_tb_pkg;
     int policy;
     int unready_percent;
     int idle_percent;
+    bit arrive_after_outcome;
     int presented[SLICES];
     bit generate_on[GLOBAL_WARPS];
     vrf_mix mix;
@@ -351,6 +352,7 @@ package vrf_tb_pkg;
       policy = 0;
       unready_percent = 0;
       idle_percent = 0;
+      arrive_after_outcome = 0;
       mix = new;
       next_rpc = 0;
       foreach (waiting[g]) begin
@@ -581,9 +583,10 @@ package vrf_tb_pkg;
       return {steps[g][0].op[OP_PC_LSB +: PC_BITS], 2'b00} != model.top_rpc(g);
     endfunction
 
+    // an op that may arrive waits out the edge after its warp's outcome, unless arrive_after_outcome is set
     function bit can_send(int g);
       if (waiting[g] || steps[g].size() == 0 || steps[g][0].kind != STEP_OP) return 0;
-      return !model.settling(g) || plain(g);
+      return arrive_after_outcome || !model.settling(g) || plain(g);
     endfunction
 
     // the op to drive on slice s, or -1

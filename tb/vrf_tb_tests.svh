@@ -570,6 +570,237 @@
     if (status != 32'h1) bench_fail($sformatf("reconverge: STATUS %h after nine nested divergences", status));
   endtask
 
+  localparam bit [31:0] ORDER_RPC = 32'h1df0;
+  localparam bit [31:0] ORDER_OUTER_RPC = 32'h3000;
+
+  typedef enum int {ORDER_PUSH, ORDER_SECOND_PATH, ORDER_PIECES, ORDER_REPORT} order_kind_e;
+
+  function automatic string order_name(order_kind_e kind, int rows);
+    string names[4];
+    names = '{"a push", "the second path of the row below", "a report in two pieces", "a uniform outcome"};
+    return $sformatf("%s behind %0d rows", names[kind], rows);
+  endfunction
+
+  function automatic bit [31:0] lower_half(bit [31:0] mask);
+    bit [31:0] half;
+    int left;
+    half = '0;
+    left = $countones(mask) / 2;
+    for (int t = 0; t < 32 && left > 0; t++) begin
+      if (mask[t]) begin
+        half[t] = 1;
+        left--;
+      end
+    end
+    return half;
+  endfunction
+
+  function automatic void one_source(int g);
+    sched.steps[g][sched.steps[g].size()-1].op[OP_NSRC_LSB +: 2] = 2'd1;
+  endfunction
+
+  function automatic vrf_outcome make_outcome(int g, bit [31:0] report, bit [31:0] taken, bit [31:0] rpc,
+                                              bit [31:0] taken_pc, bit [31:0] fall_pc);
+    vrf_outcome item;
+    item = new;
+    item.warp = g;
+    item.report = report;
+    item.taken = taken;
+    item.rpc = rpc;
+    item.taken_pc = taken_pc;
+    item.fall_pc = fall_pc;
+    return item;
+  endfunction
+
+  function automatic void forget_issues();
+    first_issue.delete();
+    last_issue.delete();
+    issued_threads.delete();
+    accepted_id.delete();
+  endfunction
+
+  function automatic void expect_issued(int g, bit [31:0] pc, bit [31:0] threads, string what);
+    longint key;
+    key = issue_key(g / WARPS, g % WARPS, pc);
+    if (!issued_threads.exists(key) || issued_threads[key] != threads)
+      bench_fail($sformatf("outcome_order: %s: warp %0d issued %h at %h, due %h", what, g,
+                           issued_threads.exists(key) ? issued_threads[key] : 32'h0, pc, threads));
+  endfunction
+
+  // Warp g nests rows at ORDER_RPC, each over the lower half of the threads before it, and sends the upper half
+  // there at once, so that every row has its path bit set. With outer, the rows sit in the second path of a row
+  // at ORDER_OUTER_RPC. The result is the mask of an op that pops all the rows at ORDER_RPC.
+  function automatic bit [31:0] nest_rows(int g, int rows, bit outer);
+    bit [31:0] mask;
+    bit [31:0] popped;
+    mask = ALL_THREADS;
+    if (outer) begin
+      sched.branch_op(g, 32'h100, 32'h0000_ffff, ORDER_OUTER_RPC, 32'h104, 32'h200, 0);
+      one_source(g);
+      sched.op(g, ORDER_OUTER_RPC, 1, 0, 0, 1, 1);
+      sched.op(g, 32'h200, 1, 0, 0, 1, 1);
+      mask = 32'hffff_0000;
+      sched.expect_state(g, mask, 1);
+    end
+    popped = mask;
+    for (int k = 0; k < rows; k++) begin
+      bit [31:0] taken;
+      taken = lower_half(mask);
+      sched.branch_op(g, 32'h400 + 32'h40*k, taken, ORDER_RPC, 32'h800 + 32'h40*k, 32'hc00 + 32'h40*k, 0);
+      one_source(g);
+      sched.op(g, ORDER_RPC, 1, 0, 0, 1, 1);
+      mask = mask & ~taken;
+      sched.expect_state(g, mask, int'(outer) + k + 1);
+    end
+    return popped;
+  endfunction
+
+  // An op of warp g pops every row at ORDER_RPC at edge E0, and an outcome of the kind given transfers at
+  // E0 + delay, or at the edge ahead of the op for a delay of -1. The outcome must meet the stack with all the
+  // rows popped, whatever the refills, and the warp's later arrivals must find only the rows it leaves.
+  task automatic order_round(int g, order_kind_e kind, int rows, int delay);
+    int s;
+    bit [31:0] full;
+    bit [31:0] taken;
+    vrf_outcome items[$];
+    longint op_edge;
+    longint outcome_edge;
+    bit op_added;
+    bit queued;
+    int held;
+    int limit;
+    s = g / WARPS;
+    full = nest_rows(g, rows, kind == ORDER_SECOND_PATH);
+    settle();
+    while (!model.slice_idle(s)) @(tick);
+
+    taken = full & 32'h5a5a_5a5a;
+    case (kind)
+      ORDER_PUSH: items.push_back(make_outcome(g, full, taken, 32'h2664, 32'h2660, 32'h265c));
+      ORDER_SECOND_PATH: items.push_back(make_outcome(g, full, taken, ORDER_OUTER_RPC, 32'h5000, ORDER_OUTER_RPC));
+      ORDER_PIECES: begin
+        items.push_back(make_outcome(g, 32'hffff_0000, 32'h5a5a_0000, 32'h2664, 32'h2660, 32'h265c));
+        items.push_back(make_outcome(g, 32'h0000_ffff, 32'h0000_5a5a, 32'h2664, 32'h2660, 32'h265c));
+      end
+      default: items.push_back(make_outcome(g, full, 32'h0, 32'h2664, 32'h2660, 32'h265c));
+    endcase
+
+    // the op and the outcome as the delay asks, while br_ready may hold the outcome back
+    forget_issues();
+    sched.arrive_after_outcome = 1;
+    op_edge = -1;
+    outcome_edge = -1;
+    held = 0;
+    op_added = 0;
+    queued = 0;
+    if (delay == 0) while (op_ready[g] !== 1'b1) @(tick);
+    if (delay <= 0) begin
+      foreach (items[i]) branch.queue.push_back(items[i]);
+      queued = 1;
+    end
+    if (delay >= 0) begin
+      sched.op(g, ORDER_RPC, 1, 0, 0, 1, 1);
+      op_added = 1;
+    end
+    limit = 0;
+    while (op_edge < 0 || !queued || branch.queue.size() > 0) begin
+      @(tick);
+      if (++limit > 200) bench_fail($sformatf("outcome_order: warp %0d took no op or outcome in 200 cycles", g));
+      if (pins.br_valid && !pins.br_ready) held++;
+      if (pins.br_valid && pins.br_ready && outcome_edge < 0) outcome_edge = model.cycle;
+      if (op_added && op_edge < 0 && sched.steps[g].size() == 0) op_edge = model.cycle;
+      if (!op_added && outcome_edge >= 0) begin
+        sched.op(g, ORDER_RPC, 1, 0, 0, 1, 1);
+        op_added = 1;
+      end
+      if (!queued && op_edge >= 0 && model.cycle == op_edge + delay - 1) begin
+        foreach (items[i]) branch.queue.push_back(items[i]);
+        queued = 1;
+      end
+    end
+    sched.arrive_after_outcome = 0;
+    @(tick);
+    if (op_edge > outcome_edge + 1)
+      bench_fail($sformatf("outcome_order: the op of warp %0d transferred %0d edges after the outcome", g,
+                           op_edge - outcome_edge));
+    $display("outcome_order: %s, warp %0d: outcome at E0%s%0d, %0d edges held at br_ready", order_name(kind, rows), g,
+             outcome_edge < op_edge ? "" : "+", outcome_edge - op_edge, held);
+    settle();
+    while (!model.slice_idle(s)) @(tick);
+    expect_issued(g, ORDER_RPC, full, $sformatf("the op popping for %s", order_name(kind, rows)));
+
+    // later arrivals
+    forget_issues();
+    case (kind)
+      ORDER_SECOND_PATH: begin
+        sched.expect_state(g, taken, 1);
+        sched.op(g, 32'h5000, 1, 0, 0, 1, 1);
+        sched.op(g, ORDER_OUTER_RPC, 1, 0, 0, 1, 1);
+      end
+      ORDER_REPORT: begin
+        sched.expect_state(g, ALL_THREADS, 0);
+        sched.op(g, 32'h2664, 1, 0, 0, 1, 1);
+      end
+      default: begin
+        sched.expect_state(g, 32'h5a5a_5a5a, 1);
+        sched.op(g, 32'h2660, 1, 0, 0, 1, 1);
+        sched.op(g, 32'h2664, 1, 0, 0, 1, 1);
+        sched.expect_state(g, 32'ha5a5_a5a5, 1);
+        sched.op(g, 32'h265c, 1, 0, 0, 1, 1);
+        sched.op(g, 32'h2664, 1, 0, 0, 1, 1);
+      end
+    endcase
+    sched.expect_state(g, ALL_THREADS, 0);
+    sched.op(g, ORDER_RPC, 1, 0, 0, 1, 1);
+    settle();
+    while (!model.slice_idle(s)) @(tick);
+    case (kind)
+      ORDER_SECOND_PATH: begin
+        expect_issued(g, 32'h5000, taken, "the running path");
+        expect_issued(g, ORDER_OUTER_RPC, ALL_THREADS, "the second arrival at the outer row");
+      end
+      ORDER_REPORT: expect_issued(g, 32'h2664, ALL_THREADS, "an op at the uniform outcome's pc");
+      default: begin
+        expect_issued(g, 32'h2660, 32'h5a5a_5a5a, "the taken path");
+        expect_issued(g, 32'h265c, 32'ha5a5_a5a5, "the fall-through path");
+        expect_issued(g, 32'h2664, ALL_THREADS, "the second arrival at the pushed row");
+      end
+    endcase
+    expect_issued(g, ORDER_RPC, ALL_THREADS, "an op at the popped rows' pc");
+  endtask
+
+  // no outcome of the rounds since the last snapshot may have set a status bit
+  task automatic order_status(string rounds);
+    bit [31:0] copied[12];
+    realtime finished;
+    snapshot_read(1, copied, finished);
+    if (copied[3] != 0) bench_fail($sformatf("outcome_order: STATUS %h after %s", copied[3], rounds));
+    snapshot_check(1, copied, finished);
+  endtask
+
+  task automatic test_outcome_order();
+    int g;
+    preload();
+    issue_log_on = 1;
+
+    // three rows and the outcome at the edge after the pop, as first seen
+    order_round(9, ORDER_PUSH, 3, 1);
+    order_status(order_name(ORDER_PUSH, 3));
+
+    g = 0;
+    for (int kind = ORDER_PUSH; kind <= ORDER_REPORT; kind++)
+      for (int rows = 2; rows <= 4; rows++) begin
+        for (int delay = -1; delay <= 6; delay++) begin
+          order_round(g, order_kind_e'(kind), rows, delay);
+          g = (g + 1) % GLOBAL_WARPS;
+        end
+        order_status($sformatf("the rounds of %s", order_name(order_kind_e'(kind), rows)));
+      end
+    check_cover('{"pops of two or more rows", "outcome behind a pop of two or more rows", "divergence",
+                  "arrival at once in its row", "uniform outcome", "outcome in pieces", "op at the edge of an outcome",
+                  "arrival at the edge after its outcome"});
+  endtask
+
   // hold a valid on every input of the core domain
   task automatic hold_every_valid();
     @(tick);
