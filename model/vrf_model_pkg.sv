@@ -688,11 +688,14 @@ package vrf_model_pkg;
     bit [31:0] fall_pc;
   endclass
 
+  // counts at one edge; while the entry edge of a waiting op is open, the least and the most of its slice's entries
   class vrf_history;
     realtime when;
     longint cycle;
     longint issues[SLICES];
     longint ops[SLICES];
+    longint issues_most[SLICES];
+    longint ops_most[SLICES];
     longint overflows;
     longint reports;
   endclass
@@ -759,6 +762,10 @@ package vrf_model_pkg;
     vrf_history history[$];
     longint issues_base[SLICES];
     longint ops_base[SLICES];
+    longint issues_spread[SLICES];
+    longint ops_spread[SLICES];
+    bit unseen_clear;
+    realtime unseen_after;
     longint status_low[2];
     longint status_high[2];
     bit snapshot_valid;
@@ -776,6 +783,7 @@ package vrf_model_pkg;
       overflows = 0;
       reports = 0;
       snapshot_valid = 0;
+      unseen_clear = 0;
       for (int s = 0; s < SLICES; s++) begin
         vrf_slice_model slice;
         slice = new(s, regs);
@@ -823,6 +831,8 @@ package vrf_model_pkg;
       for (int s = 0; s < SLICES; s++) begin
         issues_base[s] = hyp[s][0].issues;
         ops_base[s] = hyp[s][0].ops;
+        issues_spread[s] = 0;
+        ops_spread[s] = 0;
       end
       status_low = '{overflows, reports};
       status_high = status_low;
@@ -836,6 +846,16 @@ package vrf_model_pkg;
       end
     endfunction
 
+    // A reset of the APB domain hid a copy requested after the given time. With clear, the counters start again
+    // at some edge between that time and the next request.
+    function void copy_unseen(realtime after, bit clear);
+      snapshot_valid = 0;
+      if (clear) begin
+        unseen_clear = 1;
+        unseen_after = after;
+      end
+    endfunction
+
     function vrf_history current();
       vrf_history h;
       h = new;
@@ -843,6 +863,14 @@ package vrf_model_pkg;
       for (int s = 0; s < SLICES; s++) begin
         h.issues[s] = hyp[s][0].issues;
         h.ops[s] = hyp[s][0].ops;
+        h.issues_most[s] = h.issues[s];
+        h.ops_most[s] = h.ops[s];
+        for (int i = 1; i < hyp[s].size(); i++) begin
+          if (hyp[s][i].issues < h.issues[s]) h.issues[s] = hyp[s][i].issues;
+          if (hyp[s][i].ops < h.ops[s]) h.ops[s] = hyp[s][i].ops;
+          if (hyp[s][i].issues > h.issues_most[s]) h.issues_most[s] = hyp[s][i].issues;
+          if (hyp[s][i].ops > h.ops_most[s]) h.ops_most[s] = hyp[s][i].ops;
+        end
       end
       h.overflows = overflows;
       h.reports = reports;
@@ -1247,8 +1275,35 @@ package vrf_model_pkg;
                        h.ops[1] - ops_base[1], h.ops[2] - ops_base[2], h.ops[3] - ops_base[3]);
     endfunction
 
-    function bit count_fits(longint low, longint high, longint base, bit [31:0] value);
-      return longint'(value) >= low - base && longint'(value) <= high - base;
+    // the counter started again at a count between base and base + spread
+    function bit count_fits(longint low, longint high, longint base, longint spread, bit [31:0] value);
+      return longint'(value) >= low - base - spread && longint'(value) <= high - base;
+    endfunction
+
+    // the unseen copy took place at an edge after unseen_after and ahead of the next request
+    function void place_unseen_copy(realtime request);
+      vrf_history first;
+      vrf_history last;
+      first = null;
+      last = null;
+      for (int i = COUNT_DELAY; i < history.size(); i++) begin
+        if (history[i].when <= unseen_after || history[i].when >= request) continue;
+        if (first == null) first = history[i - COUNT_DELAY];
+        last = history[i];
+      end
+      unseen_clear = 0;
+      if (first == null) begin
+        fail("no edge left in the history for the copy that a reset of the APB domain hid");
+        return;
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        issues_base[s] = first.issues[s];
+        issues_spread[s] = last.issues_most[s] - first.issues[s];
+        ops_base[s] = first.ops[s];
+        ops_spread[s] = last.ops_most[s] - first.ops[s];
+      end
+      status_low = '{first.overflows, first.reports};
+      status_high = '{last.overflows, last.reports};
     endfunction
 
     // The copy took place at an edge strictly between the two times. Each event reaches its counter up
@@ -1260,6 +1315,7 @@ package vrf_model_pkg;
       string closest;
       longint next_low[2];
       longint next_high[2];
+      if (unseen_clear) place_unseen_copy(after);
       found = 0;
       closest = "";
       next_low = '{-1, -1};
@@ -1276,8 +1332,8 @@ package vrf_model_pkg;
         if (closest == "") closest = $sformatf("%s at edge %0d", show_counts(early), early.cycle);
         fits = 1;
         for (int s = 0; s < SLICES; s++) begin
-          if (!count_fits(late.issues[s], early.issues[s], issues_base[s], issues[s])) fits = 0;
-          if (!count_fits(late.ops[s], early.ops[s], ops_base[s], ops[s])) fits = 0;
+          if (!count_fits(late.issues[s], early.issues_most[s], issues_base[s], issues_spread[s], issues[s])) fits = 0;
+          if (!count_fits(late.ops[s], early.ops_most[s], ops_base[s], ops_spread[s], ops[s])) fits = 0;
         end
 
         // Each status bit has a range of event counts at its last clear. With clear, the range that

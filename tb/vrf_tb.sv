@@ -508,12 +508,12 @@ module vrf_tb;
     if (clocks_on) begin
       apb_in_reset = 1;
       apb_release_edges = 0;
-      scratch_due = 0;
-      snap_clear_due = 0;
 
       // a snapshot that was started completes in the clk domain and changes the registers unseen
-      if (snap_pending) model.snapshot_valid = 0;
+      if (snap_pending) model.copy_unseen(snap_written, snap_clear_due);
       snap_pending = 0;
+      scratch_due = 0;
+      snap_clear_due = 0;
       #1;
       if (judge && apb_pready !== 1'b0) bench_fail("apb_pready is not 0 right after presetn fell");
     end

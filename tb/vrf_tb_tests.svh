@@ -937,6 +937,43 @@
     while (!model.idle()) @(tick);
   endtask
 
+  // A snapshot with clear, whose write completed a given time ahead of presetn, must still be copied in the clk
+  // domain, so that the next snapshot of the quiet core reads zero in every word. Note that 10,100 ps stands for
+  // one period, as presetn at the very edge of pclk would race it.
+  task automatic snapshot_over_apb_reset();
+    int ahead[7];
+    bit [31:0] copied[12];
+    bit [31:0] status;
+    bit zero;
+    realtime finished;
+    int g;
+    ahead = '{100, 2500, 5000, 7500, 9900, 10100, 15000};
+    drain();
+    g = 1;
+    sched.branch_op(g, 32'h100, 32'h0000_ffff, 32'h900, 32'h104, 32'h500, 0);
+    drain();
+    snapshot(1, status);
+    foreach (ahead[i]) begin
+      for (int s = 0; s < SLICES; s++) sched.op(s*WARPS + 2, 32'h200 + 4*i, 1, 2, 0, 1, 2);
+      branch.queue.push_back(make_outcome(g, ALL_THREADS, 32'h0, 32'h2ffc, 32'h3000, 32'h3004));
+      drain();
+      apb_write(ADDR_SNAP, 32'h3);
+      #(last_apb_edge + ahead[i] - $realtime) presetn = 0;
+      repeat (3) @(posedge pclk);
+      #1234 presetn = 1;
+      wait (!apb_in_reset);
+      snapshot_read(0, copied, finished);
+      zero = 1;
+      for (int r = 3; r < 12; r++) if (copied[r] != 0) zero = 0;
+      if (!zero)
+        bench_fail($sformatf("reset_apb: SNAP = 3 written %0d ps ahead of presetn, then STATUS %h, ISSUES %0d %0d %0d %0d, OPS %0d %0d %0d %0d",
+                             ahead[i], copied[3], copied[4], copied[5], copied[6], copied[7], copied[8], copied[9],
+                             copied[10], copied[11]));
+      $display("reset_apb: SNAP = 3 written %0d ps ahead of presetn, then a snapshot of zero", ahead[i]);
+      snapshot_check(0, copied, finished);
+    end
+  endtask
+
   task automatic test_reset_apb();
     bit [31:0] data;
     bit error;
@@ -972,6 +1009,7 @@
     snapshot(1, status);
     cycles(300);
     snapshot(0, status);
+    snapshot_over_apb_reset();
   endtask
 
   task automatic test_apb();
