@@ -836,8 +836,10 @@ package vrf_model_pkg;
       end
       status_low = '{overflows, reports};
       status_high = status_low;
+    endfunction
 
-      // the snapshot registers read zero after a core reset
+    // both domains in reset together: the snapshot registers read zero until the next copy
+    function void clear_snapshot();
       snapshot_valid = 1;
       snapshot_status = '0;
       foreach (snapshot_issues[s]) begin

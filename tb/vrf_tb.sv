@@ -16,6 +16,9 @@ module vrf_tb;
   localparam int WATCHDOG_EDGES = 5000;
   localparam longint EDGE_LIMIT = 300000;
 
+  // both domains in reset over this many edges of clk clear the snapshot registers, even through synchronizers
+  localparam int CLEAR_EDGES = 4;
+
   logic clk;
   logic rst_n;
   logic pclk;
@@ -140,6 +143,7 @@ module vrf_tb;
   bit apb_in_reset;
   int apb_release_edges;
   int reset_floor;
+  int both_reset_edges;
 
   // stimulus control
   bit hold_inputs;
@@ -216,6 +220,12 @@ module vrf_tb;
     bit leaving;
     leaving = 0;
     if (core_in_reset && rst_n === 1'b0) reset_edges++;
+    if (core_in_reset && apb_in_reset) begin
+      both_reset_edges++;
+      if (both_reset_edges == CLEAR_EDGES) model.clear_snapshot();
+    end else begin
+      both_reset_edges = 0;
+    end
     if (core_in_reset && rst_n === 1'b1) begin
       release_edges++;
       if (release_edges == 3) leaving = 1;
@@ -498,6 +508,9 @@ module vrf_tb;
       model.reset_asserted();
       sched.core_reset();
       reset_floor = model.next_id;
+
+      // with the APB domain in reset as well, the snapshot registers may clear from here on
+      if (apb_in_reset) model.snapshot_valid = 0;
       #1;
       if (judge && (op_ready !== '0 || br_ready !== 1'b0 || wb_ready !== '0 || ld_ready !== 1'b0 || opnd_valid !== '0))
         bench_fail("a ready or opnd_valid is not 0 right after rst_n fell");
@@ -511,6 +524,7 @@ module vrf_tb;
 
       // a snapshot that was started completes in the clk domain and changes the registers unseen
       if (snap_pending) model.copy_unseen(snap_written, snap_clear_due);
+      if (core_in_reset) model.snapshot_valid = 0;
       snap_pending = 0;
       scratch_due = 0;
       snap_clear_due = 0;
