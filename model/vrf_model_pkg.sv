@@ -401,11 +401,9 @@ package vrf_model_pkg;
       promote(warp, cycle);
     endfunction
 
-    // a head is diverged when at least one of its pairs, and so one of its columns, has nothing pending
+    // a head is diverged when some but not all of its threads are pending
     function bit diverged(bit [LANES-1:0] pending);
-      if (pending == 0) return 0;
-      for (int pair = 0; pair < PAIRS; pair++) if (pending[2*pair +: 2] == 2'b00) return 1;
-      return 0;
+      return pending != 0 && pending != '1;
     endfunction
 
     // the warp that a guard merge serves, or -1
