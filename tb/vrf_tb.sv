@@ -16,6 +16,9 @@ module vrf_tb;
   localparam int WATCHDOG_EDGES = 5000;
   localparam longint EDGE_LIMIT = 300000;
 
+  // both domains in reset over this many edges of clk clear the snapshot registers, even through synchronizers
+  localparam int CLEAR_EDGES = 4;
+
   logic clk;
   logic rst_n;
   logic pclk;
@@ -140,6 +143,7 @@ module vrf_tb;
   bit apb_in_reset;
   int apb_release_edges;
   int reset_floor;
+  int both_reset_edges;
 
   // stimulus control
   bit hold_inputs;
@@ -216,6 +220,12 @@ module vrf_tb;
     bit leaving;
     leaving = 0;
     if (core_in_reset && rst_n === 1'b0) reset_edges++;
+    if (core_in_reset && apb_in_reset) begin
+      both_reset_edges++;
+      if (both_reset_edges == CLEAR_EDGES) model.clear_snapshot();
+    end else begin
+      both_reset_edges = 0;
+    end
     if (core_in_reset && rst_n === 1'b1) begin
       release_edges++;
       if (release_edges == 3) leaving = 1;
@@ -498,6 +508,9 @@ module vrf_tb;
       model.reset_asserted();
       sched.core_reset();
       reset_floor = model.next_id;
+
+      // with the APB domain in reset as well, the snapshot registers may clear from here on
+      if (apb_in_reset) model.snapshot_valid = 0;
       #1;
       if (judge && (op_ready !== '0 || br_ready !== 1'b0 || wb_ready !== '0 || ld_ready !== 1'b0 || opnd_valid !== '0))
         bench_fail("a ready or opnd_valid is not 0 right after rst_n fell");
@@ -508,12 +521,13 @@ module vrf_tb;
     if (clocks_on) begin
       apb_in_reset = 1;
       apb_release_edges = 0;
-      scratch_due = 0;
-      snap_clear_due = 0;
 
       // a snapshot that was started completes in the clk domain and changes the registers unseen
-      if (snap_pending) model.snapshot_valid = 0;
+      if (snap_pending) model.copy_unseen(snap_written, snap_clear_due);
+      if (core_in_reset) model.snapshot_valid = 0;
       snap_pending = 0;
+      scratch_due = 0;
+      snap_clear_due = 0;
       #1;
       if (judge && apb_pready !== 1'b0) bench_fail("apb_pready is not 0 right after presetn fell");
     end
@@ -615,14 +629,11 @@ module vrf_tb;
     endcase
   endtask
 
-  task automatic snapshot(input bit clear, output bit [31:0] status);
+  // one snapshot, read out but not yet checked against the model
+  task automatic snapshot_read(input bit clear, output bit [31:0] copied[12], output realtime finished);
     bit [31:0] data;
-    bit [31:0] issues[SLICES];
-    bit [31:0] ops[SLICES];
-    bit [31:0] copied[12];
     bit [31:0] probe;
     int probe_word;
-    realtime finished;
     int polls;
     apb_write(ADDR_SNAP, {30'd0, clear, 1'b1});
     polls = 0;
@@ -644,6 +655,12 @@ module vrf_tb;
     for (int r = 3; r < 12; r++) apb_read(12'(4*r), copied[r], 1);
     if (probe_word >= 0 && probe != 0 && probe != copied[probe_word])
       bench_fail($sformatf("apb: %h read %h as busy fell, then %h", 12'(4*probe_word), probe, copied[probe_word]));
+  endtask
+
+  function automatic void snapshot_check(bit clear, bit [31:0] copied[12], realtime finished);
+    bit [31:0] issues[SLICES];
+    bit [31:0] ops[SLICES];
+    bit [31:0] status;
     status = copied[3];
     for (int s = 0; s < SLICES; s++) begin
       issues[s] = copied[4 + s];
@@ -651,6 +668,14 @@ module vrf_tb;
     end
     model.snapshot(snap_written, finished, clear, status, issues, ops);
     if (model.failed) bench_fail(model.fault);
+  endfunction
+
+  task automatic snapshot(input bit clear, output bit [31:0] status);
+    bit [31:0] copied[12];
+    realtime finished;
+    snapshot_read(clear, copied, finished);
+    snapshot_check(clear, copied, finished);
+    status = copied[3];
   endtask
 
   task automatic cycles(int count);
@@ -815,6 +840,7 @@ module vrf_tb;
       "window": test_window();
       "parity": test_parity();
       "reconverge": test_reconverge();
+      "outcome_order": test_outcome_order();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "apb": test_apb();
