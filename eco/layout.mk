@@ -41,8 +41,8 @@ $(EQUIV_DIR)/vrf_slice_eco/synth.inputs: $(ECO)/sources.done
 $(eval $(call equiv_level,vrf_slice,slice-eco,$(ECO_SLICE_DESIGN),$(SLICE_SDC),$(SLICE_MACROS),,\
   $(ECO_SLICE_RTL),,,$$(EQUIV_ECO_NETLIST),vrf_slice_eco))
 
-# scan shift through every chain of the ECO's netlist, the guard's chain six flops longer, and a copy with the
-# guard's chain cut, which must fail
+# scan shift through every chain of the ECO's netlist, the chains that take the guard's flops longer, and a copy
+# with the guard's chain cut, which must fail
 ECO_SCAN_CASE ?= tests/cases/eco_scan_guard_link.sed
 ECO_SCAN_ENV = SCAN_DB=$(ECO_LAYOUT)/final.odb SCAN_ADDED=$(ECO_LAYOUT)/logs/guard.log PNR="$(PNR)" \
   GATE_SIM="$(GATE_SIM)"

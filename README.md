@@ -222,28 +222,30 @@ In CI the count runs on copies of the placed slice.
 `make eco-slice` adds the guard to the routed base slice
 (`build/vrf_slice/final.odb`) in stages of its own under
 `build/vrf_slice_eco/`. `eco/vrf_slice/guard.tcl` finds the select loop's
-kept nets (`u_regroup.ready`, `lead` and `in_group`, 24 in all) and the
-registers by name, adds the guard's gates and its six scan flops
-(`guard_count`, `guard_pointer`), puts muxes behind the kept lead and group
-nets, places and legalizes the new cells alone, joins them to a clock leaf
-and a scan chain of the scheduler, and routes and fills again (`1_guard`,
+kept nets (`u_regroup.lead` and `in_group`, 16 in all, and the `ready`
+bits, which it rebuilds from registers where their nets are gone) and the
+registers by name, adds the guard's gates, its six scan flops
+(`guard_count`, `guard_pointer`) and a flag per window entry that its mask
+holds all 32 threads (38 flops in all), puts muxes behind the kept lead and
+group nets, places and legalizes the new cells alone, joins them to clock
+leaves and scan chains of the scheduler, and routes and fills again (`1_guard`,
 `2_route`, `3_fill`). `eco/vrf_slice/repair.tcl` repairs setup and hold on
 the extracted wires, with only the guard's cells and nets free, and routes
 and fills once more (`4_repair`, `5_route`, `final`, with `final.v`). The
 checks of the ECO's layout are `make eco-timing-slice` (both layouts on
 extracted wires), `make equiv-slice-eco` (its routed netlist against the
 patched RTL), `make eco-scan-slice` (the scan shift through every chain,
-the guard's chain six flops longer) and
+the chains that take the guard's flops longer) and
 `make eco-count ECO_DEF=build/vrf_slice_eco/final.def`.
 `make equiv-case-slice-eco EQUIV_CASE=tests/cases/eco_issue_lead_select.sed`
 and `make eco-case-scan-slice` run them on broken copies, which must fail.
 
-The guard step first looks up all 24 kept nets and stops with the list of
+The guard step first looks up the kept nets and stops with the list of
 those it cannot find. The base flow does not yet hold these nets against
-merging in synthesis or against repair, so the routed slice of run s28
-lacks five of them. Synthesis merges `lead[0]` into `ready[0]`, which is
-equal to it in the RTL, and `ready[0]`, `ready[7]`, `lead[6]` and `lead[7]`
-are gone from the routed netlist. The ECO on the base is therefore open. It has been carried
+merging in synthesis or against repair, so the routed base slice lacks
+three of them (run e3): synthesis merges `lead[0]` into `ready[0]`, which
+is equal to it in the RTL, and the placement's repair rebuilds the drivers
+of `lead[6]` and `lead[7]`. The ECO on the base is therefore open. It has been carried
 through only on slices rebuilt with the kept nets held by name (runs
 record, runs e1 and e2), and the flow that holds them has not been signed
 off.
