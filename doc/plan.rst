@@ -179,7 +179,7 @@ fill to 53.4% placed and 57.1% routed, the same in all four slices, as
 they are one hardened layout. These are the layout checks' figures on run
 r8's slice and run r21's top, rebuilt from commit 6e6a489.
 
-After the freeze two changes were made to the RTL, and the freeze list was
+After the freeze five changes were made to the RTL, and the freeze list was
 written again with each. First, the select loop's ``ready``, ``lead`` and
 ``in_group`` nets carry a keep attribute, so that they stay named nets in
 the slice's netlist. The starvation guard is taken as an ECO on the routed
@@ -216,6 +216,13 @@ grows from 38 to 42 um, so that the placed density around it stays under
 60% (59.2% in run s28). The tree then clocks the registers that take
 ``op_`` inputs straight from the pins, and the window's entry gates, one or
 two buffers later than the rest (run s28).
+
+A fifth change mends three defects at the top's ports (runs record, four
+defects at the block's ports), in the top's RTL alone. The reconvergence
+stack holds back an outcome whose warp has an op that pops rows, until
+that op has acted. The APB registers raise the snapshot request at the
+write's own edge, and clear the snapshot registers only while both domains
+are in reset. The slice's RTL is unchanged.
 
 Inside a slice the data flows north to south. A north band of about 62.5 um
 holds the ``op_`` and ``wr_`` input registers, the write crossbar and the

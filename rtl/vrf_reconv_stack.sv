@@ -55,6 +55,7 @@ module vrf_reconv_stack
   localparam int PAIR_BITS = $clog2(STACK_ROWS / BANKS);
   localparam int SRAM_ADDR_BITS = GLOBAL_WARP_BITS + PAIR_BITS;
   localparam int SRAM_BITS = BYTE_PC_BITS + LANES;
+  localparam int PARK_DEPTH = 3;
 
   typedef struct packed {
     logic [PC_BITS-1:0] rpc;
@@ -105,13 +106,34 @@ module vrf_reconv_stack
   outcome_t received;
   outcome_t main;
   logic [GLOBAL_WARPS-1:0] arriving_named;
-  logic [GLOBAL_WARPS-1:0] received_named;
   logic [GLOBAL_WARPS-1:0] named;
   logic received_valid;
   logic main_valid;
+  logic main_behind;
   logic accept;
+  logic load;
+  logic [GLOBAL_WARPS-1:0] load_named;
   logic received_clk;
   logic main_clk;
+
+  // outcomes parked while an op of their warp still pops rows in its dispatch register
+  outcome_t [PARK_DEPTH-1:0] park;
+  logic [PARK_DEPTH-1:0] park_valid;
+  logic [PARK_DEPTH-1:0][PARK_DEPTH-1:0] park_behind;
+  logic [PARK_DEPTH-1:0][GLOBAL_WARPS-1:0] park_named;
+  logic [GLOBAL_WARPS-1:0] parked;
+  logic [GLOBAL_WARPS-1:0] waiting_warp;
+  logic [PARK_DEPTH-1:0] park_gone;
+  logic [PARK_DEPTH-1:0] park_free;
+  logic [PARK_DEPTH-1:0] park_choice;
+  logic [PARK_DEPTH-1:0] park_slot;
+  logic [PARK_DEPTH-1:0] park_take;
+  logic park_any;
+  logic unpark;
+  outcome_t unparked;
+  logic hold;
+  logic decide;
+  logic push;
 
   assign arriving.warp = br_warp;
   assign arriving.report = br_report;
@@ -124,8 +146,9 @@ module vrf_reconv_stack
   logic [5:0] unused_pc_bits;
   assign unused_pc_bits = {br_rpc[1:0], br_taken_pc[1:0], br_fall_pc[1:0]};
 
-  // one outcome is decided every cycle, so the port never waits
-  assign br_ready = port_rst_n;
+  // The port waits while an outcome is parked. This bounds the park at that outcome and the two behind it
+  // in the pipeline, and lets the park empty ahead of later outcomes.
+  assign br_ready = port_rst_n & ~park_any;
   assign accept = br_valid & br_ready;
 
   vrf_clock_gate u_received_gate (
@@ -138,29 +161,121 @@ module vrf_reconv_stack
 
   always_ff @(posedge received_clk) begin
     received <= arriving;
-    received_named <= arriving_named;
   end
+
+  // A parked outcome goes back once no op of its warp waits and no older outcome of that warp is parked.
+  // It is chosen a cycle ahead, so that only registers select the loaded warp, and a new outcome goes first,
+  // as it is due at its own t + 2.
+  always_comb begin
+    parked = '0;
+    unparked = '0;
+    for (int i = 0; i < PARK_DEPTH; i++) begin
+      park_named[i] = (GLOBAL_WARPS'(1) << park[i].warp) & {GLOBAL_WARPS{park_valid[i]}};
+      parked = parked | park_named[i];
+      unparked = unparked | (park[i] & {$bits(outcome_t){park_take[i]}});
+    end
+    for (int g = 0; g < GLOBAL_WARPS; g++) begin
+      waiting_warp[g] = probe_held[g / WARPS] & step_named[g];
+    end
+    park_gone = park_take & {PARK_DEPTH{unpark}};
+    for (int i = 0; i < PARK_DEPTH; i++) begin
+      park_free[i] = park_valid[i] & ~park_gone[i] & ~|(park_named[i] & waiting_warp)
+                     & ~|(park_behind[i] & ~park_gone);
+    end
+    park_choice = park_free & ~(park_free - PARK_DEPTH'(1));
+    park_slot = ~park_valid & ~(~park_valid - PARK_DEPTH'(1));
+  end
+
+  assign unpark = ~received_valid & |park_take;
+  assign load = received_valid | unpark;
 
   vrf_clock_gate u_main_gate (
     .clk     (clk),
     .rst_n   (rst_n),
-    .enable  (received_valid),
+    .enable  (load),
     .scan_en (scan_en),
     .gclk    (main_clk)
   );
 
   always_ff @(posedge main_clk) begin
-    main <= received;
-    named <= received_named;
+    main <= received_valid ? received : unparked;
+    named <= load_named;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       received_valid <= 1'b0;
       main_valid <= 1'b0;
+      main_behind <= 1'b0;
     end else begin
       received_valid <= accept;
-      main_valid <= received_valid;
+      main_valid <= load;
+      // a new outcome of a parked warp, or of the warp parked at this edge, parks behind it
+      main_behind <= received_valid & |(load_named & (parked | (named & {GLOBAL_WARPS{hold}})));
+    end
+  end
+
+  // an outcome that parks takes the lowest free slot, behind the older ones of its warp
+  for (genvar i = 0; i < PARK_DEPTH; i++) begin : g_park
+    logic slot_clk;
+    outcome_t entry;
+    logic [PARK_DEPTH-1:0] behind;
+
+    vrf_clock_gate u_slot_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (hold & park_slot[i]),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      entry <= main;
+    end
+
+    always_ff @(posedge clk) begin
+      if (hold & park_slot[i]) begin
+        for (int j = 0; j < PARK_DEPTH; j++) begin
+          behind[j] <= park_valid[j] & ~park_gone[j] & |(park_named[j] & named);
+        end
+      end else begin
+        behind <= behind & ~park_gone;
+      end
+    end
+
+    assign park[i] = entry;
+    assign park_behind[i] = behind;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_valid <= '0;
+      park_take <= '0;
+      park_any <= 1'b0;
+    end else begin
+      park_valid <= (park_valid & ~park_gone) | (park_slot & {PARK_DEPTH{hold}});
+      park_take <= park_choice;
+      park_any <= |((park_valid & ~park_gone) | (park_slot & {PARK_DEPTH{hold}}));
+    end
+  end
+
+  // the warp of the outcome that main loads at the next edge, kept in a register for the selects by warp
+  logic [GLOBAL_WARPS-1:0] choice_named;
+
+  always_comb begin
+    choice_named = '0;
+    for (int i = 0; i < PARK_DEPTH; i++) begin
+      choice_named = choice_named | (park_named[i] & {GLOBAL_WARPS{park_choice[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_named <= accept ? arriving_named : choice_named;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(hold && !(|park_slot)));
     end
   end
 
@@ -240,43 +355,62 @@ module vrf_reconv_stack
 
   always_ff @(posedge clk) begin
     received_here <= held_at(br_warp);
-    named_here <= held_in(received_valid ? received_named : named);
+    named_here <= held_in(load_named);
   end
 
-  // snapshot of the received warp as it stands after this edge, so that the
+  // snapshot of the loaded warp as it stands after this edge, so that the
   // decision starts at registers
-  view_t received_view;
-  view_t received_after;
+  view_t load_view;
+  view_t load_after;
   view_t decided_view;
   view_t snapshot_d;
   view_t snapshot;
-  action_t received_action;
+  action_t load_action;
+  logic [GLOBAL_WARPS-1:0] refill_due;
+  logic landing;
   logic forward;
 
   always_comb begin
-    received_view = '0;
+    load_view = '0;
     for (int g = 0; g < GLOBAL_WARPS; g++) begin
-      received_view.active = received_view.active | (active[g] & {LANES{received_named[g]}});
-      received_view.top = received_view.top | (top[g] & {$bits(row_t){received_named[g]}});
-      received_view.below = received_view.below | (below[g] & {$bits(row_t){received_named[g]}});
-      received_view.depth = received_view.depth | (depth[g] & {DEPTH_BITS{received_named[g]}});
-      received_view.seen = received_view.seen | (seen[g] & {LANES{received_named[g]}});
-      received_view.taken = received_view.taken | (taken[g] & {LANES{received_named[g]}});
+      load_view.active = load_view.active | (active[g] & {LANES{load_named[g]}});
+      load_view.top = load_view.top | (top[g] & {$bits(row_t){load_named[g]}});
+      load_view.below = load_view.below | (below[g] & {$bits(row_t){load_named[g]}});
+      load_view.depth = load_view.depth | (depth[g] & {DEPTH_BITS{load_named[g]}});
+      load_view.seen = load_view.seen | (seen[g] & {LANES{load_named[g]}});
+      load_view.taken = load_view.taken | (taken[g] & {LANES{load_named[g]}});
     end
   end
 
-  assign received_action = action_on(received_here);
-  assign received_after = after_arrival(received_view, received_action.pop, received_action.first_top,
-                                        received_action.first_below);
-  assign forward = main_valid & (received.warp == main.warp);
-  assign snapshot_d = forward ? decided_view : received_after;
+  // No op of a parked warp acts as its outcome goes back, because its ready bit is 0. A refill that lands
+  // at this edge is copied in, because the decision can follow a pop whose refill was still to come (a
+  // parked outcome, or a second outcome of the warp forwarded from the first), unless a push of this edge
+  // has made it stale. A snapshot forwarded from a decision that parks is not used, as its outcome parks too.
+  assign load_action = action_on(received_here & {SLICES{received_valid}});
+  assign load_after = after_arrival(load_view, load_action.pop, load_action.first_top, load_action.first_below);
+  assign forward = main_valid & |(load_named & named);
+  assign landing = |(refill_due & load_named);
+
+  always_comb begin
+    if (forward) begin
+      snapshot_d = decided_view;
+      if (landing & ~push) begin
+        snapshot_d.below = return_row;
+      end
+    end else begin
+      snapshot_d = load_after;
+      if (landing) begin
+        snapshot_d.below = return_row;
+      end
+    end
+  end
 
   always_ff @(posedge main_clk) begin
     snapshot <= snapshot_d;
   end
 
-  // decision on the named warp, worked out for each action that an arrival can take on it in this
-  // cycle, so that the act of the dispatch registers only selects the result
+  // decision on the named warp, worked out with and without a first arrival in this cycle, so that the
+  // act of the dispatch registers only selects the result; a pop parks the outcome
   typedef struct packed {
     view_t next;
     logic push;
@@ -284,10 +418,15 @@ module vrf_reconv_stack
     logic report;
   } decision_t;
 
-  logic decide;
   logic arrived;
+  logic [SLICES-1:0] popping;
 
-  assign decide = main_valid;
+  // An op that pops a further row waits in its dispatch register for the refill, so an outcome of its warp
+  // parks until that op has acted. It parks at any pop of its warp, as only the pop is known early enough,
+  // and behind a parked outcome of its warp.
+  assign popping = step_pop | (probe_held & ~step_resumed);
+  assign hold = main_valid & (|(named_here & popping) | main_behind);
+  assign decide = main_valid & ~hold;
   assign arrived = main.taken_at_rpc ^ main.fall_at_rpc;
 
   function automatic decision_t decision_on(input view_t view);
@@ -317,7 +456,7 @@ module vrf_reconv_stack
     same_row = (view.depth != '0) & view.top.path & (view.top.rpc == main.rpc);
     full = view.depth == DEPTH_BITS'(STACK_ROWS);
 
-    diverge = decide & covered & split & ~(main.taken_at_rpc & main.fall_at_rpc);
+    diverge = main_valid & covered & split & ~(main.taken_at_rpc & main.fall_at_rpc);
     rejoin = diverge & arrived & same_row;
     wants_push = diverge & ~rejoin;
 
@@ -336,60 +475,53 @@ module vrf_reconv_stack
     result.next.seen = covered ? '0 : seen_next;
     result.next.taken = covered ? '0 : taken_next;
     result.overflow = wants_push & full;
-    result.report = decide & |(main.report & ~view.active);
+    result.report = main_valid & |(main.report & ~view.active);
     return result;
   endfunction
 
   action_t named_action;
   decision_t decision_still;
   decision_t decision_first_top;
-  decision_t decision_pop;
-  decision_t decision_pop_first;
   decision_t decision;
 
-  assign decision_still = decision_on(snapshot);
-  assign decision_first_top = decision_on(after_arrival(snapshot, 1'b0, 1'b1, 1'b0));
-  assign decision_pop = decision_on(after_arrival(snapshot, 1'b1, 1'b0, 1'b0));
-  assign decision_pop_first = decision_on(after_arrival(snapshot, 1'b1, 1'b0, 1'b1));
+  view_t view_first_top;
+  view_t arrival_view;
 
   assign named_action = action_on(named_here);
-
-  always_comb begin
-    if (named_action.first_top) begin
-      decision = decision_first_top;
-    end else if (named_action.pop & named_action.first_below) begin
-      decision = decision_pop_first;
-    end else if (named_action.pop) begin
-      decision = decision_pop;
-    end else begin
-      decision = decision_still;
-    end
-  end
+  assign view_first_top = after_arrival(snapshot, 1'b0, 1'b1, 1'b0);
+  assign arrival_view = after_arrival(snapshot, named_action.pop, named_action.first_top, named_action.first_below);
+  assign decision_still = decision_on(snapshot);
+  assign decision_first_top = decision_on(view_first_top);
+  assign decision = named_action.first_top ? decision_first_top : decision_still;
 
   // state of the named warp after the decision, on one bus for all warps,
   // so that the warps' enables need not wait for the decision
-  logic push;
   logic [LANES-1:0] outcome_active;
   row_t outcome_top;
   logic [DEPTH_BITS-1:0] outcome_depth;
   logic [LANES-1:0] seen_d;
   logic [LANES-1:0] taken_d;
+  logic decided_push;
 
-  assign decided_view = decision.next;
-  assign push = decision.push;
-  assign outcome_active = decision.next.active;
-  assign outcome_top = decision.next.top;
-  assign outcome_depth = decision.next.depth;
+  // A parked outcome leaves the warp as the arrival of its cycle does. The hold comes late, so it selects
+  // the result and a few enables, away from the decision's own selects.
+  assign decided_view = hold ? arrival_view : decision.next;
+  assign decided_push = decision.push;
+  assign push = decided_push & ~hold;
+  assign outcome_active = decided_view.active;
+  assign outcome_top = decided_view.top;
+  assign outcome_depth = decided_view.depth;
   assign seen_d = decision.next.seen;
   assign taken_d = decision.next.taken;
 
-  // status events are not registered here, so the status register takes them
-  // two edges after the transfer
-  assign overflow_event = decision.overflow;
-  assign report_event = decision.report;
+  // status events are not registered here, so the status register takes them at the decision,
+  // two edges after the transfer unless the outcome parked
+  assign overflow_event = decision.overflow & ~hold;
+  assign report_event = decision.report & ~hold;
 
-  // the decision as the probes see it. A held op is never on the named warp when that warp also
-  // takes an arrival, so the probes take the result without one, which keeps act off their paths.
+  // the decision as the probes see it, without an arrival, which keeps act off their paths. An op that
+  // transfers at the edge of a decision on its warp follows no arrival of that warp, as its ready bit was 0,
+  // and a decision on the warp of a waiting op is parked until that op has acted.
   logic probe_push;
   logic [LANES-1:0] decided_active_q;
 
@@ -440,6 +572,7 @@ module vrf_reconv_stack
     logic first_below_here;
     logic push_here;
     logic outcome_here;
+    logic collect_here;
     logic returning;
     logic refill_here;
     logic refill_wanted;
@@ -464,7 +597,9 @@ module vrf_reconv_stack
     assign first_top_here = step_first_top[SLICE] & stepped;
     assign first_below_here = step_first_below[SLICE] & stepped;
     assign push_here = push & named[g];
-    assign outcome_here = decide & named[g];
+    // a parked outcome writes the warp back as its arrival leaves it, and the collected outcomes wait at their gate
+    assign outcome_here = main_valid & named[g];
+    assign collect_here = decide & named[g];
 
     assign returning = return_named[g];
     assign refill_here = pending_q & returning & ~push_here;
@@ -535,7 +670,7 @@ module vrf_reconv_stack
     vrf_clock_gate u_collect_gate (
       .clk     (clk),
       .rst_n   (rst_n),
-      .enable  (outcome_here),
+      .enable  (collect_here),
       .scan_en (scan_en),
       .gclk    (collect_clk)
     );
@@ -571,8 +706,10 @@ module vrf_reconv_stack
       end
     end
 
-    // refilling
-    assign busy_next[g] = push_here ? 1'b0 : pop_here ? refill_wanted : pending_q & ~refill_here;
+    // refilling, or an outcome parked or parking at a pop
+    assign busy_next[g] = parked[g]
+                          | (push_here ? 1'b0 : pop_here ? refill_wanted | outcome_here : pending_q & ~refill_here);
+    assign refill_due[g] = pending_q & returning;
 
     assign active[g] = active_q;
     assign top[g].rpc = top_rpc_q;
@@ -620,7 +757,6 @@ module vrf_reconv_stack
     row_t held_below;
     logic [DEPTH_BITS-1:0] held_depth;
     logic held_pending;
-    logic held_pushed;
     logic held_hit;
     logic held_hit_next;
     logic mask_clk;
@@ -684,8 +820,7 @@ module vrf_reconv_stack
       end
     end
 
-    assign held_pushed = probe_push & |(held_named & named[s*WARPS +: WARPS]);
-    assign probe_stable[s] = ~held_pending & ~held_pushed;
+    assign probe_stable[s] = ~held_pending;
 
     assign held_hit = (held_depth != '0) & (held_pc == held_top.rpc);
     assign held_hit_next = (held_depth > DEPTH_BITS'(1)) & (held_pc == held_below.rpc);
