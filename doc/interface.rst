@@ -97,8 +97,9 @@ Each warp has ``WINDOW_DEPTH`` credits. A credit is taken when an op of the
 warp transfers and returned at the edge after that op has fully issued, or
 at once when the op is discarded at a reconvergence point. ``op_ready[8*s + w]`` is 1
 when the warp has a free credit counting the transfer of the current edge,
-the warp's stack is not refilling, and no op of the warp arrived at a
-reconvergence row at the last edge (see *Reconvergence*).
+the warp's stack is not refilling, no outcome of the warp is held back, and
+no op of the warp arrived at a reconvergence row at the last edge (see
+*Reconvergence*).
 
 Branch outcomes (``br_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -118,6 +119,10 @@ port              dir    bits   description
 
 Bits of ``br_taken`` outside ``br_report`` are ignored. The scheduler
 reports each thread at most once before the block decides (see *Outcomes*).
+``br_ready`` is 1 whenever the core domain is out of reset, except while
+an outcome is held back (see *Outcomes*): it is 0 from the second edge after
+the held outcome transferred until the edge at which the last held outcome
+goes back to its decision.
 
 Writeback (``wb_``)
 ~~~~~~~~~~~~~~~~~~~
@@ -455,7 +460,13 @@ The taken path runs first. A push with all eight rows in use sets
 
 An outcome that transfers at edge t takes effect for ops that transfer at
 edge t + 2 and later; an op of that warp that transfers at edge t + 1 takes
-the mask from before the outcome.
+the mask from before the outcome. Such an op, and one that transfers in the
+same cycle as the outcome, meets the stack rows as they stood before the
+outcome, and the outcome is decided on the stack as their arrivals leave
+it, after every row that they pop. An outcome whose warp has an op that
+pops a row at the outcome's decision, or that waits in the top to pop a
+further row, is held back until that op has acted, and the later outcomes
+of that warp wait behind it. Up to three outcomes are held back at once.
 
 Arrivals
 ~~~~~~~~
