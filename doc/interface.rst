@@ -251,7 +251,8 @@ they read the last snapshot while the core domain is in reset and after it.
 They are cleared while both domains are in reset together, and read zero
 until the first copy after that. An event reaches its counter up to two
 cycles after it is seen at the ports, so a copy may leave out the events of
-its last two cycles; they are counted in the next.
+its last two cycles; they are counted in the next. An outcome that is held
+back (see *Outcomes*) sets ``overflow`` or ``report`` at its decision.
 
 ====  ==============  ===========================================================
 bit   name            set when
