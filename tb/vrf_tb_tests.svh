@@ -655,6 +655,22 @@
     return popped;
   endfunction
 
+  // both paths of the row that a push outcome leaves over all threads, and the second arrival
+  function automatic void push_paths(int g);
+    sched.expect_state(g, 32'h5a5a_5a5a, 1);
+    sched.op(g, 32'h2660, 1, 0, 0, 1, 1);
+    sched.op(g, 32'h2664, 1, 0, 0, 1, 1);
+    sched.expect_state(g, 32'ha5a5_a5a5, 1);
+    sched.op(g, 32'h265c, 1, 0, 0, 1, 1);
+    sched.op(g, 32'h2664, 1, 0, 0, 1, 1);
+  endfunction
+
+  function automatic void expect_push_paths(int g);
+    expect_issued(g, 32'h2660, 32'h5a5a_5a5a, "the taken path");
+    expect_issued(g, 32'h265c, 32'ha5a5_a5a5, "the fall-through path");
+    expect_issued(g, 32'h2664, ALL_THREADS, "the second arrival at the pushed row");
+  endfunction
+
   // An op of warp g pops every row at ORDER_RPC at edge E0, and an outcome of the kind given transfers at
   // E0 + delay, or at the edge ahead of the op for a delay of -1. The outcome must meet the stack with all the
   // rows popped, whatever the refills, and the warp's later arrivals must find only the rows it leaves.
@@ -741,14 +757,7 @@
         sched.expect_state(g, ALL_THREADS, 0);
         sched.op(g, 32'h2664, 1, 0, 0, 1, 1);
       end
-      default: begin
-        sched.expect_state(g, 32'h5a5a_5a5a, 1);
-        sched.op(g, 32'h2660, 1, 0, 0, 1, 1);
-        sched.op(g, 32'h2664, 1, 0, 0, 1, 1);
-        sched.expect_state(g, 32'ha5a5_a5a5, 1);
-        sched.op(g, 32'h265c, 1, 0, 0, 1, 1);
-        sched.op(g, 32'h2664, 1, 0, 0, 1, 1);
-      end
+      default: push_paths(g);
     endcase
     sched.expect_state(g, ALL_THREADS, 0);
     sched.op(g, ORDER_RPC, 1, 0, 0, 1, 1);
@@ -760,13 +769,100 @@
         expect_issued(g, ORDER_OUTER_RPC, ALL_THREADS, "the second arrival at the outer row");
       end
       ORDER_REPORT: expect_issued(g, 32'h2664, ALL_THREADS, "an op at the uniform outcome's pc");
-      default: begin
-        expect_issued(g, 32'h2660, 32'h5a5a_5a5a, "the taken path");
-        expect_issued(g, 32'h265c, 32'ha5a5_a5a5, "the fall-through path");
-        expect_issued(g, 32'h2664, ALL_THREADS, "the second arrival at the pushed row");
-      end
+      default: expect_push_paths(g);
     endcase
     expect_issued(g, ORDER_RPC, ALL_THREADS, "an op at the popped rows' pc");
+  endtask
+
+  // Warps of different slices pop all their rows at ORDER_RPC at edge E0, and push outcomes of the warps in order
+  // transfer from E0 + 1 on, a warp listed twice reporting in two pieces. Each op still waits in the top at its
+  // outcome's decision, so the outcomes park in slots 0 to 2, and the warps with fewer rows leave the park while
+  // slot 2 is still full. A uniform outcome of warp late follows and must be held at br_ready.
+  task automatic park_round(int warps[$], int rows[$], int order[$], int late);
+    bit [31:0] full[$];
+    int pieces[$];
+    bit [31:0] reported[$];
+    vrf_outcome items[$];
+    longint op_edges[$];
+    longint outcome_edges[$];
+    int held;
+    int limit;
+    string what;
+    what = "";
+    foreach (warps[i]) begin
+      full.push_back(nest_rows(warps[i], rows[i], 0));
+      pieces.push_back(0);
+      reported.push_back('0);
+      op_edges.push_back(-1);
+      if (i > 0) what = {what, ", "};
+      what = {what, $sformatf("%0d rows of warp %0d", rows[i], warps[i])};
+    end
+    settle();
+    foreach (warps[i]) while (!model.slice_idle(warps[i] / WARPS)) @(tick);
+
+    foreach (order[k]) pieces[order[k]]++;
+    foreach (order[k]) begin
+      int i;
+      bit [31:0] report;
+      i = order[k];
+      report = full[i];
+      if (pieces[i] > 1) report = full[i] & (reported[i] == 0 ? 32'hffff_0000 : 32'h0000_ffff);
+      reported[i] |= report;
+      items.push_back(make_outcome(warps[i], report, report & 32'h5a5a_5a5a, 32'h2664, 32'h2660, 32'h265c));
+    end
+    items.push_back(make_outcome(late, ALL_THREADS, 32'h0, 32'h2664, 32'h2660, 32'h265c));
+
+    // the pops at one edge, then the outcomes back to back
+    forget_issues();
+    foreach (warps[i]) sched.op(warps[i], ORDER_RPC, 1, 0, 0, 1, 1);
+    held = 0;
+    limit = 0;
+    while (op_edges[0] < 0 || branch.queue.size() > 0) begin
+      bit all_sent;
+      @(tick);
+      if (++limit > 300) bench_fail($sformatf("outcome_order: %s took no op or outcome in 300 cycles", what));
+      if (pins.br_valid && !pins.br_ready) held++;
+      if (pins.br_valid && pins.br_ready) outcome_edges.push_back(model.cycle);
+      all_sent = 1;
+      foreach (warps[i]) begin
+        if (op_edges[i] < 0 && sched.steps[warps[i]].size() == 0) op_edges[i] = model.cycle;
+        if (op_edges[i] < 0) all_sent = 0;
+      end
+      if (all_sent && items.size() > 0) begin
+        foreach (op_edges[i])
+          if (op_edges[i] != op_edges[0])
+            bench_fail($sformatf("outcome_order: the pops of %s did not transfer at one edge", what));
+        foreach (items[k]) branch.queue.push_back(items[k]);
+        items.delete();
+      end
+    end
+    @(tick);
+    foreach (order[k])
+      if (outcome_edges[k] != op_edges[0] + 1 + k)
+        bench_fail($sformatf("outcome_order: outcome %0d of %s transferred at E0+%0d, due at E0+%0d", k, what,
+                             outcome_edges[k] - op_edges[0], k + 1));
+    if (held == 0)
+      bench_fail($sformatf("outcome_order: the outcome of warp %0d behind %s was never held", late, what));
+    $display("outcome_order: %s: outcomes at E0+1 to E0+%0d, warp %0d's at E0+%0d, %0d edges held at br_ready",
+             what, order.size(), late, outcome_edges[order.size()] - op_edges[0], held);
+    settle();
+    foreach (warps[i]) while (!model.slice_idle(warps[i] / WARPS)) @(tick);
+    foreach (warps[i]) expect_issued(warps[i], ORDER_RPC, full[i], $sformatf("the op popping %0d rows", rows[i]));
+    sched.expect_state(late, ALL_THREADS, 0);
+
+    // later arrivals of every warp
+    forget_issues();
+    foreach (warps[i]) begin
+      push_paths(warps[i]);
+      sched.expect_state(warps[i], ALL_THREADS, 0);
+      sched.op(warps[i], ORDER_RPC, 1, 0, 0, 1, 1);
+    end
+    settle();
+    foreach (warps[i]) while (!model.slice_idle(warps[i] / WARPS)) @(tick);
+    foreach (warps[i]) begin
+      expect_push_paths(warps[i]);
+      expect_issued(warps[i], ORDER_RPC, ALL_THREADS, "an op at the popped rows' pc");
+    end
   endtask
 
   // no outcome of the rounds since the last snapshot may have set a status bit
@@ -796,6 +892,12 @@
         end
         order_status($sformatf("the rounds of %s", order_name(order_kind_e'(kind), rows)));
       end
+
+    // three parked outcomes: slot 0 goes back first, then slot 1, then slot 2 holds a second piece of its warp
+    park_round('{3, 12, 21}, '{3, 4, 5}, '{0, 1, 2}, 27);
+    park_round('{13, 22, 30}, '{4, 3, 5}, '{0, 1, 2}, 5);
+    park_round('{31, 2}, '{3, 5}, '{0, 1, 1}, 9);
+    order_status("the parked outcomes of three slices");
     check_cover('{"pops of two or more rows", "outcome behind a pop of two or more rows", "divergence",
                   "arrival at once in its row", "uniform outcome", "outcome in pieces", "op at the edge of an outcome",
                   "arrival at the edge after its outcome"});
