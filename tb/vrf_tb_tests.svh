@@ -898,6 +898,31 @@
     park_round('{13, 22, 30}, '{4, 3, 5}, '{0, 1, 2}, 5);
     park_round('{31, 2}, '{3, 5}, '{0, 1, 1}, 9);
     order_status("the parked outcomes of three slices");
+
+    // every warp in every slot, while the slot after it goes back first, so that an outcome that goes back
+    // names no other parked warp
+    for (int w = 0; w < GLOBAL_WARPS; w++) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        int warps[$];
+        int rows[$];
+        int other;
+        other = 0;
+        warps = '{0, 0, 0};
+        rows = '{4, 4, 4};
+        for (int k = 0; k < 3; k++) begin
+          if (k == slot) begin
+            warps[k] = w;
+          end else begin
+            other++;
+            warps[k] = ((w / WARPS + other) % SLICES) * WARPS + (w + slot + other) % WARPS;
+          end
+        end
+        rows[slot] = 5;
+        rows[(slot + 1) % 3] = 3;
+        park_round(warps, rows, '{0, 1, 2}, ((w / WARPS + 3) % SLICES) * WARPS + (w + slot) % WARPS);
+      end
+    end
+    order_status("every warp parked in every slot");
     check_cover('{"pops of two or more rows", "outcome behind a pop of two or more rows", "divergence",
                   "arrival at once in its row", "uniform outcome", "outcome in pieces", "op at the edge of an outcome",
                   "arrival at the edge after its outcome"});
