@@ -49,3 +49,40 @@ mutant       place                       change                            why n
 
 Mutant 6 would be caught if the interface stated the refill time exactly;
 it gives only the bound, so the bench does not test for more.
+
+Run of commit de09a89
+---------------------
+
+The CI run of commit de09a89, with the mends of the top's RTL and the
+bench's new tests, read 26 of 30 and 16 of 20 at the top, and 30 of 30 and
+17 of 20 at the slice, on a new draw. The survivors of the kinds above
+stand again: at the top ``refill_here`` stuck at 0 (28), a read enable (5),
+the inverted gated clock (9), ``~rst_n`` lost from an entry gate's enable
+(94 and 105), ``iss_col_valid`` stuck at 1 (98) and the tail-entry write
+(106); at the slice a read enable (104) and the tail-entry write (101). Two
+are new:
+
+===========  ==========================  ================================  ==================================================
+mutant       place                       change                            finding
+===========  ==========================  ================================  ==================================================
+29 (top)     vrf_reconv_stack.sv:268     ``park_choice[2]`` stuck at 1 in  the outcome that goes back from slot 0 or 1 is also
+                                         the warp of the outcome that      applied to the warp in slot 2; ``outcome_order``
+                                         goes back to its decision         parks one warp at a time, so slot 2 never holds
+                                                                           another warp's outcome
+96 (slice,   vrf_operand_out.sv:89       ``~rst_n`` inverted in the        the output beat no longer loads in reset, so
+control)                                 output beat's fill                ``opnd_beat``, ``opnd_mask`` and ``opnd_map`` stay
+                                                                           unknown until the first beat; the bench fails on
+                                                                           it in the four-state simulator at its first edge
+                                                                           after reset (``BENCH FAIL cycle 67``), but the
+                                                                           sign-off's runs are two-state, where the values
+                                                                           are known, and the interface gives no value for
+                                                                           them after reset
+===========  ==========================  ================================  ==================================================
+
+Commit 3ddabef runs a park round for each warp in each of the three slots,
+with the next slot going back first. On scratch copies with one bit of the
+chosen warp forced in slot 2 (warp 29), slot 0 (warp 5) or slot 1 (warp 16)
+``outcome_order`` fails (``BENCH FAIL cycle 11121: op_ready[16] is 0 with
+a free credit`` for the first), and the sign-off's mutant check at the top
+on that commit reads 27 of 30 and 16 of 20 on the same draw, mutant 29
+caught. Mutant 96 of the slice stands as above.
