@@ -19,8 +19,10 @@ integration notes (`doc/integration.rst`). The runs record is in runs/.
 ## Status
 
 The slice is signed off; the top is not. The figures of this section come
-from the runs named, of commits 7c5de31 (the slice) and 7f655e7 (the top's
-flow); the runs record (runs/) has the lines behind each.
+from the runs named: run r26 of commit 7c5de31 for the slice, and for the
+top run t41, the top that the CI run of commit de09a89 built from a clean
+clone, with the slice rebuilt on this machine; the runs record (runs/) has
+the lines behind each.
 
 **Slice: SIGNOFF PASS.** Run r26, the slice's whole recorded sign-off
 (`signoff run signoff/vrf_slice.toml --record -j 10` on commit 7c5de31),
@@ -31,88 +33,106 @@ the routed database (`flow/vrf_slice/eco.tcl`, stage `5_3_eco`). Setup is
 (VSS) against 0.6%; no router violation, no LVS short or open, no DRC
 marker beyond a stock block's; bench 13 of 13, gate-level simulation 20 of
 20, mutants 30 of 30, coverage, equivalence, clocks, constraints and the
-timing audit all pass. Nothing in the slice's RTL, constraints or flow
-has changed since that commit. The margins at both bounds are thin, so any
-change to the slice needs the whole run again.
+timing audit all pass. The slice's RTL, constraints and flow have not
+changed since. The machine has since been replaced: the slice it rebuilds
+has another `final.def` checksum than run r26's, and the sign-off's slack
+check alone reads the same +2.508 ps and +6.337 ps on it (runs t39 to
+t41). The bench around the slice has changed (the top's mends and their
+tests, below); the CI run of commit de09a89 passed the slice's bench,
+coverage and mutant checks with it, and the slice's whole run has not been
+made again.
 
-**Top.** Run t38 rebuilt the top on the signed slice with three changes of
-its flow: the M8 straps moved off the slices' north and south edges (the
-854 M7 and V7 supply violations of runs t32 and t35 are gone, and detailed
-routing ends with no violation), a repair stage on the routed database
-(`flow/vrf_top/eco.tcl`, stage `5_3_eco`) that takes hold buffers out of
-setup misses where the extracted wires leave hold room, with global route
-no longer running a hold repair of its own, and one delay cell in place of
-two on each north data input. Flat timing of the routed levels
-(`make flat-timing`) reads -45.6 ps of setup (TNS -1.8 ns) and -66.5 ps of
-hold at SS, +118.3 ps and -40.2 ps at FF, and -17.7 ps on the far slice's
-dispatch path (design review R9), against -224.5, -68.7, +39.7, -54.8 and
--101.6 ps in run t35. On the repair stage's extracted wires 7,579 ends
-miss hold by up to 87 ps, most of them scan hops between registers on
-different branches of the top's tree; the tree, which spreads the top's
-registers over 52 ps at SS on the routes against 18 ps as built, is the
-cause of most of what is open. The top's whole sign-off has not been run
-since run r22: its timing audit traces each of its 16,104 ports alone and
-ran over two hours in its first mode there.
+**Top.** Three defects at the top's ports were mended in its RTL (runs
+record, four defects at the block's ports): an outcome whose warp has an op
+that pops several rows is now held back until that op has acted, with
+`br_ready` 0 while one is held; the snapshot request rises at the `SNAP`
+write's own edge, so an APB reset right after the write no longer loses
+it; and a core reset alone no longer changes the snapshot registers, which
+are cleared only while both domains are in reset. Each has a bench test that
+failed on the RTL before and passes now. The top was then laid out again
+with the flow of run t38. Run t41 reads -162.0 ps of setup and -105.0 ps
+of hold at global route and no router violation; in flat timing of the
+routed levels (`make flat-timing`) -99.4 ps of setup (TNS -45.2 ns) and
+-78.2 ps of hold at SS, +70.0 ps and -51.8 ps at FF, and -95.3 ps on the
+far slice's dispatch path (design review R9), against -45.6, -66.5,
++118.3, -40.2 and -17.7 ps in run t38. Small changes of the RTL move the
+top's tree and repairs far (runs t39 and t40 read -115.8 and -112.9 ps flat
+at SS). In t41 the worst setup path runs from the `br_rpc` inputs into the
+stack's outcome register through five hold buffers that the router's setup
+repair put there, which the repair stage on the routed database does not
+see as a miss in its own timing; then come the R9 path and `ld_warp` into
+the load scatter. Hold misses sit on scan hops between registers on
+different branches of the tree. The
+top's sign-off on run t41's layout ran in part: crossings, grid, placement, macros, corners, bench, coverage and mutants pass; slack reads -92.2 ps of setup (the R9 path, 83 ends) and -76.3 ps of hold at SS, -58.5 ps at FF, and electrical 15 slew misses on the slices' `test_mode` pins and others; the IR drop is 2.15% on VDD and 3.12% on VSS against 2.4%, at the stack macros (runs record, runs t39 to t41). Its
+whole run has not been made since run r22, because its timing audit traces
+each of the 16,104 ports alone and ran over two hours in its first mode
+there.
 
-**ECO.** The starvation guard's RTL patch, bench, cell count and layout
-scripts are in place and were carried through on a base that kept the
-select loop's nets (run e1: 206 cells, equivalence and scan pass, setup
--245.6 ps). The signed slice lacks five of the 24 kept nets
-(`ready[0]`, `ready[7]`, `lead[0]`, `lead[6]`, `lead[7]`: synthesis merges
-`lead[0]` into the equal `ready[0]`, and the others are gone from the
-routed netlist), so the guard step stops on it, and the ECO on that base is
-open.
+**ECO.** The starvation guard now judges a diverged warp by its pending
+threads, so a warp at its even threads (`5555_5555`) is served within
+eight merges (patch, reference model, starve test and the layout script's
+guard term). The guard step stops on this machine's base slice, which lacks
+three of the kept lead nets (`lead[0]`, `lead[6]`, `lead[7]`), so no ECO
+layout exists; a dry run with stand-ins for them added 231 cells against
+the ECO's limit of 250 (run e3). The ECO's sign-off configurations now hold
+a `[frozen]` table against each level's base routed database and the
+slice's port budgets of the base; their frozen checks are listed in
+`signoff/pending`, with no layout to judge.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r26 |
-| warp ops per cycle, sustained workload | at least 1.0 | 1.0 | r26 bench `test=workload` |
-| one warp alone, ops per cycle | 1.0 | 1.0 | r26 bench `test=window` |
-| operand latency without conflicts | at most 5 cycles | 4 | r26 bench |
-| bench runs passing | all | 13 of 13 (slice), 14 of 14 (top) | r26; CI |
-| bench on the routed netlist (gatesim) | all | 20 of 20 items (slice) | r26 |
-| mutants | the sign-off's bars | 30 of 30 (slice); pass at both levels in CI | r26; CI |
-| coverage of lines and branches | 90% | pass (3 of 3 items) | r26 |
+| warp ops per cycle, sustained workload | at least 1.0 | 1.0 | sign-off bench check, commit 63b85a8 |
+| one warp alone, ops per cycle | 1.0 | 1.0 | sign-off bench check, commit 63b85a8 |
+| operand latency without conflicts | at most 5 cycles | 4 | sign-off bench check, commit 63b85a8 |
+| bench runs passing | all | 15 of 15 (top); 13 of 13 (slice, r26) | sign-off bench check, commit 63b85a8; r26 |
+| bench on the routed netlist (gatesim) | all | 20 of 20 items (slice); not run on the top's t41 | r26 |
+| mutants | the sign-off's bars | 30 of 30 and 17 of 20 (slice); 27 of 30 and 16 of 20 (top) | CI of de09a89 (slice); `signoff run --only mutants` on commit 3ddabef (top) |
+| coverage of lines and branches | 90% | lines 100%, branches 99.5% (top); 100% and 100% (slice) | CI |
 | routed netlist equal to the RTL | proven | slice (r26); both levels in CI | r26, CI |
 | four-state reset run | no control output unknown after reset | pass | `tests/fourstate`, CI |
 | density around the scheduler, slice | under 60% | 59.2% | s28, floorplan check |
-| slice setup / hold at SS and FF (sign-off) | 0 or better | +2.5 / +6.3 ps | r26 |
+| slice setup / hold at SS and FF (sign-off) | 0 or better | +2.5 / +6.3 ps | r26; the same on this machine's rebuild |
 | slice LVS, DRC, routing, electrical | pass | pass, no router violation | r26 |
 | slice static IR drop | at most 0.6% | 0.523% (VDD), 0.542% (VSS) | r26 |
 | slice timing audit (clocks, sdc, constrained, exceptions) | pass | pass | r26 |
-| top router violations | none | 0 (router's count; the sign-off's routing check not run on it) | t38 |
-| top setup / hold at global route, SS | 0 or better | -80.5 / -82.6 ps (missed) | t38 |
-| flat setup / hold, func, SS | 0 or better | -45.6 / -66.5 ps (missed) | t38 |
-| flat setup / hold, func, FF | 0 or better | +118.3 / -40.2 ps (hold missed) | t38 |
-| far slice's dispatch path (R9), flat, SS | 0 or better | -17.7 ps (missed) | t38 |
-| top static IR drop, bump sources | at most 2.4% | 2.15% (VDD), 3.09% (VSS) (missed) | t38, `signoff run --only ir` |
-| top LVS, DRC, audit, record | pass | not run on t38; r22's findings in `signoff/pending` | r22 |
+| top router violations | none | 0 (router's count; the sign-off's routing check not run on it) | t41 |
+| top setup / hold at global route, SS | 0 or better | -162.0 / -105.0 ps (missed) | t41 |
+| flat setup / hold, func, SS | 0 or better | -99.4 / -78.2 ps (missed) | t41 |
+| flat setup / hold, func, FF | 0 or better | +70.0 / -51.8 ps (hold missed) | t41 |
+| far slice's dispatch path (R9), flat, SS | 0 or better | -95.3 ps (missed) | t41 |
+| top static IR drop, bump sources | at most 2.4% | 2.15% (VDD), 3.12% (VSS) (missed) | t41, `signoff run --only` |
+| top crossings (new APB reset synchronizer, snapshot registers) | pass | pass, 7 of 7 items | t41, `signoff run --only` |
+| top LVS, DRC, routing, audit, record | pass | not run on t41; r22's findings in `signoff/pending` | r22 |
+| ECO cell count | at most 250 | 231 in a dry run with stand-ins for three nets; no ECO layout | e3 |
 | scan chains, shift run | every chain returns its pattern | 32 of 32 (slice), 160 of 160 (top) | CI |
 | RTL freeze | declared, checked | 20 files by their hashes, written again with each change after the freeze, which the plan lists | CI |
 
 Closed: the interface and plan, the reference model and the self-checking
-bench, the full RTL at 32 lanes, constraints in both modes at both levels,
-the 2:1 outline, scan chains at both levels with a shift simulation
-through every chain, clock trees, detailed routing and the GDS of both
-levels with no router violation, equivalence of the routed netlists with
-the RTL, the four-state reset run, the layout checks (each with broken
-copies in `make ci`), timing views of the routed slice written one corner a
-session, flat timing across the hierarchy, the RTL freeze with its check,
-the hand-off target (`make handoff`, integration notes, section "Views"),
-and the slice's sign-off (run r26, SIGNOFF PASS).
+bench, the full RTL at 32 lanes with the mends of the four defects at the
+block's ports, constraints in both modes at both levels, the 2:1 outline,
+scan chains at both levels with a shift simulation through every chain,
+clock trees, detailed routing and the GDS of both levels with no router
+violation, equivalence of the routed netlists with the RTL, the four-state
+reset run, the layout checks (each with broken copies in `make ci`), timing
+views of the routed slice written one corner a session, flat timing across
+the hierarchy, the RTL freeze with its check, the hand-off target
+(`make handoff`, integration notes, section "Views"), the ECO revision's
+sign-off configurations with their `[frozen]` tables, and the slice's
+sign-off (run r26, SIGNOFF PASS).
 
 Open:
 
-- the top's timing: hold on the extracted wires (7,579 ends, worst -87 ps
-  in the repair stage's reading; -66.5 ps flat at SS), setup -45.6 ps flat
-  at SS and the R9 path at -17.7 ps (run t38), with the top's clock tree
-  as the main cause;
+- the top's timing: setup -99.4 ps and hold -78.2 ps flat at SS, hold -51.8 ps at FF and the R9 path at -95.3 ps (run t41), with the top's clock tree
+  and the repairs after it as the main cause;
 - the top's whole sign-off: its timing audit (over two hours in its first
-  mode in run r22), the VSS drop at the stack macros (3.09% against 2.4%
-  on run t38's layout, the sign-off's ir check alone), and LVS, DRC and
-  routing as the sign-off reads them, not run on run t38's layout;
+  mode in run r22), the VSS drop at the stack macros (3.12% against 2.4% on run t41's layout), and
+  LVS, DRC and routing as the sign-off reads them, not run on run t41's
+  layout; the slice's whole run on this machine, which the top's levels
+  check needs;
 - the starvation-guard ECO, which needs a base that keeps the select loop's
-  nets, and the guard's setup (-245.6 ps in run e1);
+  lead nets (three are missing, run e3), and the guard's setup (-274.1 ps
+  on placement's wires in run e3's dry run);
 - the R9 test at 16 lanes, which is not built (`LANES` stays at 32);
 - mutant survivors that no port-level test can reach, each with its reason
   in the runs record (mutants).
@@ -147,15 +167,15 @@ the background beside the parts that need only the routed slice or the
 placed levels. On a shared machine with the flow already built, the parts
 beside the top's flow took 52 minutes and those after it 5 minutes. Built
 from scratch, the slice's flow took 10 minutes at four threads (22 on a
-busier machine) and the top's 59 minutes at six. A clean run of `.ci/run` on commit 7d18021 (a fresh clone, an empty HOME,
-from 01:00 to 02:32, partly beside one sign-off check) passed all 45 parts
-(`ci: 45 passed, 0 failed`); its top flow took 2,379 s and rebuilt run
-t38's top bit for bit (the same `final.def` checksum), and the top's flow
-gate passed 8 of 8 checks, setup and hold by the pending row. The commits
-after it change the Makefile only by the hand-off target's include and a
-comment, and otherwise records, docs and the pending list's IR row. The CI
-of commit 7c5de31 failed because the machine's
-disk was full, not on a test.
+busier machine) and the top's 59 minutes at six. A clean run of `.ci/run` on commit de09a89 (a fresh clone, an empty HOME,
+from 12:55 to 13:44 on 25 December) passed all 45 parts (`ci: 45 passed,
+0 failed`); its top flow took 2,104 s (run t41), the top's flow gate passed
+with setup and hold allowed by the pending slack row, and the sign-off's
+function checks passed at both levels (top: bench 15 of 15, coverage,
+mutants 26 of 30 and 16 of 20; slice: bench 13 of 13, coverage, mutants 30
+of 30 and 17 of 20). The commits after it add a bench round to
+`outcome_order` (runs record, mutants) and change records, docs and the
+pending list.
 
 The flow gate (`make gate-slice`, `make gate-top`) reads a level's final
 database, constraints, extracted wires and route report in the router
