@@ -173,9 +173,12 @@ from 12:55 to 13:44 on 25 December) passed all 45 parts (`ci: 45 passed,
 with setup and hold allowed by the pending slack row, and the sign-off's
 function checks passed at both levels (top: bench 15 of 15, coverage,
 mutants 26 of 30 and 16 of 20; slice: bench 13 of 13, coverage, mutants 30
-of 30 and 17 of 20). The commits after it add a bench round to
-`outcome_order` (runs record, mutants) and change records, docs and the
-pending list.
+of 30 and 17 of 20). A second clean run, on commit c2d0ff4 (from 14:56 to
+15:49), with the bench round that parks every warp in every slot (runs
+record, mutants) and the pending rows of run t41, passed all 45 parts as
+well, and its top flow (2,040 s) rebuilt run t41's top bit for bit (the
+same `final.def` checksum). The commits after it change this README and the
+records only.
 
 The flow gate (`make gate-slice`, `make gate-top`) reads a level's final
 database, constraints, extracted wires and route report in the router
