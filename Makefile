@@ -92,7 +92,7 @@ $(eval $(call slice_stage,5_2_route,route,4_cts.odb,flow/vrf_slice/clock_report.
 # where hold has room, then sizes, buffers and pin swaps, the touched nets routed again; the finish stage reads it
 $(eval $(call slice_stage,5_3_eco,eco,5_2_route.odb,$(PNR_HOOKS)/vrf_slice_eco.tcl))
 repair-routed-slice: $(SLICE)/5_3_eco.odb
-$(eval $(call slice_stage,final,finish,5_3_eco.odb))
+$(eval $(call slice_stage,final,finish,5_3_eco.odb,flow/common/gds.tcl))
 
 # the tree's skew bound, which the tree builder otherwise trades for slack
 SLICE_CTS_ARGS := -max_skew 20
@@ -167,7 +167,7 @@ $(eval $(call top_late_stage,5_2_route,route,4_cts.odb,flow/vrf_slice/clock_repo
 # nets routed again; the finish stage reads it
 $(eval $(call top_late_stage,5_3_eco,eco,5_2_route.odb))
 repair-routed-top: $(TOP)/5_3_eco.odb
-$(eval $(call top_late_stage,final,finish,5_3_eco.odb))
+$(eval $(call top_late_stage,final,finish,5_3_eco.odb,flow/common/gds.tcl))
 
 TOP_CTS_ARGS := -max_skew 20
 $(TOP)/4_cts.inputs: $(TOP)/3_2_place.odb $(SLICE_ROUTED_VIEWS) FORCE
