@@ -93,6 +93,8 @@ $(eval $(call slice_stage,5_2_route,route,4_cts.odb,flow/vrf_slice/clock_report.
 $(eval $(call slice_stage,5_3_eco,eco,5_2_route.odb,$(PNR_HOOKS)/vrf_slice_eco.tcl))
 repair-routed-slice: $(SLICE)/5_3_eco.odb
 $(eval $(call slice_stage,final,finish,5_3_eco.odb,flow/common/gds.tcl))
+# the finish stage writes its DEF, netlist and GDS beside the database
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.gds: $(SLICE)/final.odb ;
 
 # the tree's skew bound, which the tree builder otherwise trades for slack
 SLICE_CTS_ARGS := -max_skew 20
@@ -168,6 +170,7 @@ $(eval $(call top_late_stage,5_2_route,route,4_cts.odb,flow/vrf_slice/clock_repo
 $(eval $(call top_late_stage,5_3_eco,eco,5_2_route.odb))
 repair-routed-top: $(TOP)/5_3_eco.odb
 $(eval $(call top_late_stage,final,finish,5_3_eco.odb,flow/common/gds.tcl))
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds: $(TOP)/final.odb ;
 
 TOP_CTS_ARGS := -max_skew 20
 $(TOP)/4_cts.inputs: $(TOP)/3_2_place.odb $(SLICE_ROUTED_VIEWS) FORCE
