@@ -6,8 +6,8 @@ patience = 6
 # the ECO revision's netlist and layout
 [files]
 synth = "build/eco/vrf_slice/1_synth.v"
-def = "build/eco/vrf_slice/final.def"
-gds = "build/eco/vrf_slice/final.gds"
+def = "build/vrf_slice_eco/final.def"
+gds = "build/vrf_slice_eco/final.gds"
 
 # the floorplan, macros, pins, clock tree and the grid's rails are those of the routed base slice. M2 to M6 carry
 # signal wires beside the straps, and the ECO reroutes the nets it joins, so only M1 is held whole; the straps on
