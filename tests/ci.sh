@@ -81,6 +81,14 @@ broken_freeze() {
     checks/rtl_freeze.sh check "$out/freeze_case"
 }
 
+# the broken case of the sign-off paths: a copy of the ECO top's configuration that takes the slice's views from a
+# folder that no rule writes
+broken_paths() {
+  sed -f tests/cases/signoff_path_unmade.sed signoff/vrf_top_eco.toml > "$out/vrf_top_eco_unmade.toml" &&
+    ! cmp -s signoff/vrf_top_eco.toml "$out/vrf_top_eco_unmade.toml" &&
+    python3 checks/signoff_paths.py "$out/vrf_top_eco_unmade.toml"
+}
+
 # the broken cases of the ECO cell count: copies of the placed slice with more cells moved than the limit allows,
 # with no components, and cut off inside its components
 broken_eco() {
@@ -139,6 +147,10 @@ part rtl_freeze_broken "fail:RTL FREEZE FAIL: rtl/vrf_regroup.sv differs" broken
 part eco_sources pass $MAKE eco-sources
 part eco_patch_broken "fail:vrf_regroup.patch does not apply to the frozen sources" $MAKE eco-case-patch
 part eco_design_broken "fail:does not name the patched copies exactly" $MAKE eco-case-design
+part signoff_paths pass python3 checks/signoff_paths.py signoff/*.toml
+part signoff_paths_broken "fail:which no make rule writes" broken_paths
+part signoff_paths_no_make "fail:SIGNOFF PATHS CANNOT RUN" env MAKE=false python3 checks/signoff_paths.py \
+  signoff/vrf_slice.toml
 
 # the slice through routing and its routed views, with the top's synthesis and placement beside it; the top's tree,
 # routing and extraction then run in the background, beside the parts that need only the routed slice or the
