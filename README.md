@@ -158,9 +158,10 @@ equivalence with the RTL of each routed level, early sign-off and the
 floorplan and scan check on each placed level, the layout checks (SLVT
 share, slice utilization, channels, free M7 tracks), the scan shift run
 through every chain at both levels, the RTL freeze, the patched sources of
-the ECO revision, the ECO cell count, the four-state reset run and the ECO
-revision's starve test. Each check has broken copies that must fail (the
-starve test runs on the base RTL for its case). The flow runs as
+the ECO revision, the paths of the sign-off configurations, the ECO cell
+count, the four-state reset run and the ECO revision's starve test. Each
+check has broken copies that must fail (the starve test runs on the base
+RTL for its case). The flow runs as
 `make -j2`, so that the top's synthesis and placement run beside the
 slice's tree and routing, and the top's tree, routing and extraction run in
 the background beside the parts that need only the routed slice or the
@@ -254,8 +255,19 @@ group nets, places and legalizes the new cells alone, joins them to clock
 leaves and scan chains of the scheduler, and routes and fills again (`1_guard`,
 `2_route`, `3_fill`). `eco/vrf_slice/repair.tcl` repairs setup and hold on
 the extracted wires, with only the guard's cells and nets free, and routes
-and fills once more (`4_repair`, `5_route`, `final`, with `final.v`). The
-checks of the ECO's layout are `make eco-timing-slice` (both layouts on
+and fills once more (`4_repair`, `5_route`, `final`, with `final.def` and
+`final.v`), and `final.gds` is merged from that DEF by the finish stages'
+script. `make eco-abstract-slice` writes the views of the ECO's routed slice
+under `build/vrf_slice_eco/routed/`, as for the base. `make eco-top` writes
+the ECO revision's top under `build/vrf_top_eco/`: its netlist synthesized
+from `design_eco.json` with those views (`1_synth.v`), a copy of the base
+top's `final.def`, whose layout the ECO leaves as it is, and that DEF merged
+with the ECO slice's GDS (`final.gds`). `signoff/vrf_slice_eco.toml` judges
+the layout under `build/vrf_slice_eco/` and `signoff/vrf_top_eco.toml` the
+top under `build/vrf_top_eco/`, with the slice's views and GDS from
+`build/vrf_slice_eco/`. `checks/signoff_paths.py` fails on a `build/` path
+in `signoff/*.toml` that no make rule writes. The checks of the ECO's
+layout are `make eco-timing-slice` (both layouts on
 extracted wires), `make equiv-slice-eco` (its routed netlist against the
 patched RTL), `make eco-scan-slice` (the scan shift through every chain,
 the chains that take the guard's flops longer) and
