@@ -23,6 +23,10 @@ define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $build/5_3_eco.routed.spef
 read_spef $build/5_3_eco.routed.spef
+
+# the port budgets count from the register nearest the mean clock arrival, which the constraints chose when the
+# stage opened, before any parasitics: they are read again on the extracted wires, as the sign-off reads them
+read_sdc $::env(SDC)
 puts [format "routed: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 set block [ord::get_db_block]
@@ -32,47 +36,75 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# hold padding that the repairs before routing put on the data pin of a setup miss comes out where the extracted
+# hold padding that the repairs before routing put on a path that now misses setup comes out where the extracted
 # wires leave hold room for it: the repairs read a clock gate's branch on global routes up to twice as slow as
-# extracted (run t35: 73 ps against 35 ps at FF from the load scatter's gate to its first buffer), and padded north
-# inputs for it. The walk goes back from the pin over single-fanout buffers and delay cells, and takes out the hold
-# buffers among them, nearest the pin first, one for each 35 ps of hold slack over the margin (a BUFx4 there takes
-# about 31 ps at SS and 15 ps at FF)
+# extracted (run t35: 73 ps against 35 ps at FF from the load scatter's gate to its first buffer), and padded
+# inputs for it. Every hold buffer on the path counts, also one before logic (run t41: seven on br_rpc ahead of
+# the stack's compare), nearest the end first, while the hold slack through them, less the margin, covers the
+# delays that they add on the hold path. A buffer on a port's own net stays, as it carries the port.
 set hold_margin 10.0
-set hold_room 35.0
 set setup_margin 20.0
-proc padding_chain {end} {
-  set chain {}
-  set pin $end
-  while {1} {
-    set net [get_nets -of_objects $pin]
-    if {$net eq ""} { break }
-    set drivers [get_pins -of_objects $net -filter "direction == output"]
-    if {[llength $drivers] != 1 || [llength [get_pins -of_objects $net -filter "direction == input"]] != 1} { break }
-    set inst [get_cells -of_objects $drivers]
-    set cell [get_property [get_lib_cells -of_objects $inst] name]
-    if {![string match BUF* $cell] && ![string match HB* $cell]} { break }
-    set name [get_full_name $inst]
-    if {[string match hold* $name] && [string match BUF* $cell]} { lappend chain $name }
-    set pin [get_pins -of_objects $inst -filter "direction == input"]
+proc hold_buffer {pin} {
+  if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} { return "" }
+  set inst [get_cells -of_objects $pin]
+  if {![string match hold* [get_full_name $inst]] || ![string match BUF* [get_property $inst ref_name]]} {
+    return ""
   }
-  return $chain
+  set input [get_pins -of_objects $inst -filter "direction == input"]
+  if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $input]]]} { return "" }
+  return $inst
+}
+proc hold_delays {inst} {
+  set path [lindex [find_timing_paths -path_delay min -through [get_pins -of_objects $inst -filter "direction == output"]] 0]
+  if {$path eq ""} { return {} }
+  set name [get_full_name $inst]
+  set arrivals [dict create]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_full_name [get_cells -of_objects $pin]] eq $name} {
+      dict set arrivals [get_property $pin direction] [get_property $point arrival]
+    }
+  }
+  if {[dict size $arrivals] != 2} { return {} }
+  return [list [get_property $path slack] [expr {[dict get $arrivals output] - [dict get $arrivals input]}]]
 }
 set unbuffered {}
+set removed [dict create]
 set unbuffered_ends {}
 foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 \
                 -endpoint_path_count 1] {
-  set end [get_property $path endpoint]
-  set chain [padding_chain $end]
-  if {![llength $chain]} { continue }
-  set hold_paths [find_timing_paths -to $end -path_delay min]
-  if {![llength $hold_paths]} { continue }
-  set hold_slack [get_property [lindex $hold_paths 0] slack]
-  set removable [expr {min([llength $chain], int(($hold_slack - $hold_margin) / $hold_room))}]
-  if {$removable > 0} {
-    lappend unbuffered {*}[lrange $chain 0 [expr {$removable - 1}]]
-    lappend unbuffered_ends $end
+  set candidates {}
+  set spent 0.0
+  foreach point [lreverse [get_property $path points]] {
+    set inst [hold_buffer [get_property $point pin]]
+    if {$inst eq ""} { continue }
+    set name [get_full_name $inst]
+    if {[dict exists $removed $name]} {
+      set spent [expr {$spent + [dict get $removed $name]}]
+    } else {
+      lappend candidates $inst
+    }
   }
+  if {![llength $candidates]} { continue }
+  set found {}
+  set slack Inf
+  foreach inst $candidates {
+    set timing [hold_delays $inst]
+    if {![llength $timing]} { continue }
+    lappend found [list $inst [lindex $timing 1]]
+    set slack [expr {min($slack, [lindex $timing 0])}]
+  }
+  set budget [expr {$slack - $hold_margin - $spent}]
+  set taken 0
+  foreach pair $found {
+    lassign $pair inst delay
+    if {$delay > $budget} { break }
+    set budget [expr {$budget - $delay}]
+    dict set removed [get_full_name $inst] $delay
+    lappend unbuffered [get_full_name $inst]
+    incr taken
+  }
+  if {$taken} { lappend unbuffered_ends [get_full_name [get_property $path endpoint]] }
 }
 # the nets on both sides of each buffer taken out; the one that stays is routed again
 set joined_nets {}
@@ -87,12 +119,16 @@ if {[llength $unbuffered]} {
 }
 puts "hold buffers taken out: [llength $unbuffered], before [llength $unbuffered_ends] setup ends"
 
-# hold is not repaired again here: on this stage's wires of run t35, with the scan enable free and a margin of
-# 10 ps, the repair found 7,567 ends and added 21,426 buffers, and left hold at -70.6 ps
 puts [format "after the buffers came out: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # the last setup misses by sizes and pin swaps alone
 repair_timing -setup -sequence {size swap} -setup_margin $setup_margin
+
+# hold misses of over 40 ps on these wires are padded up to that margin. The north inputs and the inputs through
+# logic miss by up to 78 ps here, because their budgets count from the mean arrival through the early derate
+# (run t45: 327 ends under -40 ps). A margin of 10 ps on run t35's wires, before the reference was read again on
+# them, found 7,567 ends and added 21,426 buffers, and left hold at -70.6 ps
+repair_timing -hold -hold_margin -40
 detailed_placement
 
 # every net of a new, changed or moved cell is routed again
@@ -124,4 +160,5 @@ save_stage 5_3_eco
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $build/5_3_eco.spef
 read_spef $build/5_3_eco.spef
+read_sdc $::env(SDC)
 puts [format "after the repair: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
