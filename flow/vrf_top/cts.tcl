@@ -18,7 +18,7 @@ define_scene slow -liberty [concat $slow_libs $macro_libs [list $slice_view_dir/
 define_scene fast -liberty [concat $fast_libs $macro_libs [list $slice_view_dir/vrf_slice_FF.lib]]
 source $platform/setRC.tcl
 set_dont_use $dont_use
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 
 # both trees; the slices' clk pins are sinks of the core tree, the stack macros hang on it as the registers do
 set cts_args {}

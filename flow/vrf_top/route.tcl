@@ -25,8 +25,10 @@ proc hook {step} {
   uplevel #0 [list source $::env(PNR_HOOKS)/vrf_top_$step.tcl]
 }
 
-# global route; clock wires keep to M4 and above, as the tree was estimated on M5
-set_routing_layers -signal $routing_layers -clock M4-M7
+# global route; clock wires keep to M6 and M7, as the tree was estimated on M6. On M4 to M7 the routes of run
+# t44's tree spread its registers over 571 to 704 ps at SS, where M6 and M7 gave 583 to 653 ps on the same
+# placement, with the router's tree repair taking a round that it had refused on the lower layers
+set_routing_layers -signal $routing_layers -clock M6-M7
 set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 global_route -congestion_report_file $build/5_1_grt.congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
@@ -52,6 +54,23 @@ report_clock_tree clk $build/5_1_grt.balanced.txt
 # from the load scatter's gate to its first buffer), padding north inputs that then missed setup by 215 ps. The
 # repair stage on the routed database takes padding back out of setup misses where extracted hold allows
 read_sdc $::env(SDC)
+
+# the tree's cells stay where and as they are, once the slices' delay buffers have been legalized: legalizing the repair's hold buffers in the north band shifted
+# them, their nets were routed again round the new cells, and the load scatter's gated branch came 70 ps later
+# (run t41: u_scatter.g_slice[2].result_data[740] at 739 against 668 ps, its branch nets from 22 to 33 fF), which
+# turned its north inputs into hold misses that the repair then padded further
+detailed_placement
+estimate_parasitics -global_routing
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [$inst isFixed]} { continue }
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
 repair_timing -setup
 detailed_placement
 global_route -end_incremental -allow_congestion
