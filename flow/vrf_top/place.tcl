@@ -163,8 +163,37 @@ foreach port [get_ports $port_hold_ports] {
   replace_cell $buffer $port_hold_cell
   incr port_hold
 }
+
+# so does every other input whose port buffer feeds register data pins alone, as it has no logic on its way and
+# the full period less its budget for setup: in run t41 the repairs could not pad the scan inputs of the top's own
+# chains (scan_in[147] to u_regs.ops[107], -84.2 ps at global route), and on the extracted wires of run t42
+# br_taken reached the stack's outcome register through its port buffer alone, 66 ps short of hold at SS, and
+# op_data the dispatch's, 75 ps. A second delay cell on the north inputs (run t43) crowded the north band so that
+# the routes stretched the tree over 143 ps
+set direct_inputs 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} { continue }
+  if {[lsearch -exact $clock_ports $name] >= 0 || [lsearch -exact $test_ports $name] >= 0} { continue }
+  if {[string match apb_* $name] || $name eq "presetn" || $name eq "pclk"} { continue }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} { continue }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match input* [$buffer getName]] || [[$buffer getMaster] getName] eq $port_hold_cell} { continue }
+  set registers 1
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    if {![[[$iterm getInst] getMaster] isSequential] || [[$iterm getMTerm] getName] ni {D SI}} {
+      set registers 0
+      break
+    }
+  }
+  if {!$registers} { continue }
+  replace_cell [$buffer getName] $port_hold_cell
+  incr direct_inputs
+}
 set_dont_touch [get_cells {input*} -filter "ref_name==$port_hold_cell"]
-puts "north inputs with a delay cell: $port_hold"
+puts "inputs with a delay cell: $port_hold by name, $direct_inputs more that feed registers alone"
 
 # the repeaters stand on straight lines over the slices until they are legalized
 detailed_placement
