@@ -43,6 +43,13 @@ foreach {net shift} [list VDD 0.0 VSS [expr {$bump_pitch / 2}]] {
   }
 }
 
+# VSS straps without bumps at the west edge, one command a strap
+set core_width [expr {[[$block getCoreArea] dx] / double($dbu)}]
+foreach centre $west_vss_straps {
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $core_width -nets VSS \
+    -offset [expr {$centre - [lindex $core_margin 0]}]
+}
+
 # V6 and V8 arrays at pitches the deck accepts
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -87,6 +87,11 @@ set m9_group 5
 set m9_width 2.0
 set m9_pitch 4.1
 
+# VSS straps on M9 along the west edge, where the stack's macros stand 45 um from the nearest VSS bump column and
+# the worst VSS drop lay (run t41: 21.8 mV at u_stack.u_stack_sram1, 13 mV at the cells beside it and 2.5 mV at
+# x 55 um, along the M8 straps); the first VDD group begins at x 15.8 um
+set west_vss_straps {3.6 7.7 11.8}
+
 # M8 straps of both rails in turn across the whole die. The offset leaves the slices' south and north edges
 # (y 6.48 and 292.95 um) in gaps between straps, 0.265 um from the nearest: a strap across an edge made the
 # core's and the slices' M7 straps of its rail end 0.032 um apart on it, each with its own V7 array, which broke
