@@ -133,8 +133,7 @@ First review
        the repair stage on the routed slice its slack check passes with
        +2.5 ps (run r25, checks alone), and the slice's whole sign-off
        passes on that layout (run r26). Flat timing at the top reads
-       -101.6 ps on this path in run t35 and -17.7 ps in run t38
-       (open). The 16-lane elaboration is
+       -92.5 ps on this path in run t46 (open). The 16-lane elaboration is
        not built: ``LANES`` is 32 (see the plan), so its latency test is
        open.
    * - R10
@@ -149,12 +148,11 @@ First review
        4.24% (VSS) on r3's layout with the corrected grid, and 0.88% at
        the slice. On the committed grids and their own routed layouts the
        slice reads 0.733% and 0.705% (run r10) and the top 3.12% and 4.17%
-       (run r11), both still over their shares. On run r21's layout the
-       top reads 2.02% on VDD, within its share, and 3.36% on VSS, both
-       worst at the stack macros on the west edge (run r22; open). With
-       M5 straps at 2.7 um the slice passes its share (run r23); the
-       stack macros now have straps of their own at the top, not yet
-       judged by sign-off
+       (run r11), both still over their shares. With M5 straps at 2.7 um
+       the slice passes its share (run r23). At the top, with the stack
+       macros' own M5 straps and three VSS straps on M9 along the west
+       edge, run t46's layout reads 2.15% on VDD, within its share, and
+       2.60% on VSS, worst at ``u_stack.u_stack_sram1`` (open)
    * - R11
      - medium
      - A slice north band of 125 x 30 um with about 2,500 scan flops and

@@ -96,6 +96,11 @@ t37    route, GDS    +6.3 / -180.9      0 / -33.0           -93.7     1,080 edge
 t38    route, GDS    +25.0 / -80.5      0 / -6.0            -82.6     290 edges        80,172   12,649
 t39    route, GDS    +21.1 / -227.0     0 / -26.8           -95.3     286 edges        80,691   12,698
 t40    route, GDS    +18.4 / -156.2     0 / -18.7           -148.4    252 edges        80,374   12,742
+t41    route, GDS    +10.8 / -162.0     0 / -14.2           -105.0    421 edges        80,752   12,753
+t42    route         +4.2 / -109.9      0 / -6.1            -87.1     482 edges        80,623   12,750
+t43    global route  -2.1 / -308.9      n/a / -145.9        -123.2    not read         87,330   13,465
+t44    global route  +5.7 / -363.0      0 / -180.6          -127.2    not read         80,944   12,791
+t45    route, GDS    +5.7 / -137.5      0 / -13.3           -76.9     766 edges        80,944   12,791
 r2     route, GDS    -39.4 / -49.4      -12.4 / -16.9       0.6       33%, 231 edges   92,259   13,768
 r3     route, GDS    -238.1 / -309.4    -46.4 / -59.5       -111.7    0 edges          94,758   14,452
 r4     global route  -292.3 / -1,412.1  -48.1 / -385.2      -98.9     38,647 edges     98,385   14,824
@@ -168,7 +173,7 @@ clock gates and grid), `r23 <r23.rst>`_ (the slice's whole sign-off on run s27's
 paths and reset outputs), `t35 <t35.rst>`_ (the top on run s28's slice), `r24 <r24.rst>`_ (with r25, the slice's sign-off on run s28's
 layout and on its repair), `r26 <r26.rst>`_ (the slice's whole sign-off on the repaired layout, SIGNOFF PASS),
 `t37 <t37.rst>`_ (with t36 and t38, the top's M8 straps, its repair on the routed database and its north inputs' delay cells),
-`t39 <t39.rst>`_ (with t40 and t41, the top on the mended RTL), `ports <ports.rst>`_ (four defects at the
+`t39 <t39.rst>`_ (with t40 and t41, the top on the mended RTL), `t42 <t42.rst>`_ (with t43 to t46, the top's tree, inputs and repairs on the mended RTL), `ports <ports.rst>`_ (four defects at the
 block's ports, their mends and tests), `e3 <e3.rst>`_ (the guard by threads on this machine's base slice),
 `e1 <e1.rst>`_ (the starvation
 guard as an ECO on the routed slice), `e2 <e2.rst>`_ (the guard step on the slice of the merged
