@@ -20,9 +20,9 @@ integration notes (`doc/integration.rst`). The runs record is in runs/.
 
 The slice is signed off; the top is not. The figures of this section come
 from the runs named: run r26 of commit 7c5de31 for the slice, and for the
-top run t41, the top that the CI run of commit de09a89 built from a clean
-clone, with the slice rebuilt on this machine; the runs record (runs/) has
-the lines behind each.
+top run t46 of commit 71a6b72, which the CI run of that commit built again
+bit for bit from a clean clone, with the slice rebuilt on this machine; the
+runs record (runs/) has the lines behind each.
 
 **Slice: SIGNOFF PASS.** Run r26, the slice's whole recorded sign-off
 (`signoff run signoff/vrf_slice.toml --record -j 10` on commit 7c5de31),
@@ -49,24 +49,28 @@ that pops several rows is now held back until that op has acted, with
 write's own edge, so an APB reset right after the write no longer loses
 it; and a core reset alone no longer changes the snapshot registers, which
 are cleared only while both domains are in reset. Each has a bench test that
-failed on the RTL before and passes now. The top was then laid out again
-with the flow of run t38. Run t41 reads -162.0 ps of setup and -105.0 ps
-of hold at global route and no router violation; in flat timing of the
-routed levels (`make flat-timing`) -99.4 ps of setup (TNS -45.2 ns) and
--78.2 ps of hold at SS, +70.0 ps and -51.8 ps at FF, and -95.3 ps on the
-far slice's dispatch path (design review R9), against -45.6, -66.5,
-+118.3, -40.2 and -17.7 ps in run t38. Small changes of the RTL move the
-top's tree and repairs far (runs t39 and t40 read -115.8 and -112.9 ps flat
-at SS). In t41 the worst setup path runs from the `br_rpc` inputs into the
-stack's outcome register through five hold buffers that the router's setup
-repair put there, which the repair stage on the routed database does not
-see as a miss in its own timing; then come the R9 path and `ld_warp` into
-the load scatter. Hold misses sit on scan hops between registers on
-different branches of the tree. The
-top's sign-off on run t41's layout ran in part: crossings, grid, placement, macros, corners, bench, coverage and mutants pass; slack reads -92.2 ps of setup (the R9 path, 83 ends) and -76.3 ps of hold at SS, -58.5 ps at FF, and electrical 15 slew misses on the slices' `test_mode` pins and others; the IR drop is 2.15% on VDD and 3.12% on VSS against 2.4%, at the stack macros (runs record, runs t39 to t41). Its
-whole run has not been made since run r22, because its timing audit traces
-each of the 16,104 ports alone and ran over two hours in its first mode
-there.
+failed on the RTL before and passes now. The top's layout of these mends is
+run t46 of commit 71a6b72 (runs record, runs t42 to t46): the flow
+fixes the tree's cells while the router's setup repair pads hold at global
+route, routes the clock nets on M6 and M7, gives a delay cell to every input
+whose port buffer feeds registers alone, reads the constraints again on the
+extracted wires before the repair stage takes hold buffers out of setup
+misses and pads hold misses over 40 ps, and adds three VSS straps on M9 at
+the west edge. Global route reads -137.5 ps of setup and -76.9 ps of hold,
+and detailed routing ends with no router violation; flat timing of the routed levels (`make
+flat-timing`) reads -102.7 ps of setup (TNS -77.9 ns) and -39.8 ps of hold
+at SS, +80.7 ps and -32.7 ps at FF, and -92.5 ps on the far slice's
+dispatch path (design review R9). Hold at global route and flat hold at SS
+and FF are now better than run t38's (-82.6, -66.5 and -40.2 ps); setup is
+not (run t38: -80.5 ps at global route, -45.6 ps flat with TNS -1.8 ns,
+R9 -17.7 ps). The far slice's dispatch path carries most of what is left
+(1,109 and 896 of the failing ends, -54.2 and -14.4 ns of the flat TNS,
+from the stack's probe registers and the dispatch into `u_slice3`'s
+window), then `op_data` into the stack's probe registers through hold
+buffers that the repair stage's hold repair put on a shared input, and the
+load scatter's `load_send`. The top's sign-off on run t46's layout ran in part (`signoff run signoff/vrf_top.toml --only` on it): grid passes, 7 of 7 items with the new straps; slack reads -91.2 ps of setup at SS on the R9 path (206 ends), -19.9 ps on `op_ready[17]` against its output budget, and -42.8 ps of hold at SS, -36.0 ps at TT and -39.0 ps at FF on `wb_data` into the load scatter (run t41: -92.2, -76.3, -64.4 and -58.5 ps); electrical finds 15 slew misses, the worst 1.833 ns on `u_slice3/test_mode`; the IR drop is 2.15% on VDD and 2.60% on VSS against 2.4% (run t41: 3.12%, run t38: 3.09%). The sign-off's routing check passes on it: no rule violation, open or short on 109,311 signal nets, no net above M7. Its whole run has not been
+made since run r22, because its timing audit traces each of the 16,104
+ports alone and ran over two hours in its first mode there.
 
 **ECO.** The starvation guard now judges a diverged warp by its pending
 threads, so a warp at its even threads (`5555_5555`) is served within
@@ -86,7 +90,7 @@ slice's port budgets of the base; their frozen checks are listed in
 | one warp alone, ops per cycle | 1.0 | 1.0 | sign-off bench check, commit 63b85a8 |
 | operand latency without conflicts | at most 5 cycles | 4 | sign-off bench check, commit 63b85a8 |
 | bench runs passing | all | 15 of 15 (top); 13 of 13 (slice, r26) | sign-off bench check, commit 63b85a8; r26 |
-| bench on the routed netlist (gatesim) | all | 20 of 20 items (slice); not run on the top's t41 | r26 |
+| bench on the routed netlist (gatesim) | all | 20 of 20 items (slice); not run on the top's t46 | r26 |
 | mutants | the sign-off's bars | 30 of 30 and 17 of 20 (slice); 27 of 30 and 16 of 20 (top) | CI of de09a89 (slice); `signoff run --only mutants` on commit 3ddabef (top) |
 | coverage of lines and branches | 90% | lines 100%, branches 99.5% (top); 100% and 100% (slice) | CI |
 | routed netlist equal to the RTL | proven | slice (r26); both levels in CI | r26, CI |
@@ -96,14 +100,15 @@ slice's port budgets of the base; their frozen checks are listed in
 | slice LVS, DRC, routing, electrical | pass | pass, no router violation | r26 |
 | slice static IR drop | at most 0.6% | 0.523% (VDD), 0.542% (VSS) | r26 |
 | slice timing audit (clocks, sdc, constrained, exceptions) | pass | pass | r26 |
-| top router violations | none | 0 (router's count; the sign-off's routing check not run on it) | t41 |
-| top setup / hold at global route, SS | 0 or better | -162.0 / -105.0 ps (missed) | t41 |
-| flat setup / hold, func, SS | 0 or better | -99.4 / -78.2 ps (missed) | t41 |
-| flat setup / hold, func, FF | 0 or better | +70.0 / -51.8 ps (hold missed) | t41 |
-| far slice's dispatch path (R9), flat, SS | 0 or better | -95.3 ps (missed) | t41 |
-| top static IR drop, bump sources | at most 2.4% | 2.15% (VDD), 3.12% (VSS) (missed) | t41, `signoff run --only` |
+| top router violations | none | 0 (router's count); the sign-off's routing check: 0 rule violations, opens or shorts on 109,311 nets (pass) | t46 |
+| top setup / hold at global route, SS | 0 or better | -137.5 / -76.9 ps (missed) | t45, the route of t46 |
+| top setup / hold, sign-off slack check | 0 or better | -91.2 / -42.8 ps at SS, hold -39.0 ps at FF (missed) | t46, `signoff run --only` |
+| flat setup / hold, func, SS | 0 or better | -102.7 / -39.8 ps (missed) | t46 |
+| flat setup / hold, func, FF | 0 or better | +80.7 / -32.7 ps (hold missed) | t46 |
+| far slice's dispatch path (R9), flat, SS | 0 or better | -92.5 ps (missed) | t46 |
+| top static IR drop, bump sources | at most 2.4% | 2.15% (VDD), 2.60% (VSS) (missed) | t46, `signoff run --only` |
 | top crossings (new APB reset synchronizer, snapshot registers) | pass | pass, 7 of 7 items | t41, `signoff run --only` |
-| top LVS, DRC, routing, audit, record | pass | not run on t41; r22's findings in `signoff/pending` | r22 |
+| top LVS, DRC, audit, record | pass | not run on t46; r22's findings in `signoff/pending` | r22 |
 | ECO cell count | at most 250 | 231 in a dry run with stand-ins for three nets; no ECO layout | e3 |
 | scan chains, shift run | every chain returns its pattern | 32 of 32 (slice), 160 of 160 (top) | CI |
 | RTL freeze | declared, checked | 20 files by their hashes, written again with each change after the freeze, which the plan lists | CI |
@@ -123,12 +128,12 @@ sign-off (run r26, SIGNOFF PASS).
 
 Open:
 
-- the top's timing: setup -99.4 ps and hold -78.2 ps flat at SS, hold -51.8 ps at FF and the R9 path at -95.3 ps (run t41), with the top's clock tree
-  and the repairs after it as the main cause;
+- the top's timing: setup -102.7 ps (TNS -77.9 ns) flat at SS and the R9 path at -92.5 ps, with the far
+  slice's dispatch path behind most of the failing ends, and hold -39.8 ps at SS and -32.7 ps at FF (run t46);
+  setup is worse than run t38's -45.6 ps (R9 -17.7 ps, global route -80.5 ps), hold better;
 - the top's whole sign-off: its timing audit (over two hours in its first
-  mode in run r22), the VSS drop at the stack macros (3.12% against 2.4% on run t41's layout), and
-  LVS, DRC and routing as the sign-off reads them, not run on run t41's
-  layout; the slice's whole run on this machine, which the top's levels
+  mode in run r22), the VSS drop at the stack macros (2.60% against 2.4% on run t46's layout), and
+  LVS and DRC as the sign-off reads them, not run on run t46's layout; the slice's whole run on this machine, which the top's levels
   check needs;
 - the starvation-guard ECO, which needs a base that keeps the select loop's
   lead nets (three are missing, run e3), and the guard's setup (-274.1 ps
@@ -168,18 +173,12 @@ the background beside the parts that need only the routed slice or the
 placed levels. On a shared machine with the flow already built, the parts
 beside the top's flow took 52 minutes and those after it 5 minutes. Built
 from scratch, the slice's flow took 10 minutes at four threads (22 on a
-busier machine) and the top's 59 minutes at six. A clean run of `.ci/run` on commit de09a89 (a fresh clone, an empty HOME,
-from 12:55 to 13:44 on 25 December) passed all 45 parts (`ci: 45 passed,
-0 failed`); its top flow took 2,104 s (run t41), the top's flow gate passed
-with setup and hold allowed by the pending slack row, and the sign-off's
-function checks passed at both levels (top: bench 15 of 15, coverage,
-mutants 26 of 30 and 16 of 20; slice: bench 13 of 13, coverage, mutants 30
-of 30 and 17 of 20). A second clean run, on commit c2d0ff4 (from 14:56 to
-15:49), with the bench round that parks every warp in every slot (runs
-record, mutants) and the pending rows of run t41, passed all 45 parts as
-well, and its top flow (2,040 s) rebuilt run t41's top bit for bit (the
-same `final.def` checksum). The commits after it change this README and the
-records only.
+busier machine) and the top's 59 minutes at six. A clean run of `.ci/run` on commit 71a6b72 (a fresh clone, an empty HOME,
+from 20:08 to 20:51 on 25 December) passed all 48 parts (`ci: 48 passed,
+0 failed`); its top flow took 1,831 s and rebuilt run t46's top bit for bit
+(the same `final.def` checksum, `c87f6e10...`), and the top's flow gate
+passed with setup and hold allowed by the pending slack row. The commits
+after it change this README, the records and the pending list only.
 
 The flow gate (`make gate-slice`, `make gate-top`) reads a level's final
 database, constraints, extracted wires and route report in the router
