@@ -79,5 +79,5 @@ equiv-case-$(2): $(EQUIV_DIR)/$(11)/synth/1_synth.v $(EQUIV_DIR)/$(11)/in/ref.v
 endef
 $(eval $(call equiv_level,vrf_slice,slice,$(SLICE_DESIGN),$(SLICE_SDC),$(SLICE_MACROS),,\
   $(SLICE_RTL),,,$$(EQUIV_SLICE_NETLIST),vrf_slice))
-$(eval $(call equiv_level,vrf_top,top,$(TOP_DESIGN),$(TOP_SDC),fakeregfile_128x64,$(TOP_BLOCKS),$(TOP_RTL),\
+$(eval $(call equiv_level,vrf_top,top,$(TOP_DESIGN),$(TOP_SYNTH_SDC),fakeregfile_128x64,$(TOP_BLOCKS),$(TOP_RTL),\
   $(EQUIV_BLOCK_FILES),$(EQUIV_BLOCK_NAMES),$$(EQUIV_TOP_NETLIST),vrf_top))
