@@ -20,6 +20,8 @@ SLICE_ENV = LEVEL=vrf_slice BUILD_DIR=$(SLICE) SDC=$(SLICE_SDC) NETLIST=$(SLICE)
 TOP := build/vrf_top
 TOP_DESIGN ?= design.json
 TOP_SDC ?= constraints/vrf_top.func.sdc
+# synthesis reads the functional constraints with an allowance for the wires to the slices' op_ pins
+TOP_SYNTH_SDC ?= constraints/vrf_top.synth.sdc
 TOP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 TOP_BLOCKS := vrf_slice:$(SLICE)/vrf_slice_SS.lib:$(SLICE)/vrf_slice.lef
 TOP_FLOW := flow/common/stage.tcl flow/common/platform.tcl flow/vrf_top/settings.tcl
@@ -132,11 +134,11 @@ $(SLICE_ROUTED)/vrf_slice_%.lib: $(SLICE_ROUTED)/vrf_slice.lef
 
 # top synthesis, with the slice by its abstract and timing view
 $(TOP)/1_synth.inputs: $(SLICE)/vrf_slice.lef FORCE
-	$(call stamp,$(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(SLICE)/vrf_slice.lef $(SLICE)/vrf_slice_SS.lib \
+	$(call stamp,$(TOP_DESIGN) $(TOP_RTL) $(TOP_SYNTH_SDC) $(TOP_SDC) $(SLICE)/vrf_slice.lef $(SLICE)/vrf_slice_SS.lib \
 	  tools/synth.tcl tools/tools.mk)
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
-	$(SYNTH) design=$(TOP_DESIGN) sdc=$(TOP_SDC) out=$(TOP) macros=fakeregfile_128x64 blocks=$(TOP_BLOCKS) \
+	$(SYNTH) design=$(TOP_DESIGN) sdc=$(TOP_SYNTH_SDC) out=$(TOP) macros=fakeregfile_128x64 blocks=$(TOP_BLOCKS) \
 	  > $(TOP)/logs/1_synth.log 2>&1
 
 # top layout

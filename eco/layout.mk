@@ -63,11 +63,11 @@ ECO_TOP_ENV = LEVEL=vrf_top BUILD_DIR=$(ECO_TOP) SLICE_VIEWS=$(ECO_ROUTED) BLOCK
 eco-top: $(ECO_TOP)/1_synth.v $(ECO_TOP)/final.def $(ECO_TOP)/final.gds
 
 $(ECO_TOP)/1_synth.inputs: $(ECO)/sources.done $(ECO_ROUTED)/vrf_slice.lef FORCE
-	$(call stamp,$(ECO_TOP_DESIGN) $(ECO_TOP_RTL) $(TOP_SDC) $(ECO_ROUTED)/vrf_slice.lef $(ECO_ROUTED)/vrf_slice_SS.lib \
+	$(call stamp,$(ECO_TOP_DESIGN) $(ECO_TOP_RTL) $(TOP_SYNTH_SDC) $(TOP_SDC) $(ECO_ROUTED)/vrf_slice.lef $(ECO_ROUTED)/vrf_slice_SS.lib \
 	  tools/synth.tcl tools/tools.mk)
 
 $(ECO_TOP)/1_synth.v: $(ECO_TOP)/1_synth.inputs
-	$(SYNTH) design=$(ECO_TOP_DESIGN) sdc=$(TOP_SDC) out=$(ECO_TOP) macros=fakeregfile_128x64 \
+	$(SYNTH) design=$(ECO_TOP_DESIGN) sdc=$(TOP_SYNTH_SDC) out=$(ECO_TOP) macros=fakeregfile_128x64 \
 	  blocks=vrf_slice:$(ECO_ROUTED)/vrf_slice_SS.lib:$(ECO_ROUTED)/vrf_slice.lef > $(ECO_TOP)/logs/1_synth.log 2>&1
 
 $(ECO_TOP)/final.inputs: $(TOP)/final.def FORCE
