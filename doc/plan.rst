@@ -179,7 +179,7 @@ fill to 53.4% placed and 57.1% routed, the same in all four slices, as
 they are one hardened layout. These are the layout checks' figures on run
 r8's slice and run r21's top, rebuilt from commit 6e6a489.
 
-After the freeze five changes were made to the RTL, and the freeze list was
+After the freeze six changes were made to the RTL, and the freeze list was
 written again with each. First, the select loop's ``ready``, ``lead`` and
 ``in_group`` nets carry a keep attribute, so that they stay named nets in
 the slice's netlist. The starvation guard is taken as an ECO on the routed
@@ -223,6 +223,28 @@ stack holds back an outcome whose warp has an op that pops rows, until
 that op has acted. The APB registers raise the snapshot request at the
 write's own edge, and clear the snapshot registers only while both domains
 are in reset. The slice's RTL is unchanged.
+
+A sixth change is for timing at the top, in the top's RTL alone, and
+follows the second: four of the top's clock gates took a late signal in
+their enables. The dispatch register's gate took the transfer, which waits
+for the ready bits behind the stack's compare registers; the stack's mask
+registers' gate took the same transfer; the load scatter's load and
+writeback gates took ``ld_valid`` and ``wb_valid`` with their ready
+registers. Each gate's clock pin stands 140 to 260 ps ahead of its
+registers and its enable setup is 70 to 87 ps, so these enables missed by
+47 to 213 ps after the tree and at global route (run t50). The
+gates now open on earlier terms: the dispatch register's on the port's
+``op_valid`` while no op waits or starts to wait, the masks' on
+``op_valid`` or a waiting op, the load and writeback registers' on their
+ready registers alone. Every transfer or accepted beat falls in a cycle in
+which its gate is open, so each of these registers takes, at the edge
+before each cycle that reads it, the value that it took before; in other
+cycles it may take an input that is not accepted, which nothing reads
+before its next load (the dispatch register and the masks are read only in
+the cycle after a transfer or while their op waits, the load and writeback
+registers only while their valid register holds, which only an accept
+sets). The ports behave in every cycle as before: the bench passes
+unchanged, and the routed netlist is proven equal to this RTL.
 
 Inside a slice the data flows north to south. A north band of about 62.5 um
 holds the ``op_`` and ``wr_`` input registers, the write crossbar and the

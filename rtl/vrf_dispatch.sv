@@ -58,6 +58,7 @@ module vrf_dispatch
     logic transfer;
     logic act_next;
 
+    logic op_open;
     logic op_clk;
     logic [OP_BITS-1:0] held_op;
     logic [PC_BITS-1:0] held_pc;
@@ -88,11 +89,16 @@ module vrf_dispatch
     assign probe_held[s] = waiting;
     assign probe_held_pc[s*PC_BITS +: PC_BITS] = held_pc;
 
-    // dispatch register (E0)
+    // dispatch register (E0). The gate opens on the port's valid while no op waits or starts to wait, as the
+    // transfer, which waits for the ready bits, comes too late for a clock gate's enable. Every transfer falls in
+    // such a cycle. The register is read in the cycle after a transfer, and held while its op waits; an op that
+    // is not taken is loaded only where nothing reads it before the next load
+    assign op_open = op_valid[s] & ~waiting & ~keep_waiting;
+
     vrf_clock_gate u_op_gate (
       .clk     (clk),
       .rst_n   (rst_n),
-      .enable  (transfer),
+      .enable  (op_open),
       .scan_en (scan_en),
       .gclk    (op_clk)
     );

@@ -56,10 +56,13 @@ module vrf_load_scatter
   assign ld_ready = ld_ready_q & ld_port_rst_n;
   assign load_accept = ld_valid & ld_ready;
 
+  // the gate opens on the ready register alone, as ld_valid comes too late for a clock gate's enable: a load is
+  // read only while load_valid holds, which only an accept sets, so what the register takes from a cycle without
+  // one is never read, and every accepted load is taken at its own edge as before
   vrf_clock_gate u_load_gate (
     .clk     (clk),
     .rst_n   (rst_n),
-    .enable  (load_accept),
+    .enable  (ld_ready),
     .scan_en (scan_en),
     .gclk    (load_clk)
   );
@@ -119,10 +122,12 @@ module vrf_load_scatter
     assign wb_ready[s] = wb_ready_q & wb_port_rst_n[s];
     assign result_accept = wb_valid[s] & wb_ready[s];
 
+    // the gate opens on the ready register alone, as at the load register: a result is read only while
+    // result_valid holds, which only an accept sets
     vrf_clock_gate u_result_gate (
       .clk     (clk),
       .rst_n   (rst_n),
-      .enable  (result_accept),
+      .enable  (wb_ready[s]),
       .scan_en (scan_en),
       .gclk    (result_clk)
     );

@@ -24,6 +24,7 @@ module vrf_reconv_stack
   // cycle after; the op waiting in each dispatch register is compared from registers
   input  logic [SLICES*PC_BITS-1:0] probe_pc,
   input  logic [SLICES*WARP_BITS-1:0] probe_warp,
+  input  logic [SLICES-1:0] probe_valid,
   input  logic [SLICES-1:0] probe_held,
   input  logic [SLICES*PC_BITS-1:0] probe_held_pc,
   output logic [SLICES-1:0] probe_hit,
@@ -861,10 +862,14 @@ module vrf_reconv_stack
     assign active_choice = probe_held[s] ? active_held : active_view[warp];
     assign top_choice = probe_held[s] ? top_held : top_view[warp];
 
+    // the gate opens on the input's valid or a waiting op, ahead of the transfer, which comes too late for a
+    // clock gate's enable. The masks are read only in the cycle after a transfer or a waiting op, when the slice
+    // takes them with op_valid, and at the edge before each such cycle they load as they did on the transfer
+    // alone; an input that is not taken loads masks that nothing reads before the next load
     vrf_clock_gate u_mask_gate (
       .clk     (clk),
       .rst_n   (rst_n),
-      .enable  (step_transfer[s] | probe_held[s]),
+      .enable  (probe_valid[s] | probe_held[s]),
       .scan_en (scan_en),
       .gclk    (mask_clk)
     );

@@ -185,6 +185,7 @@ module vrf_top
     .br_fall_pc       (br_fall_pc),
     .probe_pc         (probe_pc),
     .probe_warp       (probe_warp),
+    .probe_valid      (op_valid),
     .probe_held       (probe_held),
     .probe_held_pc    (probe_held_pc),
     .probe_hit        (probe_hit),
