@@ -169,7 +169,7 @@ $(eval $(call top_late_stage,5_2_route,route,4_cts.odb,flow/vrf_slice/clock_repo
   $(PNR_HOOKS)/vrf_top_route_clock.tcl))
 # hold padding taken out of setup misses on the extracted wires of the routed database, then sizes, the touched
 # nets routed again; the finish stage reads it
-$(eval $(call top_late_stage,5_3_eco,eco,5_2_route.odb))
+$(eval $(call top_late_stage,5_3_eco,eco,5_2_route.odb,$(PNR_HOOKS)/vrf_top_ports.tcl))
 repair-routed-top: $(TOP)/5_3_eco.odb
 $(eval $(call top_late_stage,final,finish,5_3_eco.odb,flow/common/gds.tcl))
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds: $(TOP)/final.odb ;

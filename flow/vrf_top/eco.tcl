@@ -124,11 +124,42 @@ puts [format "after the buffers came out: setup %.1f ps, hold %.1f ps" [sta::wor
 # the last setup misses by sizes and pin swaps alone
 repair_timing -setup -sequence {size swap} -setup_margin $setup_margin
 
+# slew and load limits on the extracted wires, also on the nets of inputs under case analysis: on run t46's
+# layout the sign-off read slews of up to 1.833 ns on the slices' test_mode pins and up to 0.545 ns on the
+# core reset synchronizer's reset pins, against 0.32 ns
+proc hook {step} {
+  uplevel #0 [list source $::env(PNR_HOOKS)/vrf_top_$step.tcl]
+}
+hook ports
+puts [format "after the limits' repair: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
 # hold misses of over 40 ps on these wires are padded up to that margin. The north inputs and the inputs through
 # logic miss by up to 78 ps here, because their budgets count from the mean arrival through the early derate
 # (run t45: 327 ends under -40 ps). A margin of 10 ps on run t35's wires, before the reference was read again on
 # them, found 7,567 ends and added 21,426 buffers, and left hold at -70.6 ps
-repair_timing -hold -hold_margin -40
+# A register that an input port reaches and that misses by more than the margin first gets a delay cell on its own
+# data pin, where its setup has room: on a port's net, which has one load, the repair's buffer delays every cone
+# behind the port (run t47: a hold buffer of 45.8 ps on op_data[193], whose cone into the stack's mask clock gate
+# then missed setup by 104.5 ps in flat timing). The repair keeps 30 ps of setup in hand at the ends it pads.
+set endpoint_holds 0
+foreach path [find_timing_paths -path_delay min -slack_max -40 -group_path_count 100000 -endpoint_path_count 1] {
+  set start [get_property $path startpoint]
+  if {[get_property $start is_port] != 1 || [get_property $start direction] ne "input"} { continue }
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port] == 1} { continue }
+  set setup_path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+  if {$setup_path eq "" || [get_property $setup_path slack] < 100.0} { continue }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL"} { continue }
+  set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -load_pins [list $pin] -buffer_cell $port_hold_cell \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name endpoint_hold -net_name endpoint_hold
+  incr endpoint_holds
+}
+puts "delay cells at the data pins of port-fed hold misses: $endpoint_holds"
+repair_timing -hold -hold_margin -40 -setup_margin 30
 detailed_placement
 
 # every net of a new, changed or moved cell is routed again

@@ -28,7 +28,7 @@ proc pin_name {iterm} {
 }
 
 # the far end of a slice pin's net through a string of buffers: the driver of an input, which may have other
-# loads, or the one load of an output; {buffers far_end}, or {} where an output's net branches
+# loads, or the loads of an output, one or several; {buffers far_end}
 proc far_end {iterm} {
   set buffers {}
   set net [$iterm getNet]
@@ -53,10 +53,11 @@ proc far_end {iterm} {
       set inst [$driver getInst]
       set arrived [$inst findITerm A]
     } else {
-      if {[llength $loads] != 1} { return {} }
+      if {[llength $loads] == 0} { return {} }
+      if {[llength $loads] > 1} { return [list $buffers $loads] }
       set load [lindex $loads 0]
       if {[string match *dbBTerm* $load] || ![string match BUF* [[[$load getInst] getMaster] getName]]} {
-        return [list $buffers $load]
+        return [list $buffers $loads]
       }
       set inst [$load getInst]
       set arrived [$inst findITerm Y]
@@ -92,15 +93,35 @@ set slice_box [[$block findInst [lindex $slice_names 0]] getBBox]
 set lane_low [expr {[$slice_box yMax] + $slice_halo * $dbu}]
 set lane_high [expr {[[$block getDieArea] yMax] - 2 * $core_margin * $dbu}]
 set lane_count [expr {[llength $ends] / 2}]
+# the chains whose logic end stands lowest get the lowest lanes, so that their climb to the band is short (run t48:
+# 222 um from the far slice's decision logic, 113 um below its lane, to the first level stage)
+set pairs {}
+foreach {iterm end} $ends {
+  set y 0.0
+  foreach pin $end {
+    lassign [centre $pin] px py
+    set y [expr {$y + $py / [llength $end]}]
+  }
+  lappend pairs [list $iterm $end $y]
+}
+set ends {}
+foreach pair [lsort -real -index 2 $pairs] { lappend ends [lindex $pair 0] [lindex $pair 1] }
 set lane 0
 set repeaters 0
+set chains {}
 foreach {iterm end} $ends {
   set y_lane [expr {$lane_low + ($lane + 0.5) * ($lane_high - $lane_low) / $lane_count}]
   incr lane
-  # the load end: the slice pin for an input, the port or cell pin for an output
+  # the load end: the slice pin for an input, the port or cell pins for an output, from their centre
   if {[$iterm isOutputSignal]} {
     set load $end
-    lassign [centre $end] x0 y0
+    set x0 0.0
+    set y0 0.0
+    foreach pin $end {
+      lassign [centre $pin] x y
+      set x0 [expr {$x0 + $x / [llength $end]}]
+      set y0 [expr {$y0 + $y / [llength $end]}]
+    }
     lassign [centre $iterm] x1 y1
   } else {
     set load $iterm
@@ -113,17 +134,20 @@ foreach {iterm end} $ends {
   set count [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $dbu / $repeater_pitch)) + 1}]
   for {set stage 0} {$stage < $count} {incr stage} {
     set share [expr {0.01 + 0.98 * $stage / double($count - 1)}]
-    if {[string match *dbBTerm* $load]} {
-      set load_pin [get_ports [$load getName]]
-    } else {
-      set load_pin [get_pins [pin_name $load]]
+    set load_pin {}
+    foreach pin $load {
+      if {[string match *dbBTerm* $pin]} {
+        lappend load_pin [get_ports [$pin getName]]
+      } else {
+        lappend load_pin [get_pins [pin_name $pin]]
+      }
     }
     set y [expr {$y0 + $share * ($y1 - $y0)}]
     if {$stage > 0 && $stage < $count - 1} { set y $y_lane }
     insert_buffer -load_pins $load_pin -buffer_cell $repeater \
       -location [list [expr {($x0 + $share * ($x1 - $x0)) / $dbu}] [expr {$y / $dbu}]] \
       -buffer_name repeater -net_name repeated
-    foreach pin [[$load getNet] getITerms] {
+    foreach pin [[[lindex $load 0] getNet] getITerms] {
       if {[$pin isOutputSignal]} { set inst [$pin getInst] }
     }
     lappend chain $inst
@@ -135,6 +159,7 @@ foreach {iterm end} $ends {
     [[$inst findITerm A] getNet] setDoNotTouch 1
     [[$inst findITerm Y] getNet] setDoNotTouch 1
   }
+  lappend chains [list $chain $y_lane]
 }
 puts "repeaters on slice pin nets: $repeaters for [expr {[llength $ends] / 2}] nets, in place of [llength $removed] buffers"
 hook repeaters
@@ -195,6 +220,49 @@ foreach bterm [$block getBTerms] {
 set_dont_touch [get_cells {input*} -filter "ref_name==$port_hold_cell"]
 puts "inputs with a delay cell: $port_hold by name, $direct_inputs more that feed registers alone"
 
+# an input whose port buffer feeds registers and logic gets its delay cell on the registers' branch alone, where
+# their setup has room for it: hold repair on the routed database padded such a port's whole net, ahead of the
+# stack's compare (run t46: three hold buffers on op_data[31], whose compare into g_probe[0].below_hit_q[3] went
+# from -92.6 to -102.7 ps in flat timing)
+set branch_holds 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} { continue }
+  if {[lsearch -exact $clock_ports $name] >= 0 || [lsearch -exact $test_ports $name] >= 0} { continue }
+  if {[string match apb_* $name] || $name eq "presetn" || $name eq "pclk"} { continue }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} { continue }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match input* [$buffer getName]] || [[$buffer getMaster] getName] eq $port_hold_cell} { continue }
+  set registers {}
+  set logic 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] in {D SI}} {
+      set pin [get_pins [pin_name $iterm]]
+      set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+      if {$path ne "" && [get_property $path slack] > $branch_hold_setup} { lappend registers $iterm }
+    } else {
+      set logic 1
+    }
+  }
+  if {!$logic || ![llength $registers]} { continue }
+  set x 0.0
+  set y 0.0
+  set pins {}
+  foreach iterm $registers {
+    lassign [centre $iterm] px py
+    set x [expr {$x + $px / [llength $registers]}]
+    set y [expr {$y + $py / [llength $registers]}]
+    lappend pins [get_pins [pin_name $iterm]]
+  }
+  insert_buffer -load_pins $pins -buffer_cell $port_hold_cell -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name branch_hold -net_name branch_hold
+  incr branch_holds
+}
+set_dont_touch [get_cells -quiet {branch_hold*}]
+puts "inputs with a delay cell on their registers' branch: $branch_holds"
+
 # the repeaters stand on straight lines over the slices until they are legalized
 detailed_placement
 estimate_parasitics -placement
@@ -202,6 +270,46 @@ hook ports
 repair_design
 repair_timing -setup
 detailed_placement
+
+# each chain is spaced evenly again between its ends as they now stand, and its stages are fixed: the ends move
+# after the chain is drawn, legalizing pushes stages out of the crowded west column, and the tree's repair moves
+# them further (run t47: 257 um from the far slice's decision logic to the second stage into
+# u_slice3/op_mask[25], 189 ps on global routes)
+foreach record $chains {
+  lassign $record chain y_lane
+  set first [lindex $chain 0]
+  set last [lindex $chain end]
+  set x0 0.0
+  set y0 0.0
+  set ends {}
+  foreach pin [[[$first findITerm Y] getNet] getITerms] {
+    if {![$pin isOutputSignal]} { lappend ends $pin }
+  }
+  foreach pin [[[$first findITerm Y] getNet] getBTerms] { lappend ends $pin }
+  foreach pin $ends {
+    lassign [centre $pin] x y
+    set x0 [expr {$x0 + $x / [llength $ends]}]
+    set y0 [expr {$y0 + $y / [llength $ends]}]
+  }
+  set source NULL
+  foreach pin [[[$last findITerm A] getNet] getITerms] {
+    if {[$pin isOutputSignal]} { set source $pin }
+  }
+  foreach pin [[[$last findITerm A] getNet] getBTerms] { set source $pin }
+  if {$source eq "NULL" || [llength $ends] == 0} { continue }
+  lassign [centre $source] x1 y1
+  set count [llength $chain]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set share [expr {$count > 1 ? 0.01 + 0.98 * $stage / double($count - 1) : 0.5}]
+    set y [expr {$y0 + $share * ($y1 - $y0)}]
+    if {$stage > 0 && $stage < $count - 1} { set y $y_lane }
+    [lindex $chain $stage] setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y)}]
+  }
+}
+detailed_placement
+foreach record $chains {
+  foreach inst [lindex $record 0] { $inst setPlacementStatus FIRM }
+}
 check_placement
 estimate_parasitics -placement
 

@@ -44,6 +44,13 @@ source flow/vrf_top/balance.tcl
 set channel [open $build/4_cts.leads.txt]
 set built_leads [read $channel]
 close $channel
+# the far slice's lead is shortened by its trim, so that its window captures later
+set leads {}
+foreach {name lead} $built_leads {
+  if {[dict exists $slice_lead_trims $name]} { set lead [expr {$lead - [dict get $slice_lead_trims $name]}] }
+  lappend leads $name $lead
+}
+set built_leads $leads
 restore_slice_leads clk slow $built_leads BUFx4_ASAP7_75t_L
 report_clock_tree clk $build/5_1_grt.balanced.txt
 

@@ -42,6 +42,8 @@ set west_groups {
 # north data inputs whose port buffers are delay cells, and the cell
 set port_hold_ports {wb_data* wb_map* wb_mask* wb_dst* ld_data* ld_mask* ld_warp* ld_dst*}
 set port_hold_cell HB4xp67_ASAP7_75t_L
+# setup slack at placement, with ideal clocks, that a register's branch of a shared input keeps for its delay cell
+set branch_hold_setup 200.0
 set clock_ports {clk rst_n}
 set slice_north_buses {wb_valid wr_valid 1 wb_data wr_data 1024 wb_mask wr_mask 32 wb_map wr_map 144 wb_dst wr_dst 5
                        scan_in scan_in 32 scan_out scan_out 32}
@@ -131,10 +133,18 @@ set scan_no_chain_end {u_request_sync.meta* u_ack_sync.meta*}
 set scan_end_ports {0 159}
 set scan_end_domain clk
 
+# useful skew: the far slice's clock pin comes this much later than its lead as built, in ps at SS. Its window
+# takes the dispatch paths from the west column (op_mask, op_valid and op_data over about 530 um), which miss by
+# more than its op_done returns (run t46, flat at SS: -92.5 ps into it, -39.0 ps out of it); 20 ps later, the
+# write bus from the load scatter kept +3.0 ps of hold at FF in flat timing on run t46's layout
+set slice_lead_trims {u_slice3 20.0}
+
 # placement
 set place_density 0.60
 set area_per_period 10
-set repeated_pins {scan_in* scan_out* op_valid op_data* op_mask*}
+# the op_done returns too: repair's strings of BUFx3 and BUFx6f took 472 ps from u_slice3's pins to the dispatch
+# in run t46, where the six repeaters into its op_mask took 375 ps over the same distance
+set repeated_pins {scan_in* scan_out* op_valid op_data* op_mask* op_done*}
 set repeater BUFx12f_ASAP7_75t_L
 set test_ports {scan_en test_mode}
 set test_port_buffer BUFx4f_ASAP7_75t_L
