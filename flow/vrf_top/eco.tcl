@@ -133,16 +133,32 @@ proc hook {step} {
 hook ports
 puts [format "after the limits' repair: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# hold misses of over 40 ps on these wires are padded up to that margin. The north inputs and the inputs through
+# an input whose net the repairs have split over several cells gets its port buffer again, driving them all (run
+# t51: op_data[193] reached four cells straight from its pin, which the sign-off's electrical check fails)
+set rebuffered_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+  if {$name in $clock_ports || $name in $test_ports || $name in {pclk presetn}} { continue }
+  if {[llength [$net getITerms]] < 2} { continue }
+  insert_buffer -net $name -buffer_cell $test_port_buffer -buffer_name port_buffer -net_name port_net
+  incr rebuffered_ports
+}
+puts "inputs given their port buffer again: $rebuffered_ports"
+
+# hold misses of over 30 ps on these wires are padded up to that margin. The north inputs and the inputs through
 # logic miss by up to 78 ps here, because their budgets count from the mean arrival through the early derate
 # (run t45: 327 ends under -40 ps). A margin of 10 ps on run t35's wires, before the reference was read again on
-# them, found 7,567 ends and added 21,426 buffers, and left hold at -70.6 ps
+# them, found 7,567 ends and added 21,426 buffers, and left hold at -70.6 ps; at 40 ps, run t51's sign-off read
+# hold of -42.4, -38.3 and -40.4 ps at SS, TT and FF.
 # A register that an input port reaches and that misses by more than the margin first gets a delay cell on its own
 # data pin, where its setup has room: on a port's net, which has one load, the repair's buffer delays every cone
 # behind the port (run t47: a hold buffer of 45.8 ps on op_data[193], whose cone into the stack's mask clock gate
 # then missed setup by 104.5 ps in flat timing). The repair keeps 30 ps of setup in hand at the ends it pads.
+set hold_floor -30
 set endpoint_holds 0
-foreach path [find_timing_paths -path_delay min -slack_max -40 -group_path_count 100000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 100000 -endpoint_path_count 1] {
   set start [get_property $path startpoint]
   if {[get_property $start is_port] != 1 || [get_property $start direction] ne "input"} { continue }
   set pin [get_property $path endpoint]
@@ -159,7 +175,7 @@ foreach path [find_timing_paths -path_delay min -slack_max -40 -group_path_count
   incr endpoint_holds
 }
 puts "delay cells at the data pins of port-fed hold misses: $endpoint_holds"
-repair_timing -hold -hold_margin -40 -setup_margin 30
+repair_timing -hold -hold_margin $hold_floor -setup_margin 30
 detailed_placement
 
 # every net of a new, changed or moved cell is routed again
