@@ -133,7 +133,10 @@ First review
        the repair stage on the routed slice its slack check passes with
        +2.5 ps (run r25, checks alone), and the slice's whole sign-off
        passes on that layout (run r26). Flat timing at the top reads
-       -92.5 ps on this path in run t46 (open). The 16-lane elaboration is
+       -53.8 ps on this path in run t53 (open): 326 ps of decision logic
+       from the stack's probe register, whose synthesis now allows for the
+       route (runs record, runs t47 to t53), six repeaters (354 ps) and
+       118 ps inside the slice. The 16-lane elaboration is
        not built: ``LANES`` is 32 (see the plan), so its latency test is
        open.
    * - R10
@@ -151,8 +154,8 @@ First review
        (run r11), both still over their shares. With M5 straps at 2.7 um
        the slice passes its share (run r23). At the top, with the stack
        macros' own M5 straps and three VSS straps on M9 along the west
-       edge, run t46's layout reads 2.15% on VDD, within its share, and
-       2.60% on VSS, worst at ``u_stack.u_stack_sram1`` (open)
+       edge, run t53's layout reads 2.15% on VDD, within its share, and
+       2.55% on VSS, worst at ``u_stack.u_stack_sram1`` (open)
    * - R11
      - medium
      - A slice north band of 125 x 30 um with about 2,500 scan flops and

@@ -21,7 +21,10 @@ committed. Runs t18, t19, t21 and t22 have the reset synchronizer's third
 stage (commit 710928f). Run t20 is an RTL experiment on run t16's RTL that
 was not taken. Run t23 has the dispatch RTL of commit a530374. Runs s20 and
 s21 have taller slices on run s19's netlist, and s21's outline is kept;
-runs t27 and r8 on are built on it.
+runs t27 and r8 on are built on it. Runs t47 to t50 have the top's RTL of
+commit 71a6b72, and runs t51 and t53 the top's clock gates of commit
+7a87680; run t53 is run t51's route through the repair stage of commit
+d53848e.
 
 =====  ============  =================  ==================  ========  ===============  =======  ==========
 run    stage         WNS (ps)           TNS (ns)            hold      overflow         cells    area (um2)
@@ -101,6 +104,12 @@ t42    route         +4.2 / -109.9      0 / -6.1            -87.1     482 edges 
 t43    global route  -2.1 / -308.9      n/a / -145.9        -123.2    not read         87,330   13,465
 t44    global route  +5.7 / -363.0      0 / -180.6          -127.2    not read         80,944   12,791
 t45    route, GDS    +5.7 / -137.5      0 / -13.3           -76.9     766 edges        80,944   12,791
+t47    route, GDS    +7.6 / -134.2      0 / -13.7           -78.7     1,162 edges      80,211   12,795
+t48    clock tree    -2.5 / n/a         -0.01 / n/a         n/a       not routed       80,211   12,795
+t49    route, GDS    +10.2 / -149.2     0 / -23.2           -70.6     2,929 edges      80,401   12,812
+t50    route, GDS    +10.7 / -213.1     0 / -13.9           -105.4    384 edges        80,144   12,762
+t51    route, GDS    +18.3 / -83.7      0 / -8.7            -123.2    514 edges        80,418   12,785
+t53    repair, GDS   +18.3 / -83.7      0 / -8.7            -123.2    514 edges        80,418   12,785
 r2     route, GDS    -39.4 / -49.4      -12.4 / -16.9       0.6       33%, 231 edges   92,259   13,768
 r3     route, GDS    -238.1 / -309.4    -46.4 / -59.5       -111.7    0 edges          94,758   14,452
 r4     global route  -292.3 / -1,412.1  -48.1 / -385.2      -98.9     38,647 edges     98,385   14,824
@@ -173,7 +182,7 @@ clock gates and grid), `r23 <r23.rst>`_ (the slice's whole sign-off on run s27's
 paths and reset outputs), `t35 <t35.rst>`_ (the top on run s28's slice), `r24 <r24.rst>`_ (with r25, the slice's sign-off on run s28's
 layout and on its repair), `r26 <r26.rst>`_ (the slice's whole sign-off on the repaired layout, SIGNOFF PASS),
 `t37 <t37.rst>`_ (with t36 and t38, the top's M8 straps, its repair on the routed database and its north inputs' delay cells),
-`t39 <t39.rst>`_ (with t40 and t41, the top on the mended RTL), `t42 <t42.rst>`_ (with t43 to t46, the top's tree, inputs and repairs on the mended RTL), `ports <ports.rst>`_ (four defects at the
+`t39 <t39.rst>`_ (with t40 and t41, the top on the mended RTL), `t42 <t42.rst>`_ (with t43 to t46, the top's tree, inputs and repairs on the mended RTL), `t47 <t47.rst>`_ (with t48 to t53, the far slice's dispatch path and the top's clock gates), `ports <ports.rst>`_ (four defects at the
 block's ports, their mends and tests), `e3 <e3.rst>`_ (the guard by threads on this machine's base slice),
 `e1 <e1.rst>`_ (the starvation
 guard as an ECO on the routed slice), `e2 <e2.rst>`_ (the guard step on the slice of the merged

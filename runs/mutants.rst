@@ -86,3 +86,15 @@ chosen warp forced in slot 2 (warp 29), slot 0 (warp 5) or slot 1 (warp 16)
 a free credit`` for the first), and the sign-off's mutant check at the top
 on that commit reads 27 of 30 and 16 of 20 on the same draw, mutant 29
 caught. Mutant 96 of the slice stands as above.
+
+Run of commit 7a87680
+---------------------
+
+On the top's RTL with the clock gates that open on early terms (commit
+7a87680), the sign-off's mutant check at the top (``signoff run
+signoff/vrf_top.toml --only lock,design,bench,coverage,mutants``) read
+27 of 30 and 16 of 20. The survivors are of the kinds above: a read enable
+(5), the inverted gated clock (9), ``refill_here`` stuck at 0 (28, now line
+712), ``~rst_n`` lost from an entry gate's enable (94 and 105),
+``iss_col_valid`` stuck at 1 (98) and the tail-entry write (106); none is in
+the changed gates.

@@ -20,9 +20,9 @@ integration notes (`doc/integration.rst`). The runs record is in runs/.
 
 The slice is signed off; the top is not. The figures of this section come
 from the runs named: run r26 of commit 7c5de31 for the slice, and for the
-top run t46 of commit 71a6b72, which the CI run of that commit built again
-bit for bit from a clean clone, with the slice rebuilt on this machine; the
-runs record (runs/) has the lines behind each.
+top run t53 of commit d53848e, on the slice rebuilt on this machine; the
+runs record (runs/) has the lines behind each, and later commits change
+documents only.
 
 **Slice: SIGNOFF PASS.** Run r26, the slice's whole recorded sign-off
 (`signoff run signoff/vrf_slice.toml --record -j 10` on commit 7c5de31),
@@ -42,35 +42,26 @@ tests, below); the CI run of commit de09a89 passed the slice's bench,
 coverage and mutant checks with it, and the slice's whole run has not been
 made again.
 
-**Top.** Three defects at the top's ports were mended in its RTL (runs
-record, four defects at the block's ports): an outcome whose warp has an op
-that pops several rows is now held back until that op has acted, with
-`br_ready` 0 while one is held; the snapshot request rises at the `SNAP`
-write's own edge, so an APB reset right after the write no longer loses
-it; and a core reset alone no longer changes the snapshot registers, which
-are cleared only while both domains are in reset. Each has a bench test that
-failed on the RTL before and passes now. The top's layout of these mends is
-run t46 of commit 71a6b72 (runs record, runs t42 to t46): the flow
-fixes the tree's cells while the router's setup repair pads hold at global
-route, routes the clock nets on M6 and M7, gives a delay cell to every input
-whose port buffer feeds registers alone, reads the constraints again on the
-extracted wires before the repair stage takes hold buffers out of setup
-misses and pads hold misses over 40 ps, and adds three VSS straps on M9 at
-the west edge. Global route reads -137.5 ps of setup and -76.9 ps of hold,
-and detailed routing ends with no router violation; flat timing of the routed levels (`make
-flat-timing`) reads -102.7 ps of setup (TNS -77.9 ns) and -39.8 ps of hold
-at SS, +80.7 ps and -32.7 ps at FF, and -92.5 ps on the far slice's
-dispatch path (design review R9). Hold at global route and flat hold at SS
-and FF are now better than run t38's (-82.6, -66.5 and -40.2 ps); setup is
-not (run t38: -80.5 ps at global route, -45.6 ps flat with TNS -1.8 ns,
-R9 -17.7 ps). The far slice's dispatch path carries most of what is left
-(1,109 and 896 of the failing ends, -54.2 and -14.4 ns of the flat TNS,
-from the stack's probe registers and the dispatch into `u_slice3`'s
-window), then `op_data` into the stack's probe registers through hold
-buffers that the repair stage's hold repair put on a shared input, and the
-load scatter's `load_send`. The top's sign-off on run t46's layout ran in part (`signoff run signoff/vrf_top.toml --only` on it): grid passes, 7 of 7 items with the new straps; slack reads -91.2 ps of setup at SS on the R9 path (206 ends), -19.9 ps on `op_ready[17]` against its output budget, and -42.8 ps of hold at SS, -36.0 ps at TT and -39.0 ps at FF on `wb_data` into the load scatter (run t41: -92.2, -76.3, -64.4 and -58.5 ps); electrical finds 15 slew misses, the worst 1.833 ns on `u_slice3/test_mode`; the IR drop is 2.15% on VDD and 2.60% on VSS against 2.4% (run t41: 3.12%, run t38: 3.09%). The sign-off's routing check passes on it: no rule violation, open or short on 109,311 signal nets, no net above M7. Its whole run has not been
-made since run r22, because its timing audit traces each of the 16,104
-ports alone and ran over two hours in its first mode there.
+**Top.** The top's RTL carries the mends of three defects at its ports (runs
+record, four defects at the block's ports), each with a bench test that
+failed before, and four clock gates that open on early terms (plan, changes
+after the freeze); the bench passes unchanged on it (15 of 15) and the
+routed netlist is proven equal to it. Its layout is run t53 (runs record,
+runs t47 to t53): global route reads -83.7 ps of setup and -123.2 ps of
+hold at SS, detailed routing ends with no router violation and the router's
+wiring check with no fault; flat timing of the routed levels (`make
+flat-timing`) reads -92.1 ps of setup (TNS -34.8 ns) and -25.6 ps of hold
+at SS, +114.4 ps and -34.4 ps at FF, and -53.8 ps on the far slice's
+dispatch path (design review R9). Against run t38's figures (-80.5 ps at
+global route, -45.6 ps flat with TNS -1.8 ns, R9 -17.7 ps) setup is still
+worse on each; hold is better. The worst flat ends are the `op_ready`
+outputs against the flat reference register (-92.1 ps; -38.5 ps on run
+t51, whose repair stage padded hold only over 40 ps), then the far
+slice's dispatch path and the dispatch register into the windows of
+`u_slice3` and `u_slice2`. The top's sign-off on run t53's layout ran in
+part (`signoff run signoff/vrf_top.toml --only` on it): grid passes, 7 of 7 items; slack reads -64.1 ps of setup at SS on the dispatch into `u_slice2`'s window (177 ends, 3.35 ns), -25.3 ps on `op_ready[15]` against its output budget (run t46: -19.9 ps on `op_ready[17]`; run t51: -6.0 ps), and -30.2 ps of hold at SS, -29.3 ps at TT and -32.9 ps at FF (run t46: -42.8, -36.0 and -39.0 ps); electrical finds 5 slew misses at SS, the worst 0.415 ns on a buffer of the `test_mode` tree (run t46: 15, the worst 1.833 ns); the IR drop is 2.15% on VDD and 2.55% on VSS against 2.4% (run t46: 2.60%); the routing check passes: no rule violation, open or short on 100,998 signal nets, no net above M7. Its whole
+run has not been made since run r22, because its timing audit traces each
+of the 16,104 ports alone and ran over two hours in its first mode there.
 
 **ECO.** The starvation guard now judges a diverged warp by its pending
 threads, so a warp at its even threads (`5555_5555`) is served within
@@ -89,9 +80,9 @@ slice's port budgets of the base; their frozen checks are listed in
 | warp ops per cycle, sustained workload | at least 1.0 | 1.0 | sign-off bench check, commit 63b85a8 |
 | one warp alone, ops per cycle | 1.0 | 1.0 | sign-off bench check, commit 63b85a8 |
 | operand latency without conflicts | at most 5 cycles | 4 | sign-off bench check, commit 63b85a8 |
-| bench runs passing | all | 15 of 15 (top); 13 of 13 (slice, r26) | sign-off bench check, commit 63b85a8; r26 |
-| bench on the routed netlist (gatesim) | all | 20 of 20 items (slice); not run on the top's t46 | r26 |
-| mutants | the sign-off's bars | 30 of 30 and 17 of 20 (slice); 27 of 30 and 16 of 20 (top) | CI of de09a89 (slice); `signoff run --only mutants` on commit 3ddabef (top) |
+| bench runs passing | all | 15 of 15 (top); 13 of 13 (slice, r26) | sign-off bench check, commit 7a87680; r26 |
+| bench on the routed netlist (gatesim) | all | 20 of 20 items (slice); not run on the top's t53 | r26 |
+| mutants | the sign-off's bars | 30 of 30 and 17 of 20 (slice); 27 of 30 and 16 of 20 (top) | CI of de09a89 (slice); `signoff run --only mutants` on commit 7a87680 (top) |
 | coverage of lines and branches | 90% | lines 100%, branches 99.5% (top); 100% and 100% (slice) | CI |
 | routed netlist equal to the RTL | proven | slice (r26); both levels in CI | r26, CI |
 | four-state reset run | no control output unknown after reset | pass | `tests/fourstate`, CI |
@@ -100,15 +91,15 @@ slice's port budgets of the base; their frozen checks are listed in
 | slice LVS, DRC, routing, electrical | pass | pass, no router violation | r26 |
 | slice static IR drop | at most 0.6% | 0.523% (VDD), 0.542% (VSS) | r26 |
 | slice timing audit (clocks, sdc, constrained, exceptions) | pass | pass | r26 |
-| top router violations | none | 0 (router's count); the sign-off's routing check: 0 rule violations, opens or shorts on 109,311 nets (pass) | t46 |
-| top setup / hold at global route, SS | 0 or better | -137.5 / -76.9 ps (missed) | t45, the route of t46 |
-| top setup / hold, sign-off slack check | 0 or better | -91.2 / -42.8 ps at SS, hold -39.0 ps at FF (missed) | t46, `signoff run --only` |
-| flat setup / hold, func, SS | 0 or better | -102.7 / -39.8 ps (missed) | t46 |
-| flat setup / hold, func, FF | 0 or better | +80.7 / -32.7 ps (hold missed) | t46 |
-| far slice's dispatch path (R9), flat, SS | 0 or better | -92.5 ps (missed) | t46 |
-| top static IR drop, bump sources | at most 2.4% | 2.15% (VDD), 2.60% (VSS) (missed) | t46, `signoff run --only` |
+| top router violations | none | 0 (router's count), 0 wiring faults; the sign-off's routing check: pass: 0 rule violations, opens or shorts on 100,998 nets | t53 |
+| top setup / hold at global route, SS | 0 or better | -83.7 / -123.2 ps (missed) | t51, the route of t53 |
+| top setup / hold, sign-off slack check | 0 or better | -64.1 / -30.2 ps at SS, hold -32.9 ps at FF, output setup -25.3 ps on `op_ready[15]` (missed) | t53, `signoff run --only` |
+| flat setup / hold, func, SS | 0 or better | -92.1 / -25.6 ps, TNS -34.8 ns (missed) | t53 |
+| flat setup / hold, func, FF | 0 or better | +114.4 / -34.4 ps (hold missed) | t53 |
+| far slice's dispatch path (R9), flat, SS | 0 or better | -53.8 ps (missed) | t53 |
+| top static IR drop, bump sources | at most 2.4% | 2.15% (VDD), 2.55% (VSS) (missed) | t53, `signoff run --only` |
 | top crossings (new APB reset synchronizer, snapshot registers) | pass | pass, 7 of 7 items | t41, `signoff run --only` |
-| top LVS, DRC, audit, record | pass | not run on t46; r22's findings in `signoff/pending` | r22 |
+| top LVS, DRC, audit, record | pass | not run on t53; r22's findings in `signoff/pending` | r22 |
 | ECO cell count | at most 250 | 231 in a dry run with stand-ins for three nets; no ECO layout | e3 |
 | scan chains, shift run | every chain returns its pattern | 32 of 32 (slice), 160 of 160 (top) | CI |
 | RTL freeze | declared, checked | 20 files by their hashes, written again with each change after the freeze, which the plan lists | CI |
@@ -128,12 +119,13 @@ sign-off (run r26, SIGNOFF PASS).
 
 Open:
 
-- the top's timing: setup -102.7 ps (TNS -77.9 ns) flat at SS and the R9 path at -92.5 ps, with the far
-  slice's dispatch path behind most of the failing ends, and hold -39.8 ps at SS and -32.7 ps at FF (run t46);
-  setup is worse than run t38's -45.6 ps (R9 -17.7 ps, global route -80.5 ps), hold better;
+- the top's timing: setup -92.1 ps (TNS -34.8 ns) flat at SS, the R9 path at -53.8 ps and -83.7 ps at
+  global route, each still worse than run t38's (-45.6 ps, -17.7 ps, -80.5 ps), with the `op_ready` outputs
+  and the dispatch into the far slices' windows behind most of the failing ends; the `op_ready` output budget missed by 25.3 ps in the sign-off (run t46: 19.9 ps); hold -25.6 ps at SS
+  and -34.4 ps at FF (run t53);
 - the top's whole sign-off: its timing audit (over two hours in its first
-  mode in run r22), the VSS drop at the stack macros (2.60% against 2.4% on run t46's layout), and
-  LVS and DRC as the sign-off reads them, not run on run t46's layout; the slice's whole run on this machine, which the top's levels
+  mode in run r22), the VSS drop at the stack macros (2.55% against 2.4% on run t53's layout), five slews over 0.32 ns (the worst 0.415 ns), and
+  LVS and DRC as the sign-off reads them, not run on run t53's layout; the slice's whole run on this machine, which the top's levels
   check needs;
 - the starvation-guard ECO, which needs a base that keeps the select loop's
   lead nets (three are missing, run e3), and the guard's setup (-274.1 ps
@@ -178,7 +170,14 @@ from 20:08 to 20:51 on 25 December) passed all 48 parts (`ci: 48 passed,
 0 failed`); its top flow took 1,831 s and rebuilt run t46's top bit for bit
 (the same `final.def` checksum, `c87f6e10...`), and the top's flow gate
 passed with setup and hold allowed by the pending slack row. The commits
-after it change this README, the records and the pending list only.
+since change the top's RTL, its synthesis constraints and its flow; no
+clean run of `.ci/run` has been made of them here. On this machine's
+build of commit d53848e the parts that these touch were run one by one and
+passed: the flow gate and the equivalence of the top and its broken case,
+the scan shift through 160 chains, the floorplan and layout checks and the
+early sign-off of the placed top, the four-state run and its broken case,
+the RTL freeze, and the sign-off's lock, design, bench, coverage and
+mutant checks.
 
 The flow gate (`make gate-slice`, `make gate-top`) reads a level's final
 database, constraints, extracted wires and route report in the router
