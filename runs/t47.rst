@@ -196,6 +196,8 @@ ir            open, 1 of 2 items (1,629 s): VDD 2.15% (15.1 mV at
 Against run t51, hold improves at every corner and the slews of the
 ``test_mode`` tree's buffers rise over the limit at five pins; the output
 budget of ``op_ready`` is missed by 25.3 ps, against 6.0 ps in run t51 and
-19.9 ps in run t46. Run t53 is the layout that ``make final-top`` builds
-from the committed flow. Not run on it: the timing audit, antenna, power,
+19.9 ps in run t46. A pass of sizes alone after the repair stage's hold
+repair, which might take back what its padding cost the ``op_ready`` cone,
+was not run. Run t53 is the layout that ``make final-top`` builds from the
+committed flow. Not run on it: the timing audit, antenna, power,
 drc, lvs, gatesim, crossings, and the record.
